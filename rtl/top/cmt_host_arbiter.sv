@@ -1,0 +1,289 @@
+// Host arbiter at the north end of the spine.
+module cmt_host_arbiter
+  import cmt_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter int LANE_DEPTH = 6,
+  parameter int WB_W = 3 + LINE_ADDR_W + BEAT_W + 2,
+  parameter int WB_FIFO_BEATS = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic [HOST_ADDR_W-13:0]               table_base,  // bits 51:12
+
+  // READ REQUEST LANES
+  input  logic [NUM_BANKS-1:0]                  bank_rd_valid,
+  input  logic [NUM_BANKS-1:0]                  bank_rd_table,
+  input  logic [NUM_BANKS-1:0][LINE_ADDR_W-1:0] bank_rd_addr,
+  input  logic [NUM_BANKS-1:0][LOCAL_TAG_W-1:0] bank_rd_tag,
+  output logic [NUM_BANKS-1:0]                  bank_rd_allow,
+
+  // WRITE-BACK CHAINS
+  input  logic [1:0]                            chain_valid,
+  input  logic [1:0][WB_W-1:0]                  chain_beat,
+  output logic [1:0]                            wb_credit_return,
+  output logic [NUM_BANKS-1:0]                  bank_wb_done,
+
+  // READ DATA BROADCAST
+  output logic                                  rdata_valid,
+  output logic [DMA_TAG_W-1:0]                  rdata_tag,
+  output logic [BEAT_W-1:0]                     rdata_data,
+  output logic                                  rdata_last,
+  output logic                                  rdata_error,
+
+  // DMA PORT
+  output logic                                  dma_rd_valid,
+  input  logic                                  dma_rd_ready,
+  output logic [HOST_ADDR_W-1:0]                dma_rd_addr,
+  output logic                                  dma_rd_len,
+  output logic [DMA_TAG_W-1:0]                  dma_rd_tag,
+  input  logic                                  dma_rdata_valid,
+  output logic                                  dma_rdata_ready,
+  input  logic [BEAT_W-1:0]                     dma_rdata,
+  input  logic [DMA_TAG_W-1:0]                  dma_rdata_tag,
+  input  logic                                  dma_rdata_last,
+  input  logic                                  dma_rdata_error,
+  output logic                                  dma_wr_valid,
+  input  logic                                  dma_wr_ready,
+  output logic [HOST_ADDR_W-1:0]                dma_wr_addr,
+  output logic [BEAT_W-1:0]                     dma_wr_data,
+  output logic                                  dma_wr_last,
+  output logic                                  dma_wr_poison
+);
+
+  localparam int LANE_W = 1 + LINE_ADDR_W + LOCAL_TAG_W;
+  localparam int LANE_COUNT_W = $clog2(LANE_DEPTH + 1);
+  localparam int MARGIN = 4;  // lane entries the bank may still send after it sees rd_allow fall
+  localparam int RD_W = HOST_ADDR_W + 1 + DMA_TAG_W;
+  localparam int WR_W = 3 + HOST_ADDR_W + BEAT_W + 2;
+
+  // READ REQUEST LANES
+  logic [NUM_BANKS-1:0]                  lane_valid;
+  logic [NUM_BANKS-1:0][LANE_W-1:0]      lane_head;
+  logic [NUM_BANKS-1:0]                  lane_pop;
+  logic [NUM_BANKS-1:0]                  lane_grant;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_lane
+    logic [LANE_COUNT_W-1:0] count_next;
+
+    cmt_fifo #(
+      .WIDTH(LANE_W),
+      .DEPTH(LANE_DEPTH)
+    ) u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(bank_rd_valid[b]),
+      .push_data({bank_rd_table[b], bank_rd_addr[b], bank_rd_tag[b]}),
+      .pop(lane_pop[b]),
+      .head_valid(lane_valid[b]),
+      .head_data(lane_head[b]),
+      .count_next(count_next)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_rd_allow[b] <= 1'b0;
+      end else begin
+        bank_rd_allow[b] <= (LANE_COUNT_W'(LANE_DEPTH) - count_next) >= LANE_COUNT_W'(MARGIN);
+      end
+    end
+  end
+
+  // READ ARBITER
+  // Table fetches take one extra cycle through the table stage to form the entry address.
+  logic                     rd_space;
+  logic                     arbiter_enable;
+  logic [LANE_W-1:0]        chosen;
+  logic [2:0]               chosen_bank;
+  logic                     chosen_table;
+  logic [LINE_ADDR_W-1:0]   chosen_addr;
+  logic [LOCAL_TAG_W-1:0]   chosen_tag;
+  logic                     table_valid;
+  logic [PAGE_W-1:0]        table_page;
+  logic [DMA_TAG_W-1:0]     table_tag;
+  logic                     rd_in_valid;
+  logic [RD_W-1:0]          rd_in_data;
+
+  assign arbiter_enable = rd_space && !table_valid;
+  assign lane_pop = arbiter_enable ? lane_grant : '0;
+
+  cmt_rr_arbiter #(
+    .N(NUM_BANKS)
+  ) u_read_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(lane_valid),
+    .advance(arbiter_enable),
+    .grant(lane_grant)
+  );
+
+  always_comb begin
+    chosen = '0;
+    chosen_bank = 3'd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (lane_grant[b]) begin
+        chosen = chosen | lane_head[b];
+        chosen_bank = chosen_bank | 3'(b);
+      end
+    end
+  end
+
+  assign chosen_table = chosen[LANE_W-1];
+  assign chosen_addr = chosen[LANE_W-2 -: LINE_ADDR_W];
+  assign chosen_tag = chosen[LOCAL_TAG_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= 1'b0;
+    end else if (table_valid) begin
+      table_valid <= !rd_space;
+    end else begin
+      table_valid <= (lane_pop != '0) && chosen_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!table_valid && (lane_pop != '0) && chosen_table) begin
+      table_page <= PAGE_W'(chosen_addr[KEY_W-1:0] * PAGE_W'(NUM_BANKS)) + PAGE_W'(chosen_bank);
+      table_tag <= {chosen_bank, chosen_tag};
+    end
+  end
+
+  // DMA READ REQUEST REGISTERS
+  logic [HOST_ADDR_W-13:0]  table_frame;
+
+  assign table_frame = table_base + (HOST_ADDR_W-12)'(table_page[PAGE_W-1:9]);
+
+  always_comb begin
+    if (table_valid) begin
+      rd_in_valid = rd_space;
+      rd_in_data = {table_frame, table_page[8:0], 3'b000, 1'b0, table_tag};
+    end else begin
+      rd_in_valid = (lane_pop != '0) && !chosen_table;
+      rd_in_data = {chosen_addr, 6'b000000, 1'b1, chosen_bank, chosen_tag};
+    end
+  end
+
+  cmt_skid #(
+    .WIDTH(RD_W)
+  ) u_read_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(rd_in_valid),
+    .in_data(rd_in_data),
+    .in_ready(rd_space),
+    .out_valid(dma_rd_valid),
+    .out_data({dma_rd_addr, dma_rd_len, dma_rd_tag}),
+    .out_ready(dma_rd_ready)
+  );
+
+  // READ DATA ENTRY
+  // Read data is never held back, so the engine sees ready whenever the core is out of reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_rdata_ready <= 1'b0;
+      rdata_valid <= 1'b0;
+      rdata_error <= 1'b0;
+    end else begin
+      dma_rdata_ready <= 1'b1;
+      rdata_valid <= dma_rdata_valid && dma_rdata_ready;
+      rdata_error <= dma_rdata_valid && dma_rdata_ready && dma_rdata_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dma_rdata_valid && dma_rdata_ready) begin
+      rdata_tag <= dma_rdata_tag;
+      rdata_data <= dma_rdata;
+      rdata_last <= dma_rdata_last;
+    end
+  end
+
+  // WRITE-BACK COLUMN BUFFERS
+  logic [1:0]               column_valid;
+  logic [1:0][WB_W-1:0]     column_head;
+  logic [1:0]               column_pop;
+  logic [1:0]               column_grant;
+  logic [1:0]               column_select;
+  logic                     wr_space;
+  logic                     wr_take;
+  logic                     wr_locked;
+  logic [1:0]               wr_locked_column;
+  logic [WB_W-1:0]          wr_beat;
+  logic [2:0]               wr_bank;
+  logic [2:0]               dma_wr_bank;
+
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    cmt_fifo #(
+      .WIDTH(WB_W),
+      .DEPTH(WB_FIFO_BEATS)
+    ) u_column (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(chain_valid[c]),
+      .push_data(chain_beat[c]),
+      .pop(column_pop[c]),
+      .head_valid(column_valid[c]),
+      .head_data(column_head[c]),
+      .count_next()
+    );
+  end
+
+  // WRITE-BACK ARBITER
+  // The two beats of a line leave back to back from one column.
+  cmt_rr_arbiter #(
+    .N(2)
+  ) u_write_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(column_valid),
+    .advance(wr_take && !wr_locked),
+    .grant(column_grant)
+  );
+
+  assign column_select = wr_locked ? (wr_locked_column & column_valid) : column_grant;
+  assign wr_take = wr_space && (column_select != 2'b00);
+  assign column_pop = wr_take ? column_select : 2'b00;
+  assign wr_beat = column_select[1] ? column_head[1] : column_head[0];
+  assign wr_bank = wr_beat[WB_W-1 -: 3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_locked <= 1'b0;
+      wr_locked_column <= 2'b00;
+      wb_credit_return <= 2'b00;
+    end else begin
+      if (wr_take) begin
+        wr_locked <= !wr_beat[1];
+        wr_locked_column <= column_select;
+      end
+      wb_credit_return <= column_pop;
+    end
+  end
+
+  // DMA WRITE REGISTERS
+  cmt_skid #(
+    .WIDTH(WR_W)
+  ) u_write_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(wr_take),
+    .in_data({wr_bank, wr_beat[WB_W-4 -: LINE_ADDR_W], 6'b000000, wr_beat[BEAT_W+1:0]}),
+    .in_ready(wr_space),
+    .out_valid(dma_wr_valid),
+    .out_data({dma_wr_bank, dma_wr_addr, dma_wr_data, dma_wr_last, dma_wr_poison}),
+    .out_ready(dma_wr_ready)
+  );
+
+  // WRITE-BACK DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_wb_done <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_wb_done[b] <= dma_wr_valid && dma_wr_ready && dma_wr_last && (dma_wr_bank == 3'(b));
+      end
+    end
+  end
+
+endmodule

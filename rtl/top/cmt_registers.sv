@@ -1,0 +1,258 @@
+// Configuration registers, commands and error counters in the core clock domain.
+module cmt_registers
+  import cmt_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // ACCESS FROM THE REGISTER PORT
+  input  logic                         cfg_pending,   // from the clk_cfg domain
+  input  logic                         cfg_write,     // held while cfg_pending is high
+  input  logic [7:0]                   cfg_addr,
+  input  logic [31:0]                  cfg_wdata,
+  output logic                         core_done,
+  output logic [31:0]                  core_rdata,
+
+  // BANK STATUS
+  input  logic                         banks_ready,
+  input  logic [NUM_BANKS-1:0]         bank_cmd_busy,
+  input  logic [NUM_BANKS-1:0]         bank_inj_done,
+  input  logic [NUM_BANKS-1:0]         bank_err_corrected,
+  input  logic [NUM_BANKS-1:0]         bank_err_uncorrectable,
+  input  logic                         dma_error_beat,
+
+  // CONTROLS
+  output logic [3:0][27:0]             base,
+  output logic [3:0][3:0]              stride,
+  output logic [HOST_ADDR_W-13:0]      table_base,
+  output logic                         gating_enable,
+  output logic                         flush_request,
+  output logic                         table_inval_request,
+  output logic [NUM_BANKS-1:0]         inject_arm,
+  output logic [1:0]                   inj_array,
+  output logic                         inj_double,
+  output logic [9:0]                   inj_bit0,
+  output logic [9:0]                   inj_bit1
+);
+
+  localparam int SETTLE = 24;  // cycles before a command shows as cmd_busy at every bank
+
+  // EXECUTION
+  logic pending_seen;
+  logic execute;
+  logic write_access;
+
+  cmt_sync #(
+    .WIDTH(1)
+  ) u_pending_sync (
+    .clk(clk),
+    .d(cfg_pending),
+    .q(pending_seen)
+  );
+
+  assign execute = pending_seen && !core_done && rst_n;
+  assign write_access = execute && cfg_write;
+
+  // The done flag has no reset of its own: it falls only when pending falls, so a core reset
+  // neither repeats an executed access nor completes one that has not run.
+  always_ff @(posedge clk) begin
+    if (!pending_seen) begin
+      core_done <= 1'b0;
+    end else if (execute) begin
+      core_done <= 1'b1;
+    end
+  end
+
+  // ADDRESS AND CONTROL REGISTERS
+  logic [19:0] table_base_low;
+  logic [19:0] table_base_high;
+  logic [2:0]  inj_bank;
+  logic        inj_armed;
+
+  assign table_base = {table_base_high, table_base_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      stride <= {4{4'd6}};
+      table_base_low <= '0;
+      table_base_high <= '0;
+      gating_enable <= 1'b1;
+      inj_bank <= 3'd0;
+      inj_array <= 2'd0;
+      inj_double <= 1'b0;
+      inj_armed <= 1'b0;
+      inj_bit0 <= '0;
+      inj_bit1 <= '0;
+    end else begin
+      if (write_access && (cfg_addr == REG_CONTROL)) begin
+        gating_enable <= cfg_wdata[0];
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (write_access && (cfg_addr == REG_BASE0 + 8'(t))) begin
+          base[t] <= cfg_wdata[27:0];
+        end
+        if (write_access && (cfg_addr == REG_STRIDE0 + 8'(t))) begin
+          if (cfg_wdata[3:0] < 4'd6) begin
+            stride[t] <= 4'd6;
+          end else if (cfg_wdata[3:0] > 4'd10) begin
+            stride[t] <= 4'd10;
+          end else begin
+            stride[t] <= cfg_wdata[3:0];
+          end
+        end
+      end
+      if (write_access && (cfg_addr == REG_TABLE_BASE_LO)) begin
+        table_base_low <= cfg_wdata[31:12];
+      end
+      if (write_access && (cfg_addr == REG_TABLE_BASE_HI)) begin
+        table_base_high <= cfg_wdata[19:0];
+      end
+      if (write_access && (cfg_addr == REG_INJECT)) begin
+        inj_bank <= cfg_wdata[2:0];
+        inj_array <= cfg_wdata[4:3];
+        inj_double <= cfg_wdata[5];
+        inj_armed <= cfg_wdata[8];
+      end else if ((bank_inj_done & inject_arm) != '0) begin
+        inj_armed <= 1'b0;
+      end
+      if (write_access && (cfg_addr == REG_INJECT_BITS)) begin
+        inj_bit0 <= cfg_wdata[9:0];
+        inj_bit1 <= cfg_wdata[25:16];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_inject
+    assign inject_arm[b] = inj_armed && (inj_bank == 3'(b));
+  end
+
+  // COMMANDS
+  logic                 flush_busy;
+  logic                 table_inval_busy;
+  logic [4:0]           settle;
+  logic [NUM_BANKS-1:0] cmd_busy_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_request <= 1'b0;
+      table_inval_request <= 1'b0;
+      flush_busy <= 1'b0;
+      table_inval_busy <= 1'b0;
+      settle <= '0;
+      cmd_busy_seen <= '0;
+    end else begin
+      flush_request <= write_access && (cfg_addr == REG_COMMAND) && cfg_wdata[0];
+      table_inval_request <= write_access && (cfg_addr == REG_COMMAND) && cfg_wdata[1];
+      cmd_busy_seen <= bank_cmd_busy;
+      if (flush_request || table_inval_request) begin
+        settle <= 5'(SETTLE);
+      end else if (settle != '0) begin
+        settle <= settle - 5'd1;
+      end
+      if (flush_request) begin
+        flush_busy <= 1'b1;
+      end else if ((settle == '0) && (cmd_busy_seen == '0)) begin
+        flush_busy <= 1'b0;
+      end
+      if (table_inval_request) begin
+        table_inval_busy <= 1'b1;
+      end else if ((settle == '0) && (cmd_busy_seen == '0)) begin
+        table_inval_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ERROR COUNTERS
+  logic [NUM_BANKS-1:0] corrected_seen;
+  logic [NUM_BANKS-1:0] uncorrectable_seen;
+  logic                 dma_error_seen;
+  logic [3:0]           corrected_events;
+  logic [3:0]           uncorrectable_events;
+  logic [31:0]          err_corrected;
+  logic [31:0]          err_uncorrectable;
+  logic [31:0]          err_dma;
+  logic [32:0]          corrected_sum;
+  logic [32:0]          uncorrectable_sum;
+
+  always_comb begin
+    corrected_events = '0;
+    uncorrectable_events = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      corrected_events = corrected_events + 4'(corrected_seen[b]);
+      uncorrectable_events = uncorrectable_events + 4'(uncorrectable_seen[b]);
+    end
+  end
+
+  assign corrected_sum = {1'b0, err_corrected} + 33'(corrected_events);
+  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 33'(uncorrectable_events);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_seen <= '0;
+      uncorrectable_seen <= '0;
+      dma_error_seen <= 1'b0;
+      err_corrected <= '0;
+      err_uncorrectable <= '0;
+      err_dma <= '0;
+    end else begin
+      corrected_seen <= bank_err_corrected;
+      uncorrectable_seen <= bank_err_uncorrectable;
+      dma_error_seen <= dma_error_beat;
+      if (write_access && (cfg_addr == REG_ERR_CORRECTED)) begin
+        err_corrected <= '0;
+      end else begin
+        err_corrected <= corrected_sum[32] ? '1 : corrected_sum[31:0];
+      end
+      if (write_access && (cfg_addr == REG_ERR_UNCORRECTABLE)) begin
+        err_uncorrectable <= '0;
+      end else begin
+        err_uncorrectable <= uncorrectable_sum[32] ? '1 : uncorrectable_sum[31:0];
+      end
+      if (write_access && (cfg_addr == REG_ERR_DMA)) begin
+        err_dma <= '0;
+      end else if (dma_error_seen && (err_dma != '1)) begin
+        err_dma <= err_dma + 32'd1;
+      end
+    end
+  end
+
+  // READ DATA
+  // The holding register has no reset, so an access executed before a core reset still completes
+  // with the value it read.
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (cfg_addr)
+      REG_ID: read_value = ID_VALUE;
+      REG_STATUS: read_value = {20'd0, 4'(NUM_BANKS), 4'd0, inj_armed, table_inval_busy, flush_busy, banks_ready};
+      REG_CONTROL: read_value = {31'd0, gating_enable};
+      REG_TABLE_BASE_LO: read_value = {table_base_low, 12'd0};
+      REG_TABLE_BASE_HI: read_value = {12'd0, table_base_high};
+      REG_ERR_CORRECTED: read_value = err_corrected;
+      REG_ERR_UNCORRECTABLE: read_value = err_uncorrectable;
+      REG_ERR_DMA: read_value = err_dma;
+      REG_INJECT: read_value = {23'd0, inj_armed, 2'd0, inj_double, inj_array, inj_bank};
+      REG_INJECT_BITS: read_value = {6'd0, inj_bit1, 6'd0, inj_bit0};
+      default: read_value = '0;
+    endcase
+    for (int t = 0; t < 4; t++) begin
+      if (cfg_addr == REG_BASE0 + 8'(t)) begin
+        read_value = {4'd0, base[t]};
+      end
+      if (cfg_addr == REG_STRIDE0 + 8'(t)) begin
+        read_value = {28'd0, stride[t]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      core_rdata <= read_value;
+    end
+  end
+
+endmodule

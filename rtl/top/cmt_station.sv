@@ -1,0 +1,274 @@
+// Station of one bank row on the spine.
+module cmt_station
+  import cmt_pkg::*;
+#(
+  parameter int ROW = 0,
+  parameter int REQ_W = 179,
+  parameter int WB_W = 3 + LINE_ADDR_W + BEAT_W + 2,  // bank, address, data, last, poison
+  parameter int WB_FIFO_BEATS = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // REQUEST BUSES
+  input  logic [NUM_PORTS-1:0]                  dispatch_valid,
+  input  logic [NUM_PORTS-1:0][2:0]             dispatch_bank,
+  input  logic [NUM_PORTS-1:0][REQ_W-1:0]       dispatch_payload,
+  output logic [1:0][NUM_PORTS-1:0]             station_credit_return,
+  output logic [1:0]                            holds,
+
+  // BANK REQUEST PINS (0 WEST, 1 EAST)
+  output logic [1:0]                            bank_req_valid,
+  output logic [1:0][1:0]                       bank_req_port,
+  output logic [1:0][REQ_W-1:0]                 bank_req_payload,
+  input  logic [1:0]                            bank_issue_credit,
+  output logic                                  bank_rst_n,
+
+  // READ DATA BROADCAST
+  input  logic                                  rdata_in_valid,
+  input  logic [DMA_TAG_W-1:0]                  rdata_in_tag,
+  input  logic [BEAT_W-1:0]                     rdata_in_data,
+  input  logic                                  rdata_in_last,
+  input  logic                                  rdata_in_error,
+  output logic                                  rdata_out_valid,
+  output logic [1:0]                            bank_rdata_valid,
+  output logic [DMA_TAG_W-1:0]                  rdata_tag,
+  output logic [BEAT_W-1:0]                     rdata_data,
+  output logic                                  rdata_last,
+  output logic                                  rdata_error,
+
+  // WRITE-BACK CHAINS (ONE PER COLUMN)
+  input  logic [1:0]                            bank_wb_valid,
+  input  logic [1:0][LINE_ADDR_W-1:0]           bank_wb_addr,
+  input  logic [1:0][BEAT_W-1:0]                bank_wb_data,
+  input  logic [1:0]                            bank_wb_last,
+  input  logic [1:0]                            bank_wb_poison,
+  output logic [1:0]                            bank_wb_allow,
+  input  logic [1:0]                            chain_in_valid,
+  input  logic [1:0][WB_W-1:0]                  chain_in_beat,
+  output logic [1:0]                            chain_out_valid,
+  output logic [1:0][WB_W-1:0]                  chain_out_beat,
+  input  logic [1:0]                            wb_credit_return,
+  input  logic [1:0]                            token_in,
+  output logic [1:0]                            token_out
+);
+
+  // BANK RESET
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // REQUEST SIDE PER BANK
+  for (genvar side = 0; side < 2; side++) begin : g_bank
+    localparam logic [2:0] BANK = 3'(2 * ROW + side);
+
+    logic [NUM_PORTS-1:0]        queue_push;
+    logic [NUM_PORTS-1:0]        queue_pop;
+    logic [NUM_PORTS-1:0]        queue_nonempty;
+    logic [NUM_PORTS-1:0][1:0]   queue_valid;
+    logic [NUM_PORTS-1:0]        queue_write_ptr;
+    logic [NUM_PORTS-1:0]        queue_read_ptr;
+    logic [NUM_PORTS-1:0][REQ_W-1:0] queue_head;
+    logic [REQ_W-1:0]            queue_entry [NUM_PORTS][2];
+    logic [2:0]                  issue_credits;
+    logic [NUM_PORTS-1:0]        grant;
+    logic                        granted;
+    logic [REQ_W-1:0]            granted_payload;
+    logic [1:0]                  granted_port;
+
+    // QUEUES, STATION_QUEUE ENTRIES PER PORT
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign queue_push[p] = dispatch_valid[p] && (dispatch_bank[p] == BANK);
+      assign queue_nonempty[p] = queue_valid[p][queue_read_ptr[p]];
+      assign queue_head[p] = queue_entry[p][queue_read_ptr[p]];
+      assign queue_pop[p] = grant[p];
+
+      always_ff @(posedge clk) begin
+        if (queue_push[p]) begin
+          queue_entry[p][queue_write_ptr[p]] <= dispatch_payload[p];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          queue_valid[p] <= 2'b00;
+          queue_write_ptr[p] <= 1'b0;
+          queue_read_ptr[p] <= 1'b0;
+        end else begin
+          if (queue_push[p]) begin
+            queue_valid[p][queue_write_ptr[p]] <= 1'b1;
+            queue_write_ptr[p] <= !queue_write_ptr[p];
+          end
+          if (queue_pop[p]) begin
+            queue_valid[p][queue_read_ptr[p]] <= 1'b0;
+            queue_read_ptr[p] <= !queue_read_ptr[p];
+          end
+        end
+      end
+    end
+
+    // ARBITER
+    cmt_rr_arbiter #(
+      .N(NUM_PORTS)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(queue_nonempty & {NUM_PORTS{issue_credits != 3'd0}}),
+      .advance(1'b1),
+      .grant(grant)
+    );
+
+    assign granted = (grant != '0);
+
+    always_comb begin
+      granted_payload = '0;
+      granted_port = 2'd0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (grant[p]) begin
+          granted_payload = granted_payload | queue_head[p];
+          granted_port = granted_port | 2'(p);
+        end
+      end
+    end
+
+    // ISSUE CREDITS, BANK_QUEUE PER BANK
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_credits <= 3'(BANK_QUEUE);
+      end else begin
+        issue_credits <= issue_credits - 3'(granted) + 3'(bank_issue_credit[side]);
+      end
+    end
+
+    // BANK PIN REGISTERS
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_req_valid[side] <= 1'b0;
+        station_credit_return[side] <= '0;
+        holds[side] <= 1'b0;
+      end else begin
+        bank_req_valid[side] <= granted;
+        station_credit_return[side] <= grant;
+        holds[side] <= (queue_valid != '0) || bank_req_valid[side];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_nonempty != '0) begin
+        bank_req_port[side] <= granted_port;
+        bank_req_payload[side] <= granted_payload;
+      end
+    end
+  end
+
+  // READ DATA STAGE
+  // Beats for this row's banks stop here, beats for rows further south go on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_rdata_valid <= 2'b00;
+      rdata_out_valid <= 1'b0;
+    end else begin
+      bank_rdata_valid[0] <= rdata_in_valid && (rdata_in_tag[6:4] == 3'(2 * ROW));
+      bank_rdata_valid[1] <= rdata_in_valid && (rdata_in_tag[6:4] == 3'(2 * ROW + 1));
+      rdata_out_valid <= rdata_in_valid && (ROW != 0) && (rdata_in_tag[6:5] != 2'(ROW));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdata_in_valid) begin
+      rdata_tag <= rdata_in_tag;
+      rdata_data <= rdata_in_data;
+      rdata_last <= rdata_in_last;
+      rdata_error <= rdata_in_error;
+    end
+  end
+
+  // WRITE-BACK CHAIN STAGES
+  for (genvar side = 0; side < 2; side++) begin : g_column
+    localparam logic [2:0] BANK = 3'(2 * ROW + side);
+    localparam int COUNT_W = $clog2(WB_FIFO_BEATS + 1);
+    localparam int DWELL = 8;   // cycles of unused allow before the token moves on
+    localparam int SETTLE = 6;  // cycles for beats already decided in the bank to arrive
+
+    typedef enum logic [1:0] {
+      TOKEN_IDLE,
+      TOKEN_ACTIVE,
+      TOKEN_DRAIN
+    } token_state_t;
+
+    token_state_t state;
+    token_state_t state_next;
+    logic [COUNT_W-1:0] outstanding;
+    logic [COUNT_W-1:0] outstanding_next;
+    logic [3:0]         timer;
+    logic               local_valid;
+    logic               pass_token;
+
+    assign local_valid = bank_wb_valid[side];
+    assign outstanding_next = outstanding + COUNT_W'(local_valid) - COUNT_W'(wb_credit_return[side] && (outstanding != '0));
+    assign pass_token = (state == TOKEN_DRAIN) && (timer >= 4'(SETTLE)) && (outstanding == '0);
+
+    // Only the token holder of a column sends, and the token moves on only after its beats have left
+    // the north buffer, so the chain never carries two banks' beats into one stage.
+    always_comb begin
+      state_next = state;
+      case (state)
+        TOKEN_IDLE: begin
+          if (token_in[side]) begin
+            state_next = TOKEN_ACTIVE;
+          end
+        end
+        TOKEN_ACTIVE: begin
+          if (timer >= 4'(DWELL)) begin
+            state_next = TOKEN_DRAIN;
+          end
+        end
+        default: begin
+          if (pass_token) begin
+            state_next = TOKEN_IDLE;
+          end
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= (ROW == 0) ? TOKEN_ACTIVE : TOKEN_IDLE;
+        outstanding <= '0;
+        timer <= '0;
+        token_out[side] <= 1'b0;
+        bank_wb_allow[side] <= 1'b0;
+      end else begin
+        state <= state_next;
+        outstanding <= outstanding_next;
+        token_out[side] <= pass_token;
+        bank_wb_allow[side] <= (state_next == TOKEN_ACTIVE) && (outstanding_next <= COUNT_W'(WB_FIFO_BEATS - 4));
+        if (state_next != state) begin
+          timer <= '0;
+        end else if (local_valid) begin
+          timer <= '0;
+        end else if ((state == TOKEN_DRAIN) || bank_wb_allow[side]) begin
+          timer <= (timer == 4'hF) ? timer : timer + 4'd1;
+        end
+      end
+    end
+
+    // CHAIN REGISTER
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_out_valid[side] <= 1'b0;
+      end else begin
+        chain_out_valid[side] <= local_valid || chain_in_valid[side];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (local_valid) begin
+        chain_out_beat[side] <= {BANK, bank_wb_addr[side], bank_wb_data[side], bank_wb_last[side], bank_wb_poison[side]};
+      end else if (chain_in_valid[side]) begin
+        chain_out_beat[side] <= chain_in_beat[side];
+      end
+    end
+  end
+
+endmodule
