@@ -1,0 +1,1486 @@
+`timescale 1ns / 1ps
+
+module cmt_tb;
+  import cmt_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 8;
+  localparam int PAGE0 = 'h1000;          // first context page of the working sets
+  localparam longint CYCLE_LIMIT = 100000;
+  localparam longint HANG_CYCLES = 20000;
+
+  // CLOCKS AND RESETS
+  real core_half_ns = 0.357;
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+
+  always #(core_half_ns) clk_core = ~clk_core;
+
+  initial begin
+    #0.9;
+    forever #2.0 clk_cfg = ~clk_cfg;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // DUT SIGNALS
+  logic         req_valid [NUM_PORTS];
+  logic         req_ready [NUM_PORTS];
+  logic [5:0]   req_id [NUM_PORTS];
+  logic [1:0]   req_type [NUM_PORTS];
+  logic [23:0]  req_index [NUM_PORTS];
+  logic [3:0]   req_line [NUM_PORTS];
+  logic         req_write [NUM_PORTS];
+  logic [1:0]   req_word [NUM_PORTS];
+  logic [127:0] req_wdata [NUM_PORTS];
+  logic [15:0]  req_wbe [NUM_PORTS];
+  logic         rsp_valid [NUM_PORTS];
+  logic [5:0]   rsp_id [NUM_PORTS];
+  logic [255:0] rsp_data [NUM_PORTS];
+  logic         rsp_last [NUM_PORTS];
+  logic         rsp_poison [NUM_PORTS];
+  logic         rsp_credit [NUM_PORTS];
+
+  logic         dma_rd_valid;
+  logic         dma_rd_ready;
+  logic [51:0]  dma_rd_addr;
+  logic         dma_rd_len;
+  logic [6:0]   dma_rd_tag;
+  logic         dma_rdata_valid;
+  logic         dma_rdata_ready;
+  logic [255:0] dma_rdata;
+  logic [6:0]   dma_rdata_tag;
+  logic         dma_rdata_last;
+  logic         dma_rdata_error;
+  logic         dma_wr_valid;
+  logic         dma_wr_ready;
+  logic [51:0]  dma_wr_addr;
+  logic [255:0] dma_wr_data;
+  logic         dma_wr_last;
+  logic         dma_wr_poison;
+
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // DUT
+  cmt_top dut (
+    .clk_core            (clk_core),
+    .clk_cfg             (clk_cfg),
+    .rst_core_n          (rst_core_n),
+    .rst_cfg_n           (rst_cfg_n),
+    .rq_snd_req_valid    (req_valid[0]),
+    .rq_snd_req_ready    (req_ready[0]),
+    .rq_snd_req_id       (req_id[0]),
+    .rq_snd_req_type     (req_type[0]),
+    .rq_snd_req_index    (req_index[0]),
+    .rq_snd_req_line     (req_line[0]),
+    .rq_snd_req_write    (req_write[0]),
+    .rq_snd_req_word     (req_word[0]),
+    .rq_snd_req_wdata    (req_wdata[0]),
+    .rq_snd_req_wbe      (req_wbe[0]),
+    .rq_snd_rsp_valid    (rsp_valid[0]),
+    .rq_snd_rsp_id       (rsp_id[0]),
+    .rq_snd_rsp_data     (rsp_data[0]),
+    .rq_snd_rsp_last     (rsp_last[0]),
+    .rq_snd_rsp_poison   (rsp_poison[0]),
+    .rq_snd_rsp_credit   (rsp_credit[0]),
+    .rq_rcv_req_valid    (req_valid[1]),
+    .rq_rcv_req_ready    (req_ready[1]),
+    .rq_rcv_req_id       (req_id[1]),
+    .rq_rcv_req_type     (req_type[1]),
+    .rq_rcv_req_index    (req_index[1]),
+    .rq_rcv_req_line     (req_line[1]),
+    .rq_rcv_req_write    (req_write[1]),
+    .rq_rcv_req_word     (req_word[1]),
+    .rq_rcv_req_wdata    (req_wdata[1]),
+    .rq_rcv_req_wbe      (req_wbe[1]),
+    .rq_rcv_rsp_valid    (rsp_valid[1]),
+    .rq_rcv_rsp_id       (rsp_id[1]),
+    .rq_rcv_rsp_data     (rsp_data[1]),
+    .rq_rcv_rsp_last     (rsp_last[1]),
+    .rq_rcv_rsp_poison   (rsp_poison[1]),
+    .rq_rcv_rsp_credit   (rsp_credit[1]),
+    .rq_cpl_req_valid    (req_valid[2]),
+    .rq_cpl_req_ready    (req_ready[2]),
+    .rq_cpl_req_id       (req_id[2]),
+    .rq_cpl_req_type     (req_type[2]),
+    .rq_cpl_req_index    (req_index[2]),
+    .rq_cpl_req_line     (req_line[2]),
+    .rq_cpl_req_write    (req_write[2]),
+    .rq_cpl_req_word     (req_word[2]),
+    .rq_cpl_req_wdata    (req_wdata[2]),
+    .rq_cpl_req_wbe      (req_wbe[2]),
+    .rq_cpl_rsp_valid    (rsp_valid[2]),
+    .rq_cpl_rsp_id       (rsp_id[2]),
+    .rq_cpl_rsp_data     (rsp_data[2]),
+    .rq_cpl_rsp_last     (rsp_last[2]),
+    .rq_cpl_rsp_poison   (rsp_poison[2]),
+    .rq_cpl_rsp_credit   (rsp_credit[2]),
+    .rq_key_req_valid    (req_valid[3]),
+    .rq_key_req_ready    (req_ready[3]),
+    .rq_key_req_id       (req_id[3]),
+    .rq_key_req_type     (req_type[3]),
+    .rq_key_req_index    (req_index[3]),
+    .rq_key_req_line     (req_line[3]),
+    .rq_key_req_write    (req_write[3]),
+    .rq_key_req_word     (req_word[3]),
+    .rq_key_req_wdata    (req_wdata[3]),
+    .rq_key_req_wbe      (req_wbe[3]),
+    .rq_key_rsp_valid    (rsp_valid[3]),
+    .rq_key_rsp_id       (rsp_id[3]),
+    .rq_key_rsp_data     (rsp_data[3]),
+    .rq_key_rsp_last     (rsp_last[3]),
+    .rq_key_rsp_poison   (rsp_poison[3]),
+    .rq_key_rsp_credit   (rsp_credit[3]),
+    .dma_rd_valid        (dma_rd_valid),
+    .dma_rd_ready        (dma_rd_ready),
+    .dma_rd_addr         (dma_rd_addr),
+    .dma_rd_len          (dma_rd_len),
+    .dma_rd_tag          (dma_rd_tag),
+    .dma_rdata_valid     (dma_rdata_valid),
+    .dma_rdata_ready     (dma_rdata_ready),
+    .dma_rdata           (dma_rdata),
+    .dma_rdata_tag       (dma_rdata_tag),
+    .dma_rdata_last      (dma_rdata_last),
+    .dma_rdata_error     (dma_rdata_error),
+    .dma_wr_valid        (dma_wr_valid),
+    .dma_wr_ready        (dma_wr_ready),
+    .dma_wr_addr         (dma_wr_addr),
+    .dma_wr_data         (dma_wr_data),
+    .dma_wr_last         (dma_wr_last),
+    .dma_wr_poison       (dma_wr_poison),
+    .cfg_req             (cfg_req),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
+    .scan_en             (1'b0),
+    .scan_mode           (1'b0),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // AGENTS
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    cmt_tb_requester #(.PORT(p)) u_requester (
+      .clk        (clk_core),
+      .req_valid  (req_valid[p]),
+      .req_ready  (req_ready[p]),
+      .req_id     (req_id[p]),
+      .req_type   (req_type[p]),
+      .req_index  (req_index[p]),
+      .req_line   (req_line[p]),
+      .req_write  (req_write[p]),
+      .req_word   (req_word[p]),
+      .req_wdata  (req_wdata[p]),
+      .req_wbe    (req_wbe[p]),
+      .rsp_valid  (rsp_valid[p]),
+      .rsp_id     (rsp_id[p]),
+      .rsp_data   (rsp_data[p]),
+      .rsp_last   (rsp_last[p]),
+      .rsp_poison (rsp_poison[p]),
+      .rsp_credit (rsp_credit[p])
+    );
+  end
+
+  cmt_tb_host u_host (
+    .clk             (clk_core),
+    .dma_rd_valid    (dma_rd_valid),
+    .dma_rd_ready    (dma_rd_ready),
+    .dma_rd_addr     (dma_rd_addr),
+    .dma_rd_len      (dma_rd_len),
+    .dma_rd_tag      (dma_rd_tag),
+    .dma_rdata_valid (dma_rdata_valid),
+    .dma_rdata_ready (dma_rdata_ready),
+    .dma_rdata       (dma_rdata),
+    .dma_rdata_tag   (dma_rdata_tag),
+    .dma_rdata_last  (dma_rdata_last),
+    .dma_rdata_error (dma_rdata_error),
+    .dma_wr_valid    (dma_wr_valid),
+    .dma_wr_ready    (dma_wr_ready),
+    .dma_wr_addr     (dma_wr_addr),
+    .dma_wr_data     (dma_wr_data),
+    .dma_wr_last     (dma_wr_last),
+    .dma_wr_poison   (dma_wr_poison)
+  );
+
+  cmt_tb_cfg_master u_cfg (
+    .clk       (clk_cfg),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // WATCHDOG
+  longint quiet_since = 0;
+
+  always @(posedge clk_core) begin
+    int open;
+    open = 0;
+    for (int p = 0; p < NUM_PORTS; p++) open += outstanding[p];
+    if (cycle > CYCLE_LIMIT) begin
+      $display("BENCH FAIL watchdog: run longer than %0d cycles", CYCLE_LIMIT);
+      $fatal(1, "watchdog");
+    end
+    if (open == 0 || core_reset) quiet_since = cycle;
+    else if (cycle - quiet_since > HANG_CYCLES && cycle - last_response_cycle > HANG_CYCLES) begin
+      $display("BENCH FAIL watchdog: %0d requests open and no response for %0d cycles", open, HANG_CYCLES);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // HELPERS
+  int test_seed = 1;
+  bit status_seen_busy = 0;
+
+  function automatic bit [21:0] page_for(int bank, int n);
+    return 22'(PAGE0 + NUM_BANKS * n + bank);
+  endfunction
+
+  function automatic bit [27:0] line_of(bit [21:0] page, int set);
+    return {page, 6'(set)};
+  endfunction
+
+  function automatic request_t addressed(bit [27:0] line_addr);
+    request_t request;
+    int first;
+    bit [23:0] index;
+    bit [3:0] line;
+    request = '{check: CHECK_EXACT, default: 0};
+    first = $urandom_range(3);
+    for (int k = 0; k < 5; k++) begin
+      int kind;
+      kind = k < 4 ? (first + k) % 4 : 0;
+      if (model.encode(2'(kind), line_addr, index, line)) begin
+        request.kind = 2'(kind);
+        request.index = index;
+        request.line = line;
+        return request;
+      end
+    end
+    fail($sformatf("no request type reaches context line %h", line_addr));
+    return request;
+  endfunction
+
+  function automatic request_t read_request(bit [27:0] line_addr, check_t check = CHECK_EXACT);
+    request_t request;
+    request = addressed(line_addr);
+    request.check = check;
+    return request;
+  endfunction
+
+  function automatic request_t write_request(bit [27:0] line_addr, int word, bit [127:0] data, bit [15:0] wbe,
+                                             check_t check = CHECK_EXACT);
+    request_t request;
+    request = addressed(line_addr);
+    request.write = 1;
+    request.word = 2'(word);
+    request.wdata = data;
+    request.wbe = wbe;
+    request.check = check;
+    return request;
+  endfunction
+
+  function automatic bit [127:0] random_data();
+    return {32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic request_t random_request(bit [27:0] line_addr, int write_percent);
+    bit [15:0] wbe;
+    if ($urandom_range(99) >= write_percent) return read_request(line_addr);
+    wbe = $urandom_range(1) ? 16'hFFFF : 16'($urandom);
+    return write_request(line_addr, $urandom_range(3), random_data(), wbe);
+  endfunction
+
+  function automatic int send(int port, request_t request);
+    request.ticket = next_ticket++;
+    results[request.ticket] = '{default: 0};
+    results[request.ticket].port = port;
+    results[request.ticket].write = request.write;
+    req_queue[port].push_back(request);
+    return request.ticket;
+  endfunction
+
+  task automatic wait_ticket(int ticket);
+    longint start;
+    start = cycle;
+    while (!results[ticket].done) begin
+      @(posedge clk_core);
+      if (cycle - start > HANG_CYCLES) begin
+        fail($sformatf("request %0d of port %0d %s after %0d cycles", ticket, results[ticket].port,
+                       results[ticket].accepted ? "not answered" : "not accepted", HANG_CYCLES));
+        return;
+      end
+    end
+  endtask
+
+  // Sends one request and waits for its answer.
+  task automatic do_request(int port, request_t request, output int ticket);
+    ticket = send(port, request);
+    wait_ticket(ticket);
+  endtask
+
+  task automatic read_now(int port, bit [27:0] line_addr, check_t check = CHECK_EXACT);
+    int ticket;
+    do_request(port, read_request(line_addr, check), ticket);
+  endtask
+
+  task automatic write_now(int port, bit [27:0] line_addr, int word, bit [127:0] data, bit [15:0] wbe,
+                           check_t check = CHECK_EXACT);
+    int ticket;
+    do_request(port, write_request(line_addr, word, data, wbe, check), ticket);
+  endtask
+
+  function automatic bit traffic_open();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (req_queue[p].size() > 0 || outstanding[p] > 0 || req_valid[p]) return 1;
+    return 0;
+  endfunction
+
+  // Waits until requests, answers and DMA have been quiet for a while.
+  task automatic wait_idle(int quiet = 40);
+    int calm;
+    calm = 0;
+    while (calm < quiet) begin
+      @(posedge clk_core);
+      if (traffic_open() || host_busy || dma_rd_valid || dma_wr_valid) calm = 0;
+      else calm++;
+    end
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    u_cfg.read(address, data);
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    u_cfg.write(address, data);
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what = "");
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data != expected) fail($sformatf("register %h %s reads %h, expected %h", address, what, data, expected));
+  endtask
+
+  task automatic wait_status_clear(int bit_index);
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    status_seen_busy = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index]) status_seen_busy = 1;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("STATUS bit %0d stays set", bit_index));
+        return;
+      end
+    end while (status[bit_index]);
+  endtask
+
+  task automatic flush();
+    reg_write(REG_COMMAND, 32'h1);
+    wait_status_clear(1);
+  endtask
+
+  task automatic table_invalidate();
+    reg_write(REG_COMMAND, 32'h2);
+    wait_status_clear(2);
+  endtask
+
+  task automatic check_host_copy();
+    string message;
+    message = model.check_host();
+    if (message != "") fail(message);
+  endtask
+
+  task automatic counter_delta(bit [7:0] address, ref bit [31:0] last, input int low, input int high, input string what);
+    bit [31:0] now;
+    reg_read(address, now);
+    if (now - last < low || now - last > high)
+      fail($sformatf("%s: counter %h rose by %0d, expected %0d to %0d", what, address, now - last, low, high));
+    last = now;
+  endtask
+
+  task automatic set_traffic_style(int gap, int credit_min, int credit_max);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      valid_gap_percent[p] = gap;
+      credit_delay_min[p] = credit_min;
+      credit_delay_max[p] = credit_max;
+    end
+  endtask
+
+  task automatic clear_queues();
+    for (int p = 0; p < NUM_PORTS; p++) req_queue[p].delete();
+  endtask
+
+  // RESET SEQUENCES
+  task automatic wait_ports_ready(longint released);
+    int waited;
+    waited = 0;
+    while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3])) begin
+      @(posedge clk_core);
+      if (++waited > 5000) begin
+        fail("requester ports not ready after reset");
+        return;
+      end
+    end
+    if (cycle - released < 128) fail($sformatf("ports ready %0d cycles after reset, before the sweep", cycle - released));
+  endtask
+
+  task automatic assert_core_reset();
+    rst_core_n = 0;
+    core_reset = 1;
+    model.core_reset();
+  endtask
+
+  task automatic release_core_reset(output longint released);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    core_reset = 0;
+    released = cycle;
+  endtask
+
+  task automatic program_registers();
+    reg_write(REG_BASE0 + 0, 28'h0);
+    reg_write(REG_BASE0 + 1, 28'h2000);
+    reg_write(REG_BASE0 + 2, 28'h4001);
+    reg_write(REG_BASE0 + 3, 28'h3_0000);
+    reg_write(REG_STRIDE0 + 0, 6);
+    reg_write(REG_STRIDE0 + 1, 7);
+    reg_write(REG_STRIDE0 + 2, 8);
+    reg_write(REG_STRIDE0 + 3, 10);
+    reg_write(REG_TABLE_LO, TABLE_HOST[31:0]);
+    reg_write(REG_TABLE_HI, 32'(TABLE_HOST[51:32]));
+  endtask
+
+  task automatic start_bench();
+    longint released;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    core_reset = 1;
+    cfg_reset = 1;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1;
+    cfg_reset = 0;
+    release_core_reset(released);
+    wait_ports_ready(released);
+    program_registers();
+  endtask
+
+  // Lines of the given pages of every listed bank, in the given sets.
+  function automatic void working_set(ref bit [27:0] lines[$], input int banks[$], input int pages[$], input int sets[$]);
+    foreach (banks[b]) foreach (pages[n]) foreach (sets[s]) lines.push_back(line_of(page_for(banks[b], pages[n]), sets[s]));
+  endfunction
+
+  task automatic random_burst(bit [27:0] lines[$], int per_port, int write_percent);
+    for (int i = 0; i < per_port; i++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        void'(send(p, random_request(lines[$urandom_range(lines.size() - 1)], write_percent)));
+  endtask
+
+  // Reads every line once, so every open outcome is settled.
+  task automatic read_back(bit [27:0] lines[$]);
+    foreach (lines[k]) void'(send(k % NUM_PORTS, read_request(lines[k])));
+    wait_idle();
+  endtask
+
+  // TESTS
+  function automatic int read_lines_total();
+    int total;
+    total = 0;
+    for (int p = 0; p < NUM_PORTS; p++) total += int'(read_lines_done[p]);
+    return total;
+  endfunction
+
+  function automatic bit [51:0] host_address(bit [27:0] line_addr);
+    bit [45:0] host_line;
+    void'(model.translate(line_addr, host_line));
+    return {host_line, 6'b0};
+  endfunction
+
+  function automatic bit [51:0] entry_address(bit [21:0] page);
+    return model.table_base() + {27'b0, page, 3'b0};
+  endfunction
+
+  function automatic bit [31:0] inject_word(int bank, int array_select, bit double_flip);
+    return 32'h100 | (32'(double_flip) << 5) | (32'(array_select) << 3) | 32'(bank);
+  endfunction
+
+  task automatic arm_injection(int bank, int array_select, int first_bit, int second_bit, bit double_flip);
+    bit [31:0] status;
+    reg_write(REG_INJECT_BITS, (32'(second_bit) << 16) | 32'(first_bit));
+    reg_write(REG_INJECT, inject_word(bank, array_select, double_flip));
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS shows no injection pending after arming");
+  endtask
+
+  task automatic injection_done(int bank, int array_select, bit double_flip);
+    wait_status_clear(3);
+    reg_expect(REG_INJECT, inject_word(bank, array_select, double_flip) & 32'hFF, "after the flip");
+    model.write_register(REG_INJECT, inject_word(bank, array_select, double_flip) & 32'hFF);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    bit [27:0] lines[NUM_PORTS][$];
+    int window;
+    int first;
+    int last;
+    real rate;
+    real spread_rate;
+    int port_first[NUM_PORTS];
+    longint window_start;
+    set_traffic_style(0, 0, 0);
+
+    // Every port reads the eight banks in turn from its own starting bank, so the ports meet
+    // different banks and every bank runs at half its read rate.
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 16; i++) lines[p].push_back(line_of(page_for((i + 2 * p) % NUM_BANKS, p), i / 8));
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < lines[p].size(); i++) void'(send(p, read_request(lines[p][i])));
+    wait_idle();
+
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 1100; i++) void'(send(p, read_request(lines[p][i % 16])));
+    idle(300);
+    window = 1500;
+    window_start = cycle;
+    first = read_lines_total();
+    for (int p = 0; p < NUM_PORTS; p++) port_first[p] = int'(read_lines_done[p]);
+    idle(window);
+    last = read_lines_total();
+    rate = real'(last - first) / real'(window);
+    for (int p = 0; p < NUM_PORTS; p++)
+      $display("workload: port %0d %0.3f lines per cycle", p, real'(int'(read_lines_done[p]) - port_first[p]) / real'(window));
+    begin
+      longint total;
+      int count;
+      total = 0;
+      count = 0;
+      foreach (results[t]) begin
+        if (results[t].done && results[t].accept_cycle >= window_start && results[t].accept_cycle < window_start + window) begin
+          total += results[t].rsp_cycle - results[t].accept_cycle;
+          count++;
+        end
+      end
+      if (count > 0) $display("workload: %0.1f cycles from handshake to first beat under load", real'(total) / real'(count));
+    end
+    wait_idle();
+
+    // every port reading lines of any bank
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 700; i++) void'(send(p, read_request(lines[$urandom_range(NUM_PORTS - 1)][$urandom_range(15)])));
+    idle(200);
+    first = read_lines_total();
+    idle(1000);
+    last = read_lines_total();
+    spread_rate = real'(last - first) / 1000.0;
+    wait_idle();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    idle(1500);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    $display("FIGURE random_bank_lines_per_cycle %0.2f", spread_rate);
+    $display("FIGURE lines_per_cycle %0.2f", rate);
+    if (rate < 1.995) fail($sformatf("%0.3f lines per cycle with all ports streaming hits, below 2.0", rate));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int low;
+    int high;
+    int latency;
+    int ticket;
+    int port;
+    int bank;
+    int miss_worst;
+    bit [51:0] address;
+    set_traffic_style(0, 0, 0);
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int s = 0; s < 4; s++) void'(send(b % NUM_PORTS, read_request(line_of(page_for(b, 0), s))));
+      void'(send(b % NUM_PORTS, read_request(line_of(page_for(b, 1), 0))));
+    end
+    wait_idle();
+
+    // first hit after an idle gap, every port and bank
+    low = 1000;
+    high = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        idle(60);
+        do_request(p, read_request(line_of(page_for(b, 0), (p + b) % 4)), ticket);
+        latency = int'(results[ticket].rsp_cycle - results[ticket].accept_cycle);
+        if (latency < low) low = latency;
+        if (latency > high) high = latency;
+      end
+    end
+
+    // single hits separated by idle gaps
+    for (int i = 0; i < 120; i++) begin
+      idle($urandom_range(80, 4));
+      port = $urandom_range(NUM_PORTS - 1);
+      bank = $urandom_range(NUM_BANKS - 1);
+      do_request(port, read_request(line_of(page_for(bank, 0), $urandom_range(3))), ticket);
+      latency = int'(results[ticket].rsp_cycle - results[ticket].accept_cycle);
+      if (latency < low) low = latency;
+      if (latency > high) high = latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", high);
+    $display("FIGURE hit_latency_spread_cycles %0d", high - low);
+
+    // line miss whose translation is cached
+    miss_worst = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      idle(60);
+      do_request(b % NUM_PORTS, read_request(line_of(page_for(b, 1), 1 + b)), ticket);
+      address = host_address(line_of(page_for(b, 1), 1 + b));
+      if (!host_rd_first_valid.exists(address)) fail($sformatf("no line read seen for bank %0d", b));
+      else begin
+        latency = int'(host_rd_first_valid[address] - results[ticket].accept_cycle);
+        if (latency > miss_worst) miss_worst = latency;
+      end
+    end
+    $display("FIGURE miss_issue_cycles %0d", miss_worst);
+
+    if (high > 12) fail($sformatf("hit latency %0d cycles, above the bound of 12", high));
+    if (high != low) fail($sformatf("hit latency varies from %0d to %0d cycles", low, high));
+    if (miss_worst > 11) fail($sformatf("miss issue %0d cycles, above the bound of 11", miss_worst));
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    bit [27:0] lines[$];
+    host_latency_min = 8;
+    host_latency_max = 90;
+    host_rd_ready_percent = 80;
+    host_wr_ready_percent = 70;
+    set_traffic_style(25, 0, 15);
+
+    // Even seeds run a slow host and requesters that take up to 60 cycles to free a line.
+    if (test_seed % 2 == 0) begin
+      host_latency_max = 250;
+      host_rd_ready_percent = 40;
+      host_wr_ready_percent = 30;
+      set_traffic_style(5, 0, 60);
+    end
+
+    // Five pages share each bank and set, and four of their keys share a table set. Even seeds
+    // put the whole set on one line per page, with more writes.
+    if (test_seed % 2 == 1) working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 128, 256, 384}, '{0, 1, 5});
+    else working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 128, 256, 384}, '{7});
+    random_burst(lines, 250, test_seed % 2 == 1 ? 45 : 60);
+    idle(1500);
+    host_wr_stall = 1;
+    idle(400);
+    host_wr_stall = 0;
+    random_burst(lines, 250, test_seed % 2 == 1 ? 45 : 60);
+    wait_idle();
+
+    flush();
+    check_host_copy();
+    set_traffic_style(0, 0, 2);
+    read_back(lines);
+  endtask
+
+  // CORE RESET
+  bit [31:0] side_data = 0;
+  bit side_done = 0;
+  bit side_completed = 0;
+
+  task automatic side_access(bit write, bit [7:0] address, bit [31:0] data);
+    side_done = 0;
+    fork
+      begin
+        u_cfg.access(write, address, data, side_data, side_completed);
+        side_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_side();
+    while (!side_done) @(posedge clk_cfg);
+  endtask
+
+  longint ready_rise [NUM_PORTS] = '{default: 0};
+
+  // first cycle each port is ready after a core reset
+  always @(posedge clk_core) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (core_reset) ready_rise[p] = 0;
+      else if (req_ready[p] && ready_rise[p] == 0) ready_rise[p] = cycle;
+    end
+  end
+
+  // Core reset with traffic, DMA and a register read in flight. The requests queued during the
+  // reset must be accepted in the first cycle their port is ready.
+  task automatic core_reset_in_traffic(bit [27:0] lines[$], int hold_cycles);
+    longint released;
+    int tickets[NUM_PORTS];
+    random_burst(lines, 60, 50);
+    idle(150);
+    side_access(0, REG_BASE0 + 1, 0);
+    @(posedge clk_cfg);
+    @(posedge clk_core);
+    #(core_half_ns * 0.6);
+    clear_queues();
+    assert_core_reset();
+    for (int p = 0; p < NUM_PORTS; p++) tickets[p] = send(p, read_request(line_of(page_for(p, 5), 20 + p)));
+    idle(hold_cycles);
+    release_core_reset(released);
+    wait_ports_ready(released);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      wait_ticket(tickets[p]);
+      if (results[tickets[p]].accept_cycle != ready_rise[p])
+        fail($sformatf("port %0d accepted in cycle %0d, ready since %0d", p, results[tickets[p]].accept_cycle,
+                       ready_rise[p]));
+    end
+    wait_side();
+    if (!side_completed) fail("register read across a core reset did not complete");
+    else if (side_data != 32'h2000 && side_data != 0) fail($sformatf("register read across a core reset gave %h", side_data));
+    program_registers();
+  endtask
+
+  task automatic test_reset_core();
+    bit [27:0] lines[$];
+    longint released;
+    bit [31:0] data;
+    host_latency_min = 30;
+    host_latency_max = 120;
+    set_traffic_style(10, 0, 8);
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2}, '{0, 3});
+
+    $display("reset_core: reset in traffic");
+    core_reset_in_traffic(lines, 12);
+    core_reset_in_traffic(lines, 3);
+
+    // reset before the register access executes
+    $display("reset_core: reset before a register access executes");
+    wait_idle();
+    side_access(0, REG_ID, 0);
+    @(posedge cfg_req);
+    #(1.0);
+    assert_core_reset();
+    idle(20);
+    release_core_reset(released);
+    wait_side();
+    if (!side_completed || side_data != ID_VALUE) fail($sformatf("ID read across a core reset gave %h", side_data));
+    wait_ports_ready(released);
+    side_access(1, REG_BASE0 + 2, 32'h1234);
+    @(posedge cfg_req);
+    #(1.0);
+    assert_core_reset();
+    idle(20);
+    release_core_reset(released);
+    wait_side();
+    wait_ports_ready(released);
+    if (!side_completed) fail("register write across a core reset did not complete");
+    reg_expect(REG_BASE0 + 2, 32'h1234, "written across a core reset");
+
+    // reset after the register read executed
+    $display("reset_core: reset after a register read executed");
+    program_registers();
+    side_access(0, REG_BASE0 + 1, 0);
+    @(posedge cfg_ack);
+    assert_core_reset();
+    idle(20);
+    release_core_reset(released);
+    wait_side();
+    if (!side_completed || side_data != 32'h2000) fail($sformatf("read completed across a core reset gave %h", side_data));
+    wait_ports_ready(released);
+
+    // reset at several points of a read
+    $display("reset_core: reset at several points of a register read");
+    for (int delay = 2; delay < 40; delay += 6) begin
+      reg_write(REG_BASE0 + 1, 28'h2000);
+      side_access(0, REG_BASE0 + 1, 0);
+      @(posedge cfg_req);
+      idle(delay);
+      assert_core_reset();
+      idle(10);
+      release_core_reset(released);
+      wait_side();
+      if (!side_completed || (side_data != 32'h2000 && side_data != 0))
+        fail($sformatf("read with a core reset %0d cycles in gave %h", delay, side_data));
+      wait_ports_ready(released);
+    end
+
+    program_registers();
+    random_burst(lines, 40, 50);
+    wait_idle();
+    flush();
+    check_host_copy();
+  endtask
+
+  // CLK_CFG RESET
+  task automatic test_reset_cfg();
+    bit [27:0] lines[$];
+    bit [31:0] data;
+    longint reset_start;
+    longint reset_end;
+    longint answered;
+    host_latency_min = 10;
+    host_latency_max = 60;
+    set_traffic_style(10, 0, 6);
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1}, '{2, 3});
+
+    for (int round = 0; round < 3; round++) begin
+      random_burst(lines, 50, 40);
+      idle(100);
+      side_access(round == 1 ? 1'b0 : 1'b1, REG_INJECT_BITS, 32'h0123_0045 + round);
+      @(posedge cfg_req);
+      repeat (round) @(posedge clk_cfg);
+      #(1.3);
+      rst_cfg_n = 0;
+      cfg_reset = 1;
+      reset_start = cycle;
+      answered = responses_total;
+      repeat (30) @(posedge clk_cfg);
+      wait_side();
+      if (side_completed) fail("register access completed across a clk_cfg reset");
+      if (cfg_ack) fail("cfg_ack high in clk_cfg reset");
+      @(negedge clk_cfg);
+      rst_cfg_n = 1;
+      cfg_reset = 0;
+      reset_end = cycle;
+      if (traffic_open() && responses_total == answered) fail("core traffic stopped during the clk_cfg reset");
+
+      // access in the first clk_cfg cycle after the release
+      reg_expect(REG_ID, ID_VALUE, "first access after clk_cfg reset");
+      reg_read(REG_INJECT_BITS, data);
+      if (data != 0 && data != 32'h0123_0045 + round && data != model.expected_register(REG_INJECT_BITS))
+        fail($sformatf("INJECT_BITS reads %h after an abandoned write", data));
+      model.write_register(REG_INJECT_BITS, data);
+      for (int k = 0; k < 4; k++) begin
+        reg_expect(REG_BASE0 + k, model.expected_register(REG_BASE0 + k), "after clk_cfg reset");
+        reg_expect(REG_STRIDE0 + k, model.expected_register(REG_STRIDE0 + k), "after clk_cfg reset");
+      end
+      reg_expect(REG_TABLE_LO, model.expected_register(REG_TABLE_LO), "after clk_cfg reset");
+      reg_expect(REG_TABLE_HI, model.expected_register(REG_TABLE_HI), "after clk_cfg reset");
+      reg_write(REG_INJECT_BITS, 0);
+      wait_idle();
+    end
+    flush();
+    check_host_copy();
+  endtask
+
+  // ERROR INJECTION
+  task automatic test_errors();
+    bit [31:0] corrected;
+    bit [31:0] uncorrectable;
+    bit [31:0] dma_errors;
+    bit [27:0] line_addr;
+    bit [27:0] other;
+    bit [21:0] page;
+    bit [511:0] flips;
+    bit [51:0] address;
+    int ticket;
+    int fetches;
+    host_latency_min = 10;
+    host_latency_max = 30;
+    set_traffic_style(0, 0, 2);
+    reg_read(REG_ERR_CORRECTED, corrected);
+    reg_read(REG_ERR_UNCORRECTABLE, uncorrectable);
+    reg_read(REG_ERR_DMA, dma_errors);
+    if (corrected != 0 || uncorrectable != 0 || dma_errors != 0) fail("error counters not 0 after reset");
+
+    // data single error
+    line_addr = line_of(page_for(3, 0), 2);
+    read_now(0, line_addr);
+    arm_injection(3, 1, 5, 0, 0);
+    write_now(0, line_addr, 0, random_data(), 16'hFFFF);
+    injection_done(3, 1, 0);
+    read_now(1, line_addr);
+    counter_delta(REG_ERR_CORRECTED, corrected, 1, 1, "data single error");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "data single error");
+
+    // data double error in a word the write leaves alone
+    line_addr = line_of(page_for(3, 0), 3);
+    read_now(0, line_addr);
+    arm_injection(3, 1, 128, 131, 1);
+    write_now(0, line_addr, 3, random_data(), 16'hFFFF);
+    injection_done(3, 1, 1);
+    flips = 0;
+    flips[128] = 1;
+    flips[131] = 1;
+    do_request(1, read_request(line_addr, CHECK_RECORD), ticket);
+    if (!results[ticket].poison || results[ticket].data != (model.line_value(line_addr) ^ flips))
+      fail($sformatf("data double error: poison %0d, raw data %s", results[ticket].poison,
+                     results[ticket].data == (model.line_value(line_addr) ^ flips) ? "right" : "wrong"));
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 1, 1, "data double error");
+
+    // a write over the whole bad word stores it clean
+    write_now(2, line_addr, 1, random_data(), 16'hFFFF, CHECK_ANY_APPLIED);
+    read_now(3, line_addr);
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 1, "overwritten bad word");
+
+    // a partial write keeps the poison code
+    line_addr = line_of(page_for(3, 0), 4);
+    read_now(0, line_addr);
+    arm_injection(3, 1, 56, 57, 1);
+    write_now(0, line_addr, 3, random_data(), 16'hFFFF);
+    injection_done(3, 1, 1);
+    write_now(1, line_addr, 0, random_data(), 16'h000F, CHECK_ANY_APPLIED);
+    flips = 0;
+    flips[56] = 1;
+    flips[57] = 1;
+    do_request(2, read_request(line_addr, CHECK_RECORD), ticket);
+    if (!results[ticket].poison || results[ticket].data != (model.line_value(line_addr) ^ flips))
+      fail("partly written bad word lost its poison or its raw data");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 1, 2, "partly written bad word");
+
+    // the dirty line with the bad word is written back poisoned
+    flush();
+    address = host_address(line_addr);
+    if (!host_wr_poison_seen.exists(address[51:6])) fail("dirty line with an uncorrectable word written back without poison");
+    check_host_copy();
+    model.drop_line(line_addr);
+    read_now(3, line_addr, CHECK_POISON_ZERO);
+    counter_delta(REG_ERR_DMA, dma_errors, 2, 2, "read of a poisoned host line");
+    model.host_write(address[51:6], model.host_read(address[51:6]), 0);
+    model.drop_line(line_addr);
+    read_now(0, line_addr);
+    counter_delta(REG_ERR_CORRECTED, corrected, 0, 1, "flush of lines with bad words");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 2, "flush of lines with bad words");
+
+    // tag single error
+    line_addr = line_of(page_for(5, 0), 6);
+    read_now(0, line_addr);
+    arm_injection(5, 0, 3, 0, 0);
+    write_now(0, line_addr, 1, random_data(), 16'hFFFF);
+    injection_done(5, 0, 0);
+    read_now(1, line_addr);
+    counter_delta(REG_ERR_CORRECTED, corrected, 1, 2, "tag single error");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "tag single error");
+
+    // tag double error on a dirty line, sticky set poison
+    line_addr = line_of(page_for(6, 0), 7);
+    other = line_of(page_for(6, 1), 7);
+    read_now(0, line_addr);
+    read_now(0, other);
+    arm_injection(6, 0, 3, 9, 1);
+    write_now(0, line_addr, 2, random_data(), 16'hFFFF);
+    injection_done(6, 0, 1);
+    model.drop_line(line_addr);
+    read_now(1, line_addr, CHECK_POISON);
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 1, 2, "tag double error");
+    read_now(2, other, CHECK_POISON);
+    write_now(3, other, 0, random_data(), 16'hFFFF, CHECK_POISON);
+    read_now(1, line_addr, CHECK_POISON);
+    read_now(0, line_of(page_for(6, 0), 8));
+    flush();
+    check_host_copy();
+    read_now(1, line_addr);
+    read_now(2, other);
+
+    // table single error
+    table_invalidate();
+    page = page_for(7, 2);
+    arm_injection(7, 2, 20, 0, 0);
+    read_now(0, line_of(page, 9));
+    injection_done(7, 2, 0);
+    fetches = host_table_reads[page];
+    read_now(1, line_of(page, 10));
+    counter_delta(REG_ERR_CORRECTED, corrected, 1, 2, "table single error");
+    if (host_table_reads[page] > fetches + 1) fail("table entry with a single error fetched more than once");
+
+    // table double error
+    table_invalidate();
+    page = page_for(4, 2);
+    arm_injection(4, 2, 20, 21, 1);
+    read_now(0, line_of(page, 11));
+    injection_done(4, 2, 1);
+    fetches = host_table_reads[page];
+    read_now(1, line_of(page, 12));
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 1, 2, "table double error");
+    if (host_table_reads[page] != fetches + 1) fail("table entry with a double error not fetched again");
+
+    // DMA read error on a line fetch, for a read and a write
+    line_addr = line_of(page_for(2, 3), 13);
+    host_error_beats[host_address(line_addr)] = 2'b10;
+    read_now(0, line_addr, CHECK_POISON_ZERO);
+    counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error");
+    read_now(1, line_addr);
+    line_addr = line_of(page_for(2, 3), 14);
+    host_error_beats[host_address(line_addr)] = 2'b01;
+    write_now(2, line_addr, 0, random_data(), 16'hFFFF, CHECK_POISON);
+    counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error of a write");
+    read_now(3, line_addr);
+
+    // DMA read error on a table fetch
+    table_invalidate();
+    page = page_for(2, 4);
+    host_error_beats[entry_address(page)] = 2'b01;
+    read_now(0, line_of(page, 15), CHECK_POISON_ZERO);
+    counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "table fetch error");
+    read_now(1, line_of(page, 15));
+
+    // table entry not present
+    page = page_for(1, 5);
+    model.set_entry(page, model.default_frame(page), 0);
+    table_invalidate();
+    read_now(0, line_of(page, 16), CHECK_POISON_ZERO);
+    write_now(1, line_of(page, 16), 0, random_data(), 16'hFFFF, CHECK_POISON);
+    model.set_entry(page, model.default_frame(page), 1);
+    table_invalidate();
+    read_now(2, line_of(page, 16));
+    counter_delta(REG_ERR_DMA, dma_errors, 0, 0, "table entry not present");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "table entry not present");
+
+    // counters clear on write
+    reg_write(REG_ERR_CORRECTED, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_UNCORRECTABLE, 0);
+    reg_write(REG_ERR_DMA, 1);
+    reg_expect(REG_ERR_CORRECTED, 0, "after clearing");
+    reg_expect(REG_ERR_UNCORRECTABLE, 0, "after clearing");
+    reg_expect(REG_ERR_DMA, 0, "after clearing");
+    dma_errors = 0;
+
+    // a failed fetch answers every request waiting for it
+    table_invalidate();
+    page = page_for(2, 6);
+    host_error_beats[entry_address(page)] = 2'b01;
+    begin
+      int waiting[2];
+      waiting[0] = send(0, read_request(line_of(page, 15), CHECK_POISON_ZERO));
+      waiting[1] = send(1, read_request(line_of(page, 18), CHECK_POISON_ZERO));
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "table fetch error with two requests waiting");
+    read_now(2, line_of(page, 15));
+    line_addr = line_of(page_for(2, 3), 17);
+    host_error_beats[host_address(line_addr)] = 2'b01;
+    begin
+      int waiting[3];
+      waiting[0] = send(0, read_request(line_addr, CHECK_POISON_ZERO));
+      waiting[1] = send(1, write_request(line_addr, 1, random_data(), 16'hFFFF, CHECK_POISON_ZERO));
+      waiting[2] = send(2, read_request(line_addr, CHECK_POISON_ZERO));
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error with three requests waiting");
+    read_now(3, line_addr);
+
+    flush();
+    check_host_copy();
+  endtask
+
+  // COMMANDS
+  task automatic test_commands();
+    bit [27:0] lines[$];
+    bit [21:0] page;
+    bit [39:0] frame;
+    bit [511:0] old_value;
+    bit [511:0] new_value;
+    bit [45:0] host_line;
+    int ticket;
+    int waited;
+    bit [51:0] address;
+    host_latency_min = 10;
+    host_latency_max = 60;
+    host_rd_ready_percent = 90;
+    host_wr_ready_percent = 80;
+    set_traffic_style(20, 0, 6);
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4}, '{0, 9});
+
+    // commands during traffic
+    random_burst(lines, 100, 50);
+    idle(300);
+    flush();
+    idle(200);
+    table_invalidate();
+    random_burst(lines, 60, 50);
+    idle(100);
+    flush();
+    table_invalidate();
+    wait_idle();
+
+    // every dirty line reaches the host before the flush ends
+    random_burst(lines, 25, 100);
+    wait_idle();
+    flush();
+    if (!status_seen_busy) fail("STATUS never showed the flush of about a hundred dirty lines busy");
+    check_host_copy();
+    set_traffic_style(0, 0, 2);
+    read_back(lines);
+
+    // a table entry changed after a table invalidate is fetched anew
+    page = page_for(2, 6);
+    read_now(0, line_of(page, 0));
+    flush();
+    model.set_entry(page, 40'h60_0000 + 40'(page), 1);
+    table_invalidate();
+    read_now(1, line_of(page, 1));
+    if (host_line_reads[46'(host_address(line_of(page, 1)) >> 6)] == 0) fail("no read from the new frame");
+
+    // table invalidate with the table fetch still outstanding
+    page = page_for(6, 6);
+    address = entry_address(page);
+    host_hold[address] = 1;
+    old_value = model.line_value(line_of(page, 2));
+    model.drop_line(line_of(page, 2));
+    ticket = send(0, read_request(line_of(page, 2), CHECK_RECORD));
+    waited = 0;
+    while (!host_table_reads.exists(page)) begin
+      idle(1);
+      if (++waited > 2000) begin
+        fail("table fetch not seen");
+        break;
+      end
+    end
+    model.set_entry(page, 40'h60_0000 + 40'(page), 1);
+    new_value = model.line_value(line_of(page, 2));
+    reg_write(REG_COMMAND, 32'h2);
+    idle(60);
+    host_hold.delete(address);
+    wait_status_clear(2);
+    wait_ticket(ticket);
+    if (results[ticket].poison || (results[ticket].data != old_value && results[ticket].data != new_value))
+      fail("read waiting on a stale table fetch returned neither translation");
+    read_now(1, line_of(page, 3));
+    if (host_table_reads[page] < 2) fail("translation after the invalidate not fetched again");
+    do_request(2, read_request(line_of(page, 2), CHECK_RECORD), ticket);
+    if (results[ticket].poison || (results[ticket].data != old_value && results[ticket].data != new_value))
+      fail("line fetched through a stale table entry changed");
+    flush();
+    model.drop_line(line_of(page, 2));
+    read_now(3, line_of(page, 2));
+    check_host_copy();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [7:0] unlisted[$];
+    bit [7:0] listed[$];
+    bit [31:0] data;
+    bit [27:0] lines[$];
+    int clamp_in[$];
+    unlisted = '{8'h0E, 8'h0F, 8'h13, 8'h16, 8'h17, 8'h1F, 8'h20, 8'h41, 8'h80, 8'hFF};
+    listed = '{REG_ID, REG_CONTROL, REG_BASE0, REG_BASE0 + 1, REG_BASE0 + 2, REG_BASE0 + 3, REG_STRIDE0,
+               REG_STRIDE0 + 1, REG_STRIDE0 + 2, REG_STRIDE0 + 3, REG_TABLE_LO, REG_TABLE_HI, REG_INJECT,
+               REG_INJECT_BITS};
+
+    // reset values
+    assert_core_reset();
+    begin
+      longint released;
+      idle(10);
+      release_core_reset(released);
+      wait_ports_ready(released);
+    end
+    foreach (listed[k]) reg_expect(listed[k], model.expected_register(listed[k]), "reset value");
+    reg_expect(REG_STATUS, 32'h0000_0801, "idle after reset");
+
+    // STATUS during the post-reset sweep
+    assert_core_reset();
+    begin
+      longint released;
+      idle(10);
+      release_core_reset(released);
+      reg_expect(REG_STATUS, 32'h0000_0800, "during the sweep");
+      wait_ports_ready(released);
+    end
+    reg_expect(REG_STATUS, 32'h0000_0801, "after the sweep");
+    reg_expect(REG_COMMAND, 0, "reset value");
+    reg_expect(REG_ERR_CORRECTED, 0, "reset value");
+    reg_expect(REG_ERR_UNCORRECTABLE, 0, "reset value");
+    reg_expect(REG_ERR_DMA, 0, "reset value");
+    foreach (unlisted[k]) reg_expect(unlisted[k], 0, "unlisted");
+
+    // access types
+    foreach (listed[k]) begin
+      data = listed[k] == REG_INJECT ? 32'hFFFF_FEFF : 32'hFFFF_FFFF;
+      reg_write(listed[k], data);
+    end
+    foreach (listed[k]) reg_expect(listed[k], model.expected_register(listed[k]), "after writing ones");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0000_0801, "after a write");
+    foreach (unlisted[k]) reg_write(unlisted[k], 32'hFFFF_FFFF);
+    foreach (unlisted[k]) reg_expect(unlisted[k], 0, "unlisted after a write");
+    reg_write(REG_COMMAND, 0);
+    reg_expect(REG_COMMAND, 0, "after a write of 0");
+    reg_write(REG_COMMAND, 32'h3);
+    reg_expect(REG_COMMAND, 0, "while commands run");
+    wait_status_clear(1);
+    wait_status_clear(2);
+    reg_write(REG_INJECT, 0);
+    reg_write(REG_INJECT_BITS, 0);
+
+    // stride clamp
+    clamp_in = '{0, 5, 6, 7, 8, 9, 10, 11, 15, 32'h1234_5677};
+    foreach (clamp_in[k]) begin
+      reg_write(REG_STRIDE0 + k % 4, 32'(clamp_in[k]));
+      reg_expect(REG_STRIDE0 + k % 4, model.expected_register(REG_STRIDE0 + k % 4), "clamped");
+    end
+
+    // new bases and strides apply to the requests after the write
+    program_registers();
+    set_traffic_style(10, 0, 4);
+    working_set(lines, '{0, 3, 4, 7}, '{0, 1}, '{0, 7});
+    random_burst(lines, 30, 50);
+    wait_idle();
+    reg_write(REG_BASE0 + 1, 28'h2345);
+    reg_write(REG_STRIDE0 + 1, 9);
+    reg_write(REG_BASE0 + 2, 28'h100);
+    random_burst(lines, 30, 50);
+    wait_idle();
+
+    // bank clocks running all the time
+    reg_write(REG_CONTROL, 0);
+    reg_expect(REG_CONTROL, 0, "clock gating off");
+    random_burst(lines, 20, 50);
+    wait_idle();
+    reg_write(REG_CONTROL, 1);
+    random_burst(lines, 20, 50);
+    wait_idle();
+    flush();
+    check_host_copy();
+  endtask
+
+  // CONTENTION
+  task automatic test_contention();
+    bit [27:0] lines[$];
+    bit [27:0] victim;
+    bit [27:0] line_addr;
+    bit [51:0] address;
+    int tickets[2];
+    int ticket;
+    int waited;
+    int latency;
+    longint start;
+    set_traffic_style(0, 0, 0);
+    host_latency_min = 10;
+    host_latency_max = 40;
+
+    // two ports streaming 16-byte writes to one bank
+    working_set(lines, '{1}, '{0}, '{0, 1, 2, 3});
+    foreach (lines[k]) read_now(0, lines[k]);
+    for (int i = 0; i < 120; i++) begin
+      void'(send(0, write_request(lines[i % 4], i % 4, random_data(), i % 3 == 0 ? 16'($urandom) : 16'hFFFF)));
+      void'(send(1, write_request(lines[(i + 1) % 4], (i + 2) % 4, random_data(), 16'hFFFF)));
+      if (i % 4 == 0) void'(send(2, read_request(lines[i % 4])));
+    end
+    wait_idle();
+    read_back(lines);
+
+    // same-set miss storm that fills the miss entries and the replay queue
+    host_latency_min = 100;
+    host_latency_max = 200;
+    lines.delete();
+    working_set(lines, '{5}, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{20});
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 12; i++) void'(send(p, random_request(lines[(i + 3 * p) % 12], 40)));
+    wait_idle();
+    host_latency_min = 10;
+    host_latency_max = 40;
+    read_back(lines);
+
+    // a dirty line evicted and read again while its write-back waits at dma_wr_ready
+    victim = line_of(page_for(0, 0), 30);
+    read_now(0, victim);
+    write_now(0, victim, 2, random_data(), 16'hFFFF);
+    for (int n = 1; n <= 3; n++) read_now(0, line_of(page_for(0, n), 30));
+    host_wr_stall = 1;
+    read_now(0, line_of(page_for(0, 4), 30));
+    address = host_address(victim);
+    waited = 0;
+    while (!host_wr_first_valid.exists(address[51:6])) begin
+      idle(1);
+      if (++waited > 1000) begin
+        fail("write-back of the evicted dirty line not seen");
+        break;
+      end
+    end
+    ticket = send(1, read_request(victim));
+    idle(200);
+    host_wr_stall = 0;
+    wait_ticket(ticket);
+
+    // dirty misses whose victims need table fetches while fills return
+    lines.delete();
+    working_set(lines, '{2}, '{0, 128, 256, 384}, '{40, 41, 42, 43});
+    foreach (lines[k]) void'(send(k % NUM_PORTS, write_request(lines[k], k % 4, random_data(), 16'hFFFF)));
+    wait_idle();
+    table_invalidate();
+    host_latency_min = 5;
+    host_latency_max = 40;
+    host_rd_ready_percent = 70;
+    host_wr_ready_percent = 60;
+    begin
+      bit [27:0] fresh[$];
+      working_set(fresh, '{2}, '{1, 2, 512, 640}, '{40, 41, 42, 43});
+      foreach (fresh[k]) void'(send(k % NUM_PORTS, random_request(fresh[k], 30)));
+      wait_idle();
+      flush();
+      check_host_copy();
+      read_back(fresh);
+    end
+    read_back(lines);
+    host_rd_ready_percent = 100;
+    host_wr_ready_percent = 100;
+
+    // two hits to one bank in the same cycle
+    lines.delete();
+    lines.push_back(line_of(page_for(4, 0), 50));
+    lines.push_back(line_of(page_for(4, 1), 51));
+    read_now(0, lines[0]);
+    read_now(1, lines[1]);
+    idle(50);
+    start = cycle + 4;
+    for (int p = 0; p < 2; p++) begin
+      request_t request;
+      request = read_request(lines[p]);
+      request.not_before = start;
+      tickets[p] = send(p, request);
+    end
+    wait_ticket(tickets[0]);
+    wait_ticket(tickets[1]);
+    if (results[tickets[0]].accept_cycle != results[tickets[1]].accept_cycle) fail("collision requests not accepted together");
+    latency = 0;
+    for (int p = 0; p < 2; p++)
+      if (results[tickets[p]].rsp_cycle - results[tickets[p]].accept_cycle > latency)
+        latency = int'(results[tickets[p]].rsp_cycle - results[tickets[p]].accept_cycle);
+    $display("FIGURE collision_hit_latency_cycles %0d", latency);
+
+    // all four words of a line, whole and in part
+    line_addr = line_of(page_for(7, 0), 60);
+    for (int w = 0; w < 4; w++) void'(send(3, write_request(line_addr, w, random_data(), 16'hFFFF)));
+    void'(send(3, read_request(line_addr)));
+    for (int w = 0; w < 4; w++) void'(send(3, write_request(line_addr, w, random_data(), w % 2 ? 16'h8001 : 16'h0FF0)));
+    void'(send(3, read_request(line_addr)));
+    wait_idle();
+    flush();
+    check_host_copy();
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    bit [27:0] line_addr;
+    bit [27:0] lines[$];
+    bit [27:0] shared[$];
+    host_latency_min = 40;
+    host_latency_max = 120;
+    set_traffic_style(0, 0, 4);
+
+    // same-port chains on lines that miss
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      line_addr = line_of(page_for(p + 4, 2), 10 + p);
+      lines.push_back(line_addr);
+      void'(send(p, read_request(line_addr)));
+      void'(send(p, write_request(line_addr, 0, random_data(), 16'hFFFF)));
+      void'(send(p, read_request(line_addr)));
+      void'(send(p, write_request(line_addr, 1, random_data(), 16'h00F0)));
+      void'(send(p, read_request(line_addr)));
+      void'(send(p, read_request(line_addr)));
+      void'(send(p, write_request(line_addr, 0, random_data(), 16'h0F0F)));
+      void'(send(p, read_request(line_addr)));
+    end
+    wait_idle();
+
+    // a read waiting for a way ahead of a write of the same port to the same line
+    for (int p = 0; p < NUM_PORTS; p++) void'(send(p, read_request(line_of(page_for(3, p), 33))));
+    idle(6);
+    line_addr = line_of(page_for(3, 4), 33);
+    void'(send(0, read_request(line_addr)));
+    void'(send(0, write_request(line_addr, 2, random_data(), 16'hFFFF)));
+    void'(send(0, read_request(line_addr)));
+    line_addr = line_of(page_for(3, 5), 33);
+    void'(send(1, write_request(line_addr, 1, random_data(), 16'hFFFF)));
+    void'(send(1, read_request(line_addr)));
+    wait_idle();
+
+    // different ports on one line, missing and then cached
+    shared.push_back(line_of(page_for(5, 3), 12));
+    shared.push_back(line_of(page_for(1, 3), 13));
+    foreach (shared[s]) begin
+      for (int round = 0; round < 3; round++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          void'(send(p, write_request(shared[s], round % 2, random_data(), p % 2 ? 16'hFFFF : 16'h3C3C)));
+          void'(send(p, read_request(shared[s])));
+        end
+      end
+      wait_idle();
+      read_back(shared);
+    end
+
+    // mixed random traffic on a few lines
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < NUM_PORTS; p++) void'(send(p, random_request(shared[$urandom_range(1)], 50)));
+    wait_idle();
+    read_back(shared);
+    flush();
+    check_host_copy();
+  endtask
+
+  // MAIN
+  initial begin
+    real period_ns;
+    int seed;
+    string name;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
+    core_half_ns = period_ns / 2.0;
+    if (!$value$plusargs("test=%s", name)) name = "random";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else seed = 1;
+    test_seed = seed;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+    if ($value$plusargs("trace_line=%h", trace_line)) trace_on = 1;
+    test_name = name;
+    model = new();
+    set_traffic_style(0, 0, 3);
+    $display("test %s, clk_core period %0.3f ns", name, period_ns);
+
+    start_bench();
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "errors": test_errors();
+      "commands": test_commands();
+      "registers": test_registers();
+      "contention": test_contention();
+      "ordering": test_ordering();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    wait_idle();
+
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    begin
+      int line_reads;
+      int table_reads;
+      line_reads = 0;
+      table_reads = 0;
+      foreach (host_line_reads[k]) line_reads += host_line_reads[k];
+      foreach (host_table_reads[k]) table_reads += host_table_reads[k];
+      $display("test %s done at cycle %0d: %0d answers, %0d line reads, %0d table reads, %0d write-backs", name, cycle,
+               responses_total, line_reads, table_reads, host_wr_count);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
