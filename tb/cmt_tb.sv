@@ -241,7 +241,7 @@ module cmt_tb;
     end
   end
 
-  // HELPERS
+  // COMMON TASKS AND FUNCTIONS
   int test_seed = 1;
   bit status_seen_busy = 0;
 

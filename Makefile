@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+BANK := $(BUILD)/cmt_bank
+TOP := $(BUILD)/cmt_top
+
+# Stage whose netlist the equivalence check proves (synth, 3_place, 4_cts, ...)
+LAST_STAGE ?= 3_place
+
+-include flow/flow.mk
+
+# SOURCES
+# The design descriptions hold the file lists, so that synthesis, the simulator
+# and sign-off read the same files.
+json = $(shell python3 -c 'import functools, json, sys; v = functools.reduce(lambda d, k: d[k], sys.argv[2:], json.load(open(sys.argv[1]))); print(v if isinstance(v, str) else " ".join(v))' $(1) $(2))
+RTL_BANK := $(call json,designs/cmt_bank.json,files)
+RTL_TOP := $(call json,designs/cmt_top.json,files)
+BENCH_TOP := $(call json,designs/cmt_top.json,bench files)
+BENCH_NAME := $(call json,designs/cmt_top.json,bench top)
+MODELS := $(foreach m,$(MACROS),tb/models/$(m).sv) $(foreach x,2 3 4 5,tb/models/ICGx$(x)_ASAP7_75t_R.sv)
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of its inputs' content and of the settings, and is
+# rewritten only when that changes, so a stage is redone after an edit and not
+# after a checkout or a touch.
+# $(call stamp,STAMP_FILE,FILES,SETTINGS)
+define stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$@ changed"; fi
+endef
+FORCE:
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+BANK_VIEW_SLOW := $(wildcard $(BANK)/views/cmt_bank_slow.lib)
+SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
+
+# SYNTHESIS
+$(eval $(call stamp,$(BANK)/synth/inputs.sha256,$(RTL_BANK) constraints/cmt_bank.sdc $(SYNTH_INPUTS),$(SYNTH_VERSION) $(KIT_LIBERTY) $(MACRO_LIBERTY)))
+$(eval $(call stamp,$(TOP)/synth/inputs.sha256,$(RTL_TOP) constraints/cmt_top.sdc $(BANK_VIEW_SLOW) $(SYNTH_INPUTS),$(SYNTH_VERSION) $(KIT_LIBERTY) $(MACRO_LIBERTY) $(BANK_VIEW_SLOW)))
+
+$(BANK)/synth/cmt_bank.v: $(BANK)/synth/inputs.sha256
+	$(call synthesize,cmt_bank,$(BANK)/synth,constraints/cmt_bank.sdc,-,$(RTL_BANK))
+
+$(TOP)/synth/cmt_top.v: $(TOP)/synth/inputs.sha256
+	$(call synthesize,cmt_top,$(TOP)/synth,constraints/cmt_top.sdc,$(or $(BANK_VIEW_SLOW),-),$(RTL_TOP))
+
+.PHONY: synth synth-bank synth-top
+synth-bank: $(BANK)/synth/cmt_bank.v
+synth-top: $(TOP)/synth/cmt_top.v
+synth: synth-bank synth-top
+
+# LAYOUT
+# The layout stages and their rules are in flow/flow.mk.
+.PHONY: floorplan place
+floorplan: $(BANK)/2_floorplan.odb $(TOP)/2_floorplan.odb
+place: $(BANK)/3_place.def $(TOP)/3_place.def
+
+# EQUIVALENCE
+netlist_at = $(if $(filter synth,$(LAST_STAGE)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(LAST_STAGE).v)
+
+.PHONY: equiv equiv-bank equiv-top
+equiv: equiv-bank equiv-top
+equiv-bank: $(call netlist_at,cmt_bank) $(BANK)/synth/cmt_bank.v
+	$(call equivalence,cmt_bank,$<,$(BANK)/equiv,$(RTL_BANK),clk_core,$(BANK)/synth/hints)
+equiv-top: $(call netlist_at,cmt_top) $(TOP)/synth/cmt_top.v
+	$(call equivalence,cmt_top,$<,$(TOP)/equiv,$(RTL_TOP),clk_core clk_cfg,$(TOP)/synth/hints)
+
+# BENCH
+# Every run of the design description, in the simulator, as sign-off runs them.
+.PHONY: bench
+bench:
+	@mkdir -p $(BUILD)/bench
+	printf '%s\n' $(RTL_TOP) $(MODELS) $(BENCH_TOP) > $(BUILD)/bench/files.f
+	python3 -c 'import json; [print(p) for p in json.load(open("designs/cmt_top.json"))["bench"]["plusargs"]]' \
+	  | { failed=0; while read -r plusargs; do \
+	    log=$(BUILD)/bench/$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',-').log; \
+	    echo "$$plusargs"; \
+	    $(call simulate,$(BUILD)/bench/files.f,$(BENCH_NAME),$$log,$$plusargs +period_ns=0.714) || failed=1; \
+	  done; exit $$failed; }
+
+# MODEL
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# SIGN-OFF
+# Whole runs, the bank first, since the top takes its views.
+.PHONY: signoff signoff-bank signoff-top
+signoff: signoff-top
+signoff-bank: $(LAYOUT_RESULTS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml
+signoff-top: signoff-bank
+	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml
+
+# CI
+# Each step writes its verdict to build/ci/STEP.status and its output to
+# STEP.log. A step runs only if the steps it needs passed, so that no two
+# steps build the same file, and independent steps run side by side.
+CI_OUT := $(BUILD)/ci
+CI_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 4
+
+# $(call ci_step,NAME,NEEDED_STEPS,COMMAND)
+define ci_step
+@mkdir -p $(CI_OUT)
+@if ! ( for need in $(2); do grep -qx pass $(CI_OUT)/$$need.status || exit 1; done ); then \
+  echo "skipped: a step that $(1) needs failed" > $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).status; \
+elif { $(3); } > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/$(1).status; \
+else echo fail > $(CI_OUT)/$(1).status; fi
+@echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
+endef
+
+CI_STEPS := bench-bank bench-top place-bank early-bank equiv-bank views place-top early-top check-layout equiv-top
+
+.PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
+ci-bench-bank:
+	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/bank)
+ci-bench-top:
+	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/top)
+ci-place-bank:
+	$(call ci_step,place-bank,,$(MAKE) $(BANK)/3_place.def)
+ci-early-bank: ci-place-bank
+	$(call ci_step,early-bank,place-bank,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --early $(BANK)/3_place.def --out $(CI_OUT)/bank.early)
+ci-equiv-bank: ci-place-bank
+	$(call ci_step,equiv-bank,place-bank,$(MAKE) equiv-bank LAST_STAGE=$(LAST_STAGE))
+ci-views: ci-place-bank
+	$(call ci_step,views,place-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
+ci-place-top: ci-views
+	$(call ci_step,place-top,views,$(MAKE) $(TOP)/3_place.def)
+ci-early-top: ci-place-top
+	$(call ci_step,early-top,place-top,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --early $(TOP)/3_place.def --out $(CI_OUT)/top.early)
+ci-check-layout: ci-place-top
+	$(call ci_step,check-layout,place-bank place-top,$(MAKE) check-layout)
+ci-equiv-top: ci-place-top
+	$(call ci_step,equiv-top,place-top,$(MAKE) equiv-top LAST_STAGE=$(LAST_STAGE))
+ci-steps: $(CI_STEPS:%=ci-%)
+
+ci:
+	@rm -f $(CI_OUT)/*.status
+	@$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-steps
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if grep -qx pass $(CI_OUT)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step (see $(CI_OUT)/$$step.log)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ALL
+.PHONY: all
+all: synth $(LAYOUT_RESULTS)

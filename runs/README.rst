@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slacks are setup at the
+slow corner unless the stage says otherwise. Synthesis rows give the synthesis
+estimate of the layout (wires, clock tree and port buffers), not a placed
+timing. Areas include the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001-first-synthesis.rst>`_
+     - cmt_bank
+     - synthesis
+     - -49
+     - -188 (ideal clocks)
+     - not timed
+     - not routed
+     - not routed
+     - 12,244
+   * - `001 <001-first-synthesis.rst>`_
+     - cmt_top, NUM_BANKS = 8
+     - synthesis
+     - -151
+     - -219 (ideal clocks)
+     - not timed
+     - not routed
+     - not routed
+     - 24,790
+   * - `002 <002-second-synthesis.rst>`_
+     - cmt_bank
+     - synthesis
+     - +1
+     - -60 (ideal clocks)
+     - not timed
+     - not routed
+     - not routed
+     - 11,853
+   * - `002 <002-second-synthesis.rst>`_
+     - cmt_top, NUM_BANKS = 8
+     - synthesis
+     - -22
+     - -64 (ideal clocks)
+     - not timed
+     - not routed
+     - not routed
+     - 21,958 (without the banks)
