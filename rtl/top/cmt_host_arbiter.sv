@@ -157,15 +157,16 @@ module cmt_host_arbiter
   always_comb begin
     if (table_valid) begin
       rd_in_valid = rd_space;
-      rd_in_data = {table_frame, table_page[8:0], 3'b000, 1'b0, table_tag};
+      rd_in_data = {table_frame, table_page[8:0], 3'b000, table_tag, 1'b0};
     end else begin
       rd_in_valid = (lane_pop != '0) && !chosen_table;
-      rd_in_data = {chosen_addr, 6'b000000, 1'b1, chosen_bank, chosen_tag};
+      rd_in_data = {chosen_addr, 6'b000000, chosen_bank, chosen_tag, 1'b1};
     end
   end
 
   cmt_skid #(
-    .WIDTH(RD_W)
+    .WIDTH(RD_W),
+    .CONTROL_W(1)
   ) u_read_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -173,8 +174,9 @@ module cmt_host_arbiter
     .in_data(rd_in_data),
     .in_ready(rd_space),
     .out_valid(dma_rd_valid),
-    .out_data({dma_rd_addr, dma_rd_len, dma_rd_tag}),
-    .out_ready(dma_rd_ready)
+    .out_data({dma_rd_addr, dma_rd_tag, dma_rd_len}),
+    .out_ready(dma_rd_ready),
+    .out_accepted()
   );
 
   // READ DATA ENTRY
@@ -212,6 +214,7 @@ module cmt_host_arbiter
   logic [WB_W-1:0]          wr_beat;
   logic [2:0]               wr_bank;
   logic [2:0]               dma_wr_bank;
+  logic                     wr_accepted;
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     cmt_fifo #(
@@ -263,7 +266,8 @@ module cmt_host_arbiter
 
   // DMA WRITE REGISTERS
   cmt_skid #(
-    .WIDTH(WR_W)
+    .WIDTH(WR_W),
+    .CONTROL_W(2)
   ) u_write_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -272,7 +276,8 @@ module cmt_host_arbiter
     .in_ready(wr_space),
     .out_valid(dma_wr_valid),
     .out_data({dma_wr_bank, dma_wr_addr, dma_wr_data, dma_wr_last, dma_wr_poison}),
-    .out_ready(dma_wr_ready)
+    .out_ready(dma_wr_ready),
+    .out_accepted(wr_accepted)
   );
 
   // WRITE-BACK DONE
@@ -281,7 +286,7 @@ module cmt_host_arbiter
       bank_wb_done <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_wb_done[b] <= dma_wr_valid && dma_wr_ready && dma_wr_last && (dma_wr_bank == 3'(b));
+        bank_wb_done[b] <= wr_accepted && dma_wr_last && (dma_wr_bank == 3'(b));
       end
     end
   end

@@ -24,100 +24,107 @@ module cmt_ingress
 
   // ADDRESS REGISTERS
   input  logic [3:0][27:0]               base,
-  input  logic [3:0][3:0]                stride,
+  input  logic [3:0][4:0]                shift_select,  // one-hot stride_log2 - 6 per type
 
   // STATION CREDITS AND DISPATCH
-  input  logic [NUM_BANKS-1:0]           station_credit_return,
-  output logic [NUM_BANKS-1:0]           pick,
+  input  logic [NUM_BANKS/2-1:0]         station_credit_return,  // one per row
   output logic                           dispatch_valid,
   output logic [2:0]                     dispatch_bank,
   output logic [REQ_W-1:0]               dispatch_payload
 );
 
   localparam int REST_W = ID_W + 1 + 2 + WDATA_W + 16;
-  localparam int BANK_W = $clog2(NUM_BANKS);
-  localparam int ENTRY_W = 28 + 5 + 24 + 4 + REST_W;
-
-  // OPERAND SELECTION
-  // The base and a one-hot shift are chosen at the port; ingress shifts and adds.
-  logic [3:0][4:0]    shift_select;
-  logic [27:0]        port_base;
-  logic [4:0]         port_shift;
-
-  for (genvar t = 0; t < 4; t++) begin : g_shift
-    for (genvar k = 0; k < 5; k++) begin : g_amount
-      assign shift_select[t][k] = (stride[t] == 4'(6 + k));
-    end
-  end
-
-  assign port_base = base[req_type];
-  assign port_shift = shift_select[req_type];
+  localparam int NUM_ROWS = NUM_BANKS / 2;
+  localparam int ROW_W = (NUM_ROWS > 2) ? 2 : 1;
+  localparam int ENTRY_W = 3 * 2 + 24 + 4 + REST_W;
 
   // SKID QUEUE
-  // Entry 0 is the head, so the ingress logic reads it straight from its register.
+  // The port pins go straight into the queue: a free entry loads them every cycle, and the
+  // handshake only marks the entry at the write pointer valid. The type is held in three copies,
+  // for the shift and for each half of the base select, to split its load.
   logic [ENTRY_W-1:0] entry [2];
   logic [1:0]         entry_valid;
   logic [ENTRY_W-1:0] incoming;
+  logic               write_ptr;
+  logic               read_ptr;
   logic               accept;
   logic               dequeue;
   logic [1:0]         count;
   logic [1:0]         count_next;
-  logic               load_head;
-  logic               load_second;
 
-  assign incoming = {port_base, port_shift, req_index, req_line, req_id, req_write, req_word, req_wdata, req_wbe};
+  assign incoming = {req_type, req_type, req_type, req_index, req_line, req_id, req_write, req_word, req_wdata, req_wbe};
   assign accept = req_valid && req_ready;
   assign count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
   assign count_next = count + 2'(accept) - 2'(dequeue);
-  assign load_head = (!entry_valid[0] || dequeue) && (entry_valid[1] || accept);
-  assign load_second = accept && entry_valid[0] && (entry_valid[1] || !dequeue);
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      entry[0] <= entry_valid[1] ? entry[1] : incoming;
-    end
-    if (load_second) begin
-      entry[1] <= incoming;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!entry_valid[e]) begin
+        entry[e] <= incoming;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      entry_valid[0] <= (entry_valid[0] && !dequeue) || entry_valid[1] || accept;
-      entry_valid[1] <= (count_next == 2'd2);
+      if (accept) begin
+        entry_valid[write_ptr] <= 1'b1;
+        write_ptr <= !write_ptr;
+      end
+      if (dequeue) begin
+        entry_valid[read_ptr] <= 1'b0;
+        read_ptr <= !read_ptr;
+      end
       req_ready <= banks_ready && (count_next < 2'd2);
     end
   end
 
   // ADDRESS FORMATION
-  logic [ENTRY_W-1:0] head;
+  // Both entries form their address, and the read pointer selects the result, so that the pointer
+  // does not lead into the adders.
+  logic [1:0][27:0]   entry_line_address;  // context address bits 33:6
   logic               head_valid;
   logic [REST_W-1:0]  head_rest;
-  logic [27:0]        head_line_address;  // context address bits 33:6
+  logic [27:0]        head_line_address;
 
-  assign head = entry[0];
-  assign head_valid = entry_valid[0];
-  assign head_rest = head[REST_W-1:0];
-  logic [4:0]         head_shift;
-  logic [23:0]        head_index;
-  logic [27:0]        head_offset;
+  for (genvar e = 0; e < 2; e++) begin : g_address
+    logic [1:0]  shift_type;
+    logic [1:0]  base_high_type;
+    logic [1:0]  base_low_type;
+    logic [23:0] entry_index;
+    logic [3:0]  entry_line;
+    logic [4:0]  entry_shift;
+    logic [27:0] entry_base;
+    logic [27:0] entry_offset;
 
-  assign head_shift = head[ENTRY_W-29 -: 5];
-  assign head_index = head[ENTRY_W-34 -: 24];
+    assign shift_type = entry[e][ENTRY_W-1 -: 2];
+    assign base_high_type = entry[e][ENTRY_W-3 -: 2];
+    assign base_low_type = entry[e][ENTRY_W-5 -: 2];
+    assign entry_index = entry[e][ENTRY_W-7 -: 24];
+    assign entry_line = entry[e][ENTRY_W-31 -: 4];
+    assign entry_shift = shift_select[shift_type];
+    assign entry_base = {base[base_high_type][27:14], base[base_low_type][13:0]};
 
-  always_comb begin
-    head_offset = '0;
-    for (int k = 0; k < 5; k++) begin
-      if (head_shift[k]) begin
-        head_offset = head_offset | (28'(head_index) << k);
+    always_comb begin
+      entry_offset = '0;
+      for (int k = 0; k < 5; k++) begin
+        if (entry_shift[k]) begin
+          entry_offset = entry_offset | (28'(entry_index) << k);
+        end
       end
     end
+
+    assign entry_line_address[e] = entry_base + entry_offset + 28'(entry_line);
   end
 
-  assign head_line_address = head[ENTRY_W-1 -: 28] + head_offset + 28'(head[ENTRY_W-58 -: 4]);
+  assign head_valid = entry_valid[read_ptr];
+  assign head_rest = entry[read_ptr][REST_W-1:0];
+  assign head_line_address = entry_line_address[read_ptr];
 
   // DISPATCH POINT
   logic               current_valid;
@@ -222,21 +229,19 @@ module cmt_ingress
     assign current_bank = 3'(current_page % PAGE_W'(NUM_BANKS));
   end
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pick
-    assign pick[b] = current_valid && (current_bank == 3'(b));
-  end
-
   // CREDITS
-  // Nonzero flags are kept in registers so that the dispatch decision is a select and an AND.
-  logic [NUM_BANKS-1:0][1:0] station_credit;
-  logic [NUM_BANKS-1:0]      station_open;
-  logic [4:0]                response_credit;
-  logic [4:0]                response_credit_next;
-  logic                      response_open;
-  logic                      rsp_credit_q;
+  // Each open flag is formed for both outcomes of the dispatch, which then only selects it.
+  logic [NUM_ROWS-1:0][1:0] station_credit;
+  logic [NUM_ROWS-1:0]      station_open;
+  logic [4:0]               response_credit;
+  logic [4:0]               response_credit_in;
+  logic                     response_open;
+  logic                     rsp_credit_q;
+  logic [ROW_W-1:0]         current_row;
 
-  assign dispatch = current_valid && station_open[current_bank[BANK_W-1:0]] && response_open;
-  assign response_credit_next = response_credit - 5'(dispatch) + 5'(rsp_credit_q);
+  assign current_row = current_bank[ROW_W:1];
+  assign dispatch = current_valid && station_open[current_row] && response_open;
+  assign response_credit_in = response_credit + 5'(rsp_credit_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,25 +250,25 @@ module cmt_ingress
       response_open <= 1'b1;
     end else begin
       rsp_credit_q <= rsp_credit;
-      response_credit <= response_credit_next;
-      response_open <= (response_credit_next != 5'd0);
+      response_credit <= dispatch ? (response_credit_in - 5'd1) : response_credit_in;
+      response_open <= dispatch ? (response_credit_in > 5'd1) : (response_credit_in != 5'd0);
     end
   end
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_station_credit
+  for (genvar r = 0; r < NUM_ROWS; r++) begin : g_station_credit
     logic       taken;
-    logic [1:0] credit_next;
+    logic [1:0] credit_in;
 
-    assign taken = dispatch && (current_bank == 3'(b));
-    assign credit_next = station_credit[b] - 2'(taken) + 2'(station_credit_return[b]);
+    assign taken = dispatch && (current_row == ROW_W'(r));
+    assign credit_in = station_credit[r] + 2'(station_credit_return[r]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        station_credit[b] <= 2'(STATION_QUEUE);
-        station_open[b] <= 1'b1;
+        station_credit[r] <= 2'(STATION_QUEUE);
+        station_open[r] <= 1'b1;
       end else begin
-        station_credit[b] <= credit_next;
-        station_open[b] <= (credit_next != 2'd0);
+        station_credit[r] <= taken ? (credit_in - 2'd1) : credit_in;
+        station_open[r] <= taken ? (credit_in > 2'd1) : (credit_in != 2'd0);
       end
     end
   end

@@ -14,7 +14,7 @@ module cmt_station
   input  logic [NUM_PORTS-1:0]                  dispatch_valid,
   input  logic [NUM_PORTS-1:0][2:0]             dispatch_bank,
   input  logic [NUM_PORTS-1:0][REQ_W-1:0]       dispatch_payload,
-  output logic [1:0][NUM_PORTS-1:0]             station_credit_return,
+  output logic [NUM_PORTS-1:0]                  station_credit_return,
   output logic [1:0]                            holds,
 
   // BANK REQUEST PINS (0 WEST, 1 EAST)
@@ -58,73 +58,97 @@ module cmt_station
     bank_rst_n <= rst_n;
   end
 
-  // REQUEST SIDE PER BANK
-  for (genvar side = 0; side < 2; side++) begin : g_bank
-    localparam logic [2:0] BANK = 3'(2 * ROW + side);
+  // PORT QUEUES, STATION_QUEUE ENTRIES PER PORT
+  // The row's two banks share each port's queue. Only the head is offered, to the bank it names,
+  // so requests of one port leave the row in the order they came.
+  logic [NUM_PORTS-1:0]            queue_push;
+  logic [NUM_PORTS-1:0]            queue_pop;
+  logic [NUM_PORTS-1:0][1:0]       queue_valid;
+  logic [NUM_PORTS-1:0][1:0]       queue_side;
+  logic [NUM_PORTS-1:0]            queue_write_ptr;
+  logic [NUM_PORTS-1:0]            queue_read_ptr;
+  logic [NUM_PORTS-1:0]            head_valid;
+  logic [NUM_PORTS-1:0]            head_side;
+  logic [NUM_PORTS-1:0][REQ_W-1:0] queue_head;
+  logic [REQ_W-1:0]                queue_entry [NUM_PORTS][2];
+  logic [1:0][NUM_PORTS-1:0]       grant;
 
-    logic [NUM_PORTS-1:0]        queue_push;
-    logic [NUM_PORTS-1:0]        queue_pop;
-    logic [NUM_PORTS-1:0]        queue_nonempty;
-    logic [NUM_PORTS-1:0][1:0]   queue_valid;
-    logic [NUM_PORTS-1:0]        queue_write_ptr;
-    logic [NUM_PORTS-1:0]        queue_read_ptr;
-    logic [NUM_PORTS-1:0][REQ_W-1:0] queue_head;
-    logic [REQ_W-1:0]            queue_entry [NUM_PORTS][2];
-    logic [2:0]                  issue_credits;
-    logic [NUM_PORTS-1:0]        grant;
-    logic                        granted;
-    logic [REQ_W-1:0]            granted_payload;
-    logic [1:0]                  granted_port;
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    assign queue_push[p] = dispatch_valid[p] && (dispatch_bank[p][2:1] == 2'(ROW));
+    assign head_valid[p] = queue_valid[p][queue_read_ptr[p]];
+    assign head_side[p] = queue_side[p][queue_read_ptr[p]];
+    assign queue_head[p] = queue_entry[p][queue_read_ptr[p]];
+    assign queue_pop[p] = grant[0][p] || grant[1][p];
 
-    // QUEUES, STATION_QUEUE ENTRIES PER PORT
-    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-      assign queue_push[p] = dispatch_valid[p] && (dispatch_bank[p] == BANK);
-      assign queue_nonempty[p] = queue_valid[p][queue_read_ptr[p]];
-      assign queue_head[p] = queue_entry[p][queue_read_ptr[p]];
-      assign queue_pop[p] = grant[p];
-
-      always_ff @(posedge clk) begin
-        if (queue_push[p]) begin
-          queue_entry[p][queue_write_ptr[p]] <= dispatch_payload[p];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          queue_valid[p] <= 2'b00;
-          queue_write_ptr[p] <= 1'b0;
-          queue_read_ptr[p] <= 1'b0;
-        end else begin
-          if (queue_push[p]) begin
-            queue_valid[p][queue_write_ptr[p]] <= 1'b1;
-            queue_write_ptr[p] <= !queue_write_ptr[p];
-          end
-          if (queue_pop[p]) begin
-            queue_valid[p][queue_read_ptr[p]] <= 1'b0;
-            queue_read_ptr[p] <= !queue_read_ptr[p];
-          end
-        end
+    always_ff @(posedge clk) begin
+      if (queue_push[p]) begin
+        queue_entry[p][queue_write_ptr[p]] <= dispatch_payload[p];
+        queue_side[p][queue_write_ptr[p]] <= dispatch_bank[p][0];
       end
     end
 
-    // ARBITER
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[p] <= 2'b00;
+        queue_write_ptr[p] <= 1'b0;
+        queue_read_ptr[p] <= 1'b0;
+      end else begin
+        if (queue_push[p]) begin
+          queue_valid[p][queue_write_ptr[p]] <= 1'b1;
+          queue_write_ptr[p] <= !queue_write_ptr[p];
+        end
+        if (queue_pop[p]) begin
+          queue_valid[p][queue_read_ptr[p]] <= 1'b0;
+          queue_read_ptr[p] <= !queue_read_ptr[p];
+        end
+      end
+    end
+  end
+
+  // Ingress holds one credit per queue entry, returned as the entry leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_credit_return <= '0;
+    end else begin
+      station_credit_return <= queue_pop;
+    end
+  end
+
+  // BANK ARBITERS AND PIN REGISTERS
+  for (genvar side = 0; side < 2; side++) begin : g_bank
+    logic [NUM_PORTS-1:0]        request;
+    logic [NUM_PORTS-1:0]        waiting;
+    logic                        granted;
+    logic [REQ_W-1:0]            granted_payload;
+    logic [1:0]                  granted_port;
+    logic [2:0]                  issue_credits;
+    logic [2:0]                  issue_credits_in;
+    logic                        issue_open;
+    logic                        holds_entry;
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
+      assign waiting[p] = head_valid[p] && (head_side[p] == 1'(side));
+    end
+
+    assign request = issue_open ? waiting : '0;
+
     cmt_rr_arbiter #(
       .N(NUM_PORTS)
     ) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
-      .request(queue_nonempty & {NUM_PORTS{issue_credits != 3'd0}}),
+      .request(request),
       .advance(1'b1),
-      .grant(grant)
+      .grant(grant[side])
     );
 
-    assign granted = (grant != '0);
+    assign granted = (grant[side] != '0);
 
     always_comb begin
       granted_payload = '0;
       granted_port = 2'd0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (grant[p]) begin
+        if (grant[side][p]) begin
           granted_payload = granted_payload | queue_head[p];
           granted_port = granted_port | 2'(p);
         end
@@ -132,29 +156,42 @@ module cmt_station
     end
 
     // ISSUE CREDITS, BANK_QUEUE PER BANK
+    // The open flag for the next cycle is formed for both outcomes of the grant, so that the grant
+    // only selects it.
+    assign issue_credits_in = issue_credits + 3'(bank_issue_credit[side]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         issue_credits <= 3'(BANK_QUEUE);
+        issue_open <= 1'b1;
       end else begin
-        issue_credits <= issue_credits - 3'(granted) + 3'(bank_issue_credit[side]);
+        issue_credits <= issue_credits_in - 3'(granted);
+        issue_open <= granted ? (issue_credits_in > 3'd1) : (issue_credits_in != 3'd0);
       end
     end
 
-    // BANK PIN REGISTERS
+    // The bank clock stays on while a queue entry or the pin register holds a request for it.
+    always_comb begin
+      holds_entry = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int e = 0; e < 2; e++) begin
+          holds_entry = holds_entry || (queue_valid[p][e] && (queue_side[p][e] == 1'(side)));
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_req_valid[side] <= 1'b0;
-        station_credit_return[side] <= '0;
         holds[side] <= 1'b0;
       end else begin
         bank_req_valid[side] <= granted;
-        station_credit_return[side] <= grant;
-        holds[side] <= (queue_valid != '0) || bank_req_valid[side];
+        holds[side] <= holds_entry || bank_req_valid[side];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (queue_nonempty != '0) begin
+      if (waiting != '0) begin
         bank_req_port[side] <= granted_port;
         bank_req_payload[side] <= granted_payload;
       end

@@ -3,7 +3,8 @@ module cmt_top
   import cmt_pkg::*;
 #(
   parameter int NUM_BANKS = 8,
-  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 8
+  localparam int TOP_CORE_CHAINS = 25,  // 1,900 flops each, sized for 46,981 core flops at NUM_BANKS = 8
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + TOP_CORE_CHAINS + 1
 ) (
   input  logic                    clk_core,
   input  logic                    clk_cfg,
@@ -298,19 +299,30 @@ module cmt_top
   assign {rq_key_rsp_last, rq_cpl_rsp_last, rq_rcv_rsp_last, rq_snd_rsp_last} = rsp_last;
   assign {rq_key_rsp_poison, rq_cpl_rsp_poison, rq_rcv_rsp_poison, rq_snd_rsp_poison} = rsp_poison;
 
+  // STRIDE DECODE
+  // The stride is decoded into a one-hot shift in a register, since it changes only by a register write.
+  logic [3:0][4:0]                         shift_select;
+
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 5; k++) begin
+        shift_select[t][k] <= (stride[t] == 4'(6 + k));
+      end
+    end
+  end
+
   // INGRESS
   logic [NUM_PORTS-1:0]                    dispatch_valid;
   logic [NUM_PORTS-1:0][2:0]               dispatch_bank;
   logic [NUM_PORTS-1:0][REQ_W-1:0]         dispatch_payload;
-  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]     port_pick;
-  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]     station_credit_return;
+  logic [NUM_ROWS-1:0][NUM_PORTS-1:0]      station_credit_return;
   logic [NUM_BANKS-1:0]                    pick;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ingress
-    logic [NUM_BANKS-1:0] credit_return;
+    logic [NUM_ROWS-1:0] credit_return;
 
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
-      assign credit_return[b] = station_credit_return[b][p];
+    for (genvar r = 0; r < NUM_ROWS; r++) begin : g_credit
+      assign credit_return[r] = station_credit_return[r][p];
     end
 
     cmt_ingress #(
@@ -332,19 +344,24 @@ module cmt_top
       .req_wbe(req_wbe[p]),
       .rsp_credit(rsp_credit[p]),
       .base(base),
-      .stride(stride),
+      .shift_select(shift_select),
       .station_credit_return(credit_return),
-      .pick(port_pick[p]),
       .dispatch_valid(dispatch_valid[p]),
       .dispatch_bank(dispatch_bank[p]),
       .dispatch_payload(dispatch_payload[p])
     );
   end
 
+  // The bank clock is raised from the dispatch registers in cycle 2, which keeps the ingress decision
+  // out of the enable path and still gives the bank one edge before the one that takes the request.
   always_comb begin
     pick = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      pick = pick | port_pick[p];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (dispatch_valid[p] && (dispatch_bank[p] == 3'(b))) begin
+          pick[b] = 1'b1;
+        end
+      end
     end
   end
 
@@ -407,7 +424,7 @@ module cmt_top
       .dispatch_valid(dispatch_valid),
       .dispatch_bank(dispatch_bank),
       .dispatch_payload(dispatch_payload),
-      .station_credit_return(station_credit_return[2*r+1 -: 2]),
+      .station_credit_return(station_credit_return[r]),
       .holds(station_holds[2*r+1 -: 2]),
       .bank_req_valid(bank_req_valid[2*r+1 -: 2]),
       .bank_req_port(bank_req_port[2*r+1 -: 2]),
@@ -532,8 +549,9 @@ module cmt_top
   end
 
   // SCAN
-  // The top's own chains are stitched by the layout flow, so their outputs are tied here.
-  assign scan_out = {8'd0, bank_scan_out};
+  // The top's own chains, its core chains and then the clk_cfg chain, are stitched by the layout
+  // flow, so their outputs are tied here.
+  assign scan_out = {(TOP_CORE_CHAINS + 1)'(0), bank_scan_out};
 
   // BANKS
   cmt_bank u_bank_0 (
