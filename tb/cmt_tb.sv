@@ -3,7 +3,7 @@
 module cmt_tb;
   import cmt_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 8;
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 26;
   localparam int PAGE0 = 'h1000;          // first context page of the working sets
   localparam longint CYCLE_LIMIT = 100000;
   localparam longint HANG_CYCLES = 20000;
