@@ -7,9 +7,12 @@ area and pin counts against the floorplan, timing budgets across the boundary
 and the corners, the clock and power plans, and the design's own hazards. Each
 finding below is a fault shown by a failing case. DR-1 to DR-12 came from
 those cases. R2-1 to R2-5 came from a second set of cases, drawn from reading
-the plan alone after the first fixes, and all five are taken into the plan. Section
-names refer to *cornett-cmt specification* and *cornett-cmt interface*. Test
-names are the testbench runs (``test=NAME``).
+the plan alone after the first fixes, and all five are taken into the plan.
+Section names refer to *cornett-cmt specification* and *cornett-cmt
+interface*. The last column names what covers each case today: a testbench
+run (``test=NAME``, each passing on the current RTL), the four-state reset
+check (``tests/xcheck``), a protocol model run (*Protocol models of the bank*)
+or a run record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,9 @@ names are the testbench runs (``test=NAME``).
      - high
      - The enable register resets on and stays on through the core reset
        until the bank raises ``ready`` (specification, "Bank clock gating").
-     - four-state reset simulation (no control output X after reset);
-       ``test=reset_core`` at every bank
+     - four-state reset check (no control output unknown after reset, every
+       bank clock running until its sweep is done); ``test=reset_core``
+       (core resets in traffic over all eight banks)
    * - DR-2
      - A single hit to idle bank 5 loses the edge that ends cycle 5, because
        the enable falls one cycle after the station empties (latency 12,
@@ -37,11 +41,11 @@ names are the testbench runs (``test=NAME``).
        fallen, are dropped, and after a few idle-then-hit sequences the port
        hangs.
      - high
-     - The enable is raised in cycle 1 and held for an 8-cycle window after
-       the last event. The credit counters are on the spine's ungated clock
-       and the bank sees registered allow levels.
-     - ``test=latency`` (first hit after idle at every bank, spread 0, and
-       long runs of single hits between idle gaps)
+     - The enable is raised from the dispatch register in cycle 2 and held
+       for a 16-cycle window after the last event. The credit counters are on
+       the spine's ungated clock and the bank sees registered allow levels.
+     - ``test=latency`` (first hit after a 60-cycle idle gap at every bank
+       and port, and 120 single hits after gaps of 4 to 80 cycles, spread 0)
    * - DR-3
      - Two ports stream 16-byte writes to one bank, one per cycle. Each is a
        read-modify-write needing two data-array slots, and fills, victim reads
@@ -51,7 +55,8 @@ names are the testbench runs (``test=NAME``).
      - The station holds 4 issue credits per bank, the bank spends its own
        slots on fills, victims, replays and the second write slot, and admits
        at most one read line every two cycles.
-     - ``test=contention`` (two ports writing one bank, same-set miss storm)
+     - ``test=contention`` (two ports streaming writes to one bank, a
+       same-set miss storm from all four ports)
    * - DR-4
      - A port reads A (miss) then B (hit). B returns first and is taken for
        A. A 16-byte write does not say which quarter of the line it
@@ -59,8 +64,8 @@ names are the testbench runs (``test=NAME``).
      - high
      - ``req_id`` is returned as ``rsp_id``, and ``req_word`` selects the
        16-byte word.
-     - ``test=random`` (``+seed=1``, ``+seed=2``) checks every response by
-       id; ``test=ordering`` writes each word of a line
+     - every run checks each response by id against the reference model;
+       ``test=contention`` writes each word of a line, whole and in part
    * - DR-5
      - Read R1 waits in replay because every way of its set has a fill in
        flight. A later write W2 from the same port to the same line finds a
@@ -69,8 +74,10 @@ names are the testbench runs (``test=NAME``).
      - Cycle 5 compares every request with the replay queue (by line, and by
        set for a way wait). A match joins behind, and replay re-enters ahead
        of the station.
-     - protocol models under ``model/`` (pipeline order); ``test=ordering``
-       repeats the model's counterexample; ``test=random``
+     - ``test=ordering`` (a read waiting for a way, then a write and a read
+       of the same line from the same port); ``test=random``. The pipeline
+       model checks order for its in-order replay queue, not the RTL's
+       dependency form (specification, "Protocol models").
    * - DR-6
      - An uncorrectable tag on a dirty line invalidates the way, and the next
        read refetches stale host data without poison. A read-modify-write
@@ -80,25 +87,29 @@ names are the testbench runs (``test=NAME``).
      - Sticky poison flag per set on an uncorrectable tag, old check bytes
        kept and a poison code stored by a read-modify-write, and
        ``dma_wr_poison`` on write-back beats.
-     - ``test=errors`` (single and double errors in each array)
+     - ``test=errors`` (single and double errors in each array, a double
+       tag error on a dirty line, a partial write over a bad word, a poisoned
+       write-back)
    * - DR-7
      - Bank 3's buffer holds a line for the send port (busy) at its head and
        one for the receive port behind it, so the receive port idles. Random
        traffic reaches only 1.70 to 1.81 lines per cycle.
      - high
      - Each port takes the oldest line addressed to it in each bank's buffer.
-     - ``test=workload`` (``lines_per_cycle`` at least 2.0);
-       ``test=random`` prints its own figure
+     - ``test=workload`` (``lines_per_cycle`` at least 2.0, measured 2.00
+       with 5 buffer lines per bank). The run also prints
+       ``random_bank_lines_per_cycle`` (1.59), which has no limit.
    * - DR-8
      - With a write-back bus per bank, about 3,370 wires cross the spine below
        row 3, against about 4,300 usable vertical tracks in a 90 um spine
        before straps and pin access.
      - medium
-     - Write-backs merge row by row into one registered chain per column, and
-       reads keep narrow lanes. The busiest cut is now 3,524 wires above row
+     - Write-backs run north on one registered chain per column, which one
+       bank of the column drives at a time, and reads keep narrow lanes. The busiest cut is now 3,516 wires above row
        0 (82% of the usable spine tracks), with M7 over the bank columns in
        reserve (specification, "Top outline").
-     - top global route (overflow and congestion map in ``runs/``)
+     - top global route (overflow and congestion map). Not covered yet, since
+       no run record gives them.
    * - DR-9
      - The data macros face east in a row, and each one's 266 signals leave on
        M6 over its neighbours, about 800 wires on about 855 usable M6 tracks
@@ -106,7 +117,8 @@ names are the testbench runs (``test=NAME``).
      - medium
      - A 10 um band above the data row holds the decoders and adds M2, M4 and
        M6 tracks (84 + 10 + 43.2 = 137.2 um).
-     - bank global route (overflow and congestion map in ``runs/``)
+     - bank global route (overflow and congestion map). Not covered yet, since
+       no run record gives them.
    * - DR-10
      - Two hits to one bank in the same cycle return the second at cycle 13,
        and four misses in the same cycle issue at cycles 9 to 12. At six
@@ -116,23 +128,27 @@ names are the testbench runs (``test=NAME``).
      - The bounds are stated for a request that meets no other, reads go ahead
        of write-back beats, and at six banks ingress takes two cycles (first
        beat in cycle 12).
-     - ``test=latency`` per bank and port, with one run that prints the
-       latency of one collision; synthesis at ``NUM_BANKS = 6`` once
+     - ``test=latency`` per bank and port; ``test=contention`` prints the
+       latency of two hits to one bank in the same cycle (14 cycles); runs
+       001 and 002 synthesize the top at ``NUM_BANKS = 6``, where the
+       ingress still misses 714 ps
    * - DR-11
      - A table fetch issued before a table invalidate returns after it and
        installs the old translation.
      - medium
      - Fetches in flight at the command are marked stale, serve their
        waiting miss once at most and are never installed.
-     - ``test=commands`` (invalidate with a fetch outstanding, then a changed
-       entry must be fetched)
+     - ``test=commands`` (invalidate with a table fetch held at the host, then
+       a changed entry must be fetched); message model run
+       ``messages_invalidate``
    * - DR-12
      - A core reset clears the held read data after the acknowledgment has
        been synchronized, so the port completes a read with zeros.
      - medium
      - The read-data holding register has no reset. The rest of the first fix
        (wait for a new rising ``cfg_req``) is replaced by R2-4.
-     - ``test=reset_core`` (core reset during a register read)
+     - ``test=reset_core`` (core reset after a register read has executed,
+       and at several points of a read)
    * - R2-1
      - Dirty line L is evicted and its write-back waits at the host arbiter
        behind reads. A new miss to L issues its read first, and the host
@@ -141,19 +157,20 @@ names are the testbench runs (``test=NAME``).
      - Each write-back buffer keeps its line address until the host arbiter
        reports its last beat taken at ``dma_wr`` (``wb_done``), and a miss to
        that line waits until then.
-     - protocol models under ``model/`` (message model); ``test=ordering``
-       (evict a dirty line while reads queue at the host, then miss to it);
-       ``test=random``
+     - message model runs ``messages_base`` and
+       ``messages_fault_wb_release``; ``test=contention`` (a dirty line
+       evicted and read again while its write-back waits at ``dma_wr``);
+       ``test=random`` (write-backs held at the host)
    * - R2-2
      - A request waits in the station for an issue credit for longer than
        the window. The bank returns the credit and drops ``busy`` before the
        station sends the request, because ``busy`` covers only the bank, and
        the clock stops with the request still in the station.
      - high
-     - The enable is also held while any station queue entry or the station
-       output register holds a request for the bank.
-     - ``test=contention`` with gating enabled; ``test=latency`` (idle
-       gaps)
+     - The enable is also held while any station queue entry or the bank's
+       pin register at the station holds a request for the bank.
+     - ``test=contention`` (requests waiting for issue credits, gating
+       enabled); ``test=latency`` (idle gaps)
    * - R2-3
      - A bank's fills wait to write their rows until dirty victims leave for
        write-back buffers. A write-back waits for its victim's table fetch,
@@ -163,8 +180,9 @@ names are the testbench runs (``test=NAME``).
      - A dirty victim is read into a write-back buffer reserved at
        allocation (a miss with a dirty victim and no free buffer waits), so
        read data is always taken and never depends on a write-back finishing.
-     - protocol models under ``model/`` (deadlock); ``test=contention``
-       (miss storm with dirty victims); ``test=random``
+     - message model deadlock check (``messages_base``); ``test=contention``
+       (dirty misses whose victims need table fetches while fills return);
+       ``test=random``
    * - R2-4
      - A core reset during a register access leaves the port hung, because
        the master holds ``cfg_req`` high and the core waits for a new rising
@@ -175,8 +193,10 @@ names are the testbench runs (``test=NAME``).
        a core reset clears the done flag only while nothing is pending. A
        pending access executes after the reset, and an executed one completes
        with its held read data.
-     - ``test=reset_core`` (core reset in each phase of an access);
-       ``test=reset_cfg``; ``test=registers``
+     - ``test=reset_core`` (core reset before and after an access executes,
+       and at several points of a read); ``test=reset_cfg`` (register port
+       reset during accesses); ``test=registers`` (accesses during the
+       post-reset sweep)
    * - R2-5
      - The response credit count is undefined after a core reset, and a
        requester that keeps its old slots can be sent more lines than it
@@ -185,5 +205,5 @@ names are the testbench runs (``test=NAME``).
      - The requesters are reset with ``rst_core_n`` and discard outstanding
        requests and buffered lines. Each ingress holds 16 lines of response
        credit after reset, matching the requester's slots.
-     - ``test=reset_core`` (reset with responses owed, then traffic from
-       the first cycle a port is ready); ``test=random``
+     - ``test=reset_core`` (reset with responses owed, then a request
+       accepted in the first cycle each port is ready)

@@ -131,8 +131,9 @@ A request is transferred when ``req_valid`` and ``req_ready`` are high at a
 rising edge of ``clk_core``. ``req_ready`` does not depend on ``req_valid``, and
 a request that has not been transferred may be changed or withdrawn.
 ``req_ready`` is low while the core reset is asserted, until every bank has
-finished its post-reset sweep (STATUS[0]), and whenever the port's skid
-register is full.
+finished its post-reset sweep (STATUS[0]), and whenever the port's skid queue
+(2 requests) is full. After ``rst_core_n`` is released, ``req_ready`` rises no
+sooner than 128 ``clk_core`` cycles later.
 
 The request addresses the 64-byte line at context address
 ``base[req_type] + (req_index << stride_log2[req_type]) + (req_line << 6)``,
@@ -155,13 +156,16 @@ write is answered by one beat with ``rsp_last`` high and ``rsp_data`` zero.
 Responses have no ready signal and are never held back by the requester.
 
 Every request, read or write, owes one line of response credit. The port holds
-16 lines of credit after a core reset, and each ``rsp_credit`` pulse returns one
-line. A request that finds the port without credit waits in the skid register,
-so a port never has more than 16 responses owed. The requester pulses
+16 lines of credit after a core reset, and each cycle with ``rsp_credit`` high
+returns one line, so ``rsp_credit`` high in consecutive cycles returns one
+line per cycle. A request that finds the port without credit waits in the skid
+queue, so a port never has more than 16 responses owed. The requester raises
 ``rsp_credit`` once for each response it has taken and whose slot it has
 freed, and never more often than responses have arrived.
 
-Responses to different lines return in any order, even from one port.
+Responses to different lines return in any order, even from one port. Two
+requests from one port to one line are answered in the order they were
+accepted, two reads included.
 
 Poison
 ------
@@ -174,10 +178,11 @@ fetch returned ``dma_rdata_error``.
 * A read poisoned by a failed translation or fetch returns data 0. A read
   poisoned by an uncorrectable data word returns the raw, uncorrected data.
 * A write answered with poison did not take effect, except a write into a line
-  that holds an uncorrectable word. That write is performed. The 16 bytes of
-  ``req_word`` are two 8-byte code words. A code word that was uncorrectable
-  and has all 8 of its bytes enabled is stored clean, and one that is partly
-  written keeps the poison code and stays uncorrectable.
+  that holds an uncorrectable word. That write is performed, and its answer
+  may or may not carry ``rsp_poison``. The 16 bytes of ``req_word`` are two
+  8-byte code words. A code word that was uncorrectable and has all 8 of its
+  bytes enabled is stored clean, and one that is partly written keeps the
+  poison code and stays uncorrectable.
 * Every access to a set with the tag-poison flag answers poisoned until a flush
   clears the flag.
 
@@ -308,6 +313,11 @@ The DMA engine must guarantee the following.
   returns the written data (PCIe ordering).
 * It is reset with ``rst_core_n`` and discards every outstanding read, so no
   read data arrives for a read taken before the core reset.
+
+What the host does with a line written with ``dma_wr_poison`` is outside the
+block. The engine is expected to fail a later read of that line with
+``dma_rdata_error``, so the line comes back poisoned with data 0. The
+testbench's host model does so.
 
 The block never reuses a tag before the last beat of its read has returned, and
 it never holds read data back (``dma_rdata_ready`` is high whenever the core is
@@ -492,6 +502,18 @@ word, which has the data in its low bits and the check bits above them.
 A counter write clears the counter whatever the data. An event in the same
 cycle as the clearing write may or may not be counted.
 
+The error counters count events, not words. An access that passes one bad
+word twice, such as a request sent through a tag correction pass or a flush
+that reads a row with a bad word, may count it once or twice. A table entry
+with a single-bit error may be fetched again from the host table, which is
+clean, instead of being corrected in place, and counts in ERR_CORRECTED.
+
+A dirty line whose page translation is fetched for its write-back and comes
+back not present or with ``dma_rdata_error`` is dropped and counted in
+ERR_UNCORRECTABLE (the failed beat also in ERR_DMA). The line is not written
+back and its data are lost, so this is an error case. It only arises when the
+host table changes or fails under a dirty cached line.
+
 
 Test ports
 ==========
@@ -515,16 +537,16 @@ Test ports
        transparent
    * - ``scan_in``
      - in
-     - 4 * NUM_BANKS + 8
+     - 4 * NUM_BANKS + 26
      - chain inputs
    * - ``scan_out``
      - out
-     - 4 * NUM_BANKS + 8
+     - 4 * NUM_BANKS + 26
      - chain outputs
 
-Chain ``4 * b + i`` (``i`` from 0 to 3) is chain ``i`` of bank ``b``. The
-last eight are the top's seven ``clk_core`` chains and its one ``clk_cfg``
-chain. At eight banks there are 40 chains. In ``func`` mode ``scan_en`` and
+Chain ``4 * b + i`` (``i`` from 0 to 3) is chain ``i`` of bank ``b``. The next
+25 are the top's ``clk_core`` chains, and the last is its ``clk_cfg`` chain. At
+eight banks there are 58 chains. In ``func`` mode ``scan_en`` and
 ``scan_mode`` are held low.
 
 
@@ -589,9 +611,10 @@ correct and the bench must accept each of them.
    * - case
      - outcome
    * - two requests from one port to one line
-     - They take effect and complete in the order they were accepted. A read
-       after a write from the same port returns the written data, and a write
-       after a read does not change the data that the read returns.
+     - They take effect and are answered in the order they were accepted,
+       two reads included. A read after a write from the same port returns
+       the written data, and a write after a read does not change the data
+       that the read returns.
    * - requests from two ports to one line
      - They take effect one at a time in the order they reach the bank's
        station arbiter. Which port goes first is free as seen at the ports,
@@ -602,6 +625,9 @@ correct and the bench must accept each of them.
    * - a request to a line with a miss in flight
      - It waits for the fill and then takes effect in order behind the
        request that missed and every earlier request to the line.
+   * - a miss to another line of a page whose table fetch is in flight
+     - It waits for that fetch and then uses its translation. If the fetch
+       fails, it is answered poisoned like the request that started it.
    * - a write behind a read to the same line, from another port
      - Order free. The read returns the line either before or after the
        write.
@@ -622,8 +648,10 @@ correct and the bench must accept each of them.
    * - table invalidate during traffic
      - A table fetch in flight at the command serves its waiting miss once at
        most and is never installed. A request in flight during the command may
-       use the old or the new translation. After STATUS[2] falls every
-       translation comes from a fetch issued after the command.
+       use the old or the new translation. A miss served by such a stale fetch
+       may return the data of the old or the new frame, and that line may
+       stay cached until a flush. After STATUS[2] falls every translation
+       comes from a fetch issued after the command.
    * - write to BASE, STRIDE or TABLE_BASE during traffic
      - The new value applies to every request accepted after ``cfg_ack``
        rises. A request accepted while the access is in progress may use the
@@ -637,4 +665,6 @@ correct and the bench must accept each of them.
    * - requests to a set with the tag-poison flag
      - Answered poisoned until a flush has cleared the flag.
    * - a failed line or table fetch with several requests waiting for it
-     - Every one of them is answered poisoned with data 0.
+     - Every request waiting for it, and every request queued behind those
+       on the same line, is answered poisoned (reads with data 0). A write
+       answered this way did not take effect.

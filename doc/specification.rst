@@ -40,13 +40,13 @@ counted from the south.
      - function
    * - top
      - ingress (x4)
-     - port skid register, address formation, bank select, station and
+     - 2-entry skid queue, address formation, bank select, station and
        response credit check
    * - top
      - request crossbar
-     - four request buses up the spine, one station per bank row with 2 queue
-       entries per port per bank, a 4:1 arbiter per bank, issue credits
-       returned by the bank
+     - four request buses up the spine, one station per bank row with a
+       2-entry queue per port shared by the row's two banks, a 4:1 arbiter
+       per bank, issue credits returned by the bank
    * - top
      - response crossbar
      - one bus per bank into a buffer per bank at the south end, per port the
@@ -55,8 +55,9 @@ counted from the south.
    * - top
      - host arbiter
      - 8:1 arbiter for read requests (one lane per bank) ahead of write-back
-       beats (one registered chain per column, merged row by row), DMA skid
-       registers, read data broadcast down the spine
+       beats (one registered chain per column, driven by one bank of the
+       column at a time), DMA skid registers, read data broadcast down the
+       spine
    * - top
      - register block
      - four-phase handshake from ``clk_cfg``, registers in the core domain
@@ -159,16 +160,17 @@ bank has the same stages, because each spine hop is one cycle to any row.
    * - 1
      - ingress
      - spine south
-     - address formation, bank select, station and response credit taken,
-       bank clock enable raised
+     - address formation, bank select, station and response credit taken
    * - 2
      - dispatch
      - spine
-     - request bus to the station of the bank's row
+     - request bus to the station of the bank's row, bank clock enable
+       raised from the dispatch register
    * - 3
      - station
      - spine, beside the bank
-     - 4:1 arbitration, station output register drives the bank's request pins
+     - 4:1 arbitration, the station's pin register drives the bank's request
+       pins
    * - 4
      - lookup
      - bank
@@ -244,10 +246,12 @@ cycle later (first beat in cycle 12, read request in cycle 10).
 
 Contention adds cycles as follows. A read that meets another at the host
 arbiter waits one cycle, which still meets the miss bound. Reads go ahead of
-write-back beats there. A bank returns at most one read line every two cycles,
-so the second of two hits that reach one bank together returns its first beat
-in cycle 13. The same holds for two lines that compete for one port. These
-cases are outside the bound, and the latency run prints their figures.
+write-back beats there. Of two hits that reach one bank together, the second
+reaches the bank's pins one cycle after the first and cannot take the next
+slot, because a bank admits at most one read every two slots. It goes through
+the bank's input queue, enters the lookup three cycles after the first and
+returns its first beat in cycle 14. These cases are outside the bound. The
+contention run prints the collision figure (``collision_hit_latency_cycles``).
 
 At four banks the bank buses cap the throughput at exactly 2.0 lines per cycle.
 
@@ -259,39 +263,78 @@ Lookup and miss
 ---------------
 
 The lookup reads the tag set (4 ways) and the table set (2 ways) in cycle 4.
-A hit reads its row in cycle 6. A miss allocates one of 8 miss entries in cycle
-5 or 6 and chooses the victim by LRU among the ways that have no fill in
-flight. The victim row is read by the same cycle-6 data read. If the victim is
-dirty, its row goes into one of the 2 write-back buffers, which must be free at
-allocation. Otherwise the request waits in the replay queue. Reserving the
-buffer at allocation means that read data never depends on a write-back
-finishing.
+A hit reads its row in cycle 6. The victim is chosen in cycle 5. It is the
+lowest empty way that has no fill in flight, or else the pseudo-LRU way
+(3 bits per set), steered away from ways with a fill in flight. A way with a
+fill in flight is never a victim, so a miss waits while every way of its set
+has one.
+In cycle 6 a miss allocates one of 8 miss entries, and the same cycle-6 data
+read takes the victim row. If the victim is dirty, its row goes into one of
+the 2 write-back buffers, which must be free at allocation. Otherwise the
+request waits in the replay queue. Reserving the buffer at allocation means
+that read data never depends on a write-back finishing.
 
 When the translation hits, the line read is issued at once. When it misses,
 the miss entry first fetches the table entry (one beat) and then the line
-(two beats). The fill holds beat 0 until beat 1 arrives and writes the row in
-the next pipeline slot, together with the tag, and the waiting requests
-replay.
+(two beats). A miss to another line of a page whose table fetch is in flight
+waits for that fetch and then looks up again. The fill holds beat 0 until
+beat 1 arrives, then writes the tag in its cycle-4 slot and the row in cycle
+6. The request that missed waits in the replay queue and replays after the
+fill, with every request that waits for the same line.
 
 A write-back needs the victim's host address. The victim's translation comes
 from the table cache, or from a table fetch tagged with the write-back
-buffer's number. A write-back line is sent as two beats in consecutive cycles
-on the bank's write-back chain.
+buffer's number. If that fetch returns the entry not present or with
+``dma_rdata_error``, the victim is dropped and counted as uncorrectable. Its
+dirty data are lost, so this is an error case, like a bad table in host
+memory. A write-back line is sent as two beats in consecutive cycles on the
+column's write-back chain.
 
 Ordering and hazards
 --------------------
 
-* Replay queue. A request that matches a miss in flight (by line), or that
-  waits for a way, a miss entry, a write-back buffer or the write-back of its
-  line (by set), waits in the replay queue. In cycle 5 every request is
-  compared with the queue, and a match joins behind the waiting request.
-  Replayed requests re-enter at cycle 4 ahead of the station. Two requests from
-  one port to one line therefore complete in the order they were accepted.
+* Slot order. Each cycle-4 slot goes to the first of: a fill or table
+  install, the second slot of a write, a tag rewrite, a victim translation
+  lookup, a sweep or flush step, a replay, and last a new request from the
+  bank's input queue or its pins. A request on the pins that cannot enter
+  goes into the input queue (4 entries).
+* Same-set spacing. A lookup (a request or a flush step) enters cycle 4 only
+  when no lookup of the same set is in cycles 5 to 7 and the set has no write
+  waiting for its second slot. Two lookups of one set are therefore at least
+  four slots apart. The later one compares with the miss entries, write-back
+  buffers and way reservations after the earlier one's cycle-6 outcome, and
+  reads the tags after any tag rewrite that outcome started, since that
+  rewrite takes a slot ahead of any new lookup.
+* Tag writes. The tag macros are single-port. Every tag write takes a cycle-4
+  slot of its own (fill, second slot of a write, tag rewrite after a
+  correction or a flush step, sweep step), so a tag read and a tag write never
+  meet.
+* Read-modify-write. A write reads the row in cycle 6, merges the enabled
+  bytes, re-encodes and writes the row in a second slot of its own, the first
+  slot after its cycle-6 outcome that no fill or install takes. From its cycle
+  4 until that slot no other write enters, and no lookup of its set.
+* Read rate. The slot after a read takes no new request, so a bank sends at
+  most one read line every two cycles, the rate of its 256-bit bus. A write
+  acknowledgment is one beat.
+* Replay queue. It has 8 entries, 4 of which can hold write data. A request
+  waits there when it matches a miss in flight (by line), when its page's
+  table fetch is in flight, or when it needs a way, a miss entry, a
+  write-back buffer or the end of its line's write-back (by set). In cycle 5
+  every request is compared with the queue, and a match (same line, or same
+  set for an entry that waits for a resource) makes it depend on that entry.
+  An entry re-enters at cycle 4 when its wait is over and every entry it
+  depends on has left the queue. An entry leaves only when its request passes
+  cycle 6 and completes. A request sent back keeps its entry, and later
+  entries still depend on it. A request that depends on an entry waiting for a
+  fetch also waits for that fetch. Two requests from one port to one line
+  therefore complete in the order they were accepted.
+* Issue credits. The bank returns an issue credit when a request leaves its
+  input queue for cycle 4, or enters cycle 4 straight from the pins. A new
+  request enters only while the replay queue has a free entry for it and for
+  every new request already in cycles 4 to 6, and a free data slot if it is a
+  write, so the replay queue never overflows.
 * Requests from different ports to one line take effect in the order they
   reach the station arbiter.
-* Read-modify-write. A write reads the row in cycle 6, merges the enabled
-  bytes, re-encodes and writes the row in a second pipeline slot of its own.
-  No op on the same set enters between the two slots.
 * Write-back address. Each write-back buffer keeps its line address until the
   host arbiter reports the last beat of that write-back accepted at
   ``dma_wr`` (``wb_done``). A miss to that line waits until then, so its host
@@ -302,12 +345,18 @@ Ordering and hazards
 * Read data is always accepted (``dma_rdata_ready`` high). Each bank has one
   beat of staging, and a fill or a table install takes the next pipeline slot.
 * Table invalidate. Table fetches in flight at the command are marked stale.
-  A stale entry serves its waiting miss once at most and is never installed.
-  When STATUS[2] falls, every translation comes from a fetch issued after the
-  command.
-* Flush. Every line dirty at the command is written back (last beat accepted at
-  ``dma_wr``), every line is invalidated and the tag-poison flags are cleared
-  before STATUS[1] falls. Requests during the flush are served normally.
+  A stale fetch serves only the miss entry or write-back buffer that issued it
+  and is never installed. STATUS[2] stays high until every stale fetch has
+  returned, so when it falls every translation comes from a fetch issued after
+  the command.
+* Flush. The flush walks every set and way. It skips a way that is invalid or
+  has a fill in flight, moves a dirty line into a write-back buffer and
+  invalidates a clean one. Every write-back buffer that is full when the flush
+  starts, and every victim taken while it runs, counts toward the flush, and
+  STATUS[1] stays high until their ``wb_done``. Every line dirty at the
+  command is thus written back (last beat accepted at ``dma_wr``), every line
+  is invalidated and the tag-poison flags are cleared before STATUS[1] falls.
+  Requests during the flush are served normally.
 
 Flow control
 ============
@@ -327,60 +376,75 @@ a credit counter or by a registered level.
      - 16 lines per port
      - ingress
      - ``rsp_credit`` pulse, one line each
-   * - station queue, per port per bank
+   * - station queue, per port per row, shared by the row's two banks
      - 2 entries
      - ingress
-     - the station, when the entry moves to the station output register
+     - the station, when the entry leaves the queue for the bank's pin
+       register
    * - bank input queue
      - 4 entries
      - station
      - ``issue_credit`` pulse from the bank
    * - bank response buffer at the south end
-     - buffer depth in lines
+     - 5 lines
      - top, ungated clock
-     - the merge, when a line leaves the buffer; the bank sees ``rsp_allow``
-   * - read-request lane
-     - lane depth
+     - the merge, when a line leaves the buffer (the bank sees ``rsp_allow``)
+   * - read-request lane at the north end
+     - 6 entries
      - top, ungated clock
-     - the host arbiter; the bank sees ``rd_allow``
-   * - write-back chain
-     - chain depth in beats
+     - the host arbiter (the bank sees ``rd_allow``)
+   * - write-back column buffer at the north end
+     - 8 beats per column
      - top, ungated clock
-     - the host arbiter; the bank sees ``wb_allow``
+     - the host arbiter (the bank sees ``wb_allow``)
 
-Ingress accepts a request (``req_ready`` high, driven from a register) only
-when its skid register is free. It passes the request on in cycle 1 when the
-target bank's station queue has an entry for the port and the port has a line
+Ingress accepts a request (``req_ready`` high, driven from a register) while
+its 2-entry skid queue has room. It passes the request on in cycle 1 when the
+target row's station queue has an entry for the port and the port has a line
 of response credit, and takes both. Otherwise the request waits in the skid
-register and ``req_ready`` stays low. Every request, read or write, takes one
-line of response credit, so a response never waits for the requester and the
-response crossbar only arbitrates bandwidth.
+queue. Every request, read or write, takes one line of response credit, so a
+response never waits for the requester and the response crossbar only
+arbitrates bandwidth.
+
+Each station keeps one queue per port for both banks of its row and offers
+only the head, to the arbiter of the bank it names. A port's requests
+therefore leave the row in the order they came, and a request for one bank
+can wait behind the port's request for the other bank of the row.
 
 The bank spends its own pipeline slots on fills, table installs, victim reads,
 replays and the second slot of a read-modify-write, so the station never
-overruns it. A bank admits at most one response-producing op every two cycles,
-the rate of its 256-bit bus (a write acknowledgment is one beat).
+overruns it.
+
+Only one bank of a column sends write-back beats at a time. Each column's
+chain passes a token from row to row. The bank that holds it gets
+``wb_allow``, and the token moves on after 8 cycles of ``wb_allow`` without a
+beat, once the beats the bank sent have left the column buffer.
 
 Allow margins
 -------------
 
 The top drives each allow level from a register, and the bank registers it
 before use, so the loop from a counter change to the bank's admission decision
-is 3 cycles. A response line reaches the south-end buffer 5 cycles after its
-op is admitted at cycle 4 (beat 0 leaves the bank in cycle 8 and is in the
-buffer at the end of cycle 9). Up to 8 cycles of admissions are therefore
-uncounted, which is 4 lines at one line every 2 cycles. The same loop bounds
-the other two levels.
+is 3 cycles. A response line is counted when its first beat reaches the
+south-end buffer, 5 cycles after its op is admitted at cycle 4 (beat 0 leaves
+the bank in cycle 8 and reaches the buffer in cycle 9). Up to 8 cycles of
+admissions are therefore uncounted, which is 4 lines at one line every 2
+cycles. The same loop bounds the other two levels.
 
-* ``rsp_allow`` is high only while at least 4 lines of the bank's buffer are
-  free beyond those counted.
-* ``rd_allow`` is high only while at least 4 entries of the bank's read lane
-  are free.
-* ``wb_allow`` is high only while at least 4 beats of the chain are free. The
-  bank starts a write-back line only while it is high.
+* ``rsp_allow`` is high only while at least 4 of the bank's 5 buffer lines are
+  free. The fifth line is the one being sent to its port. With this depth the
+  workload run measures 2.00 lines per cycle.
+* ``rd_allow`` is high only while at least 4 of the bank's 6 lane entries are
+  free.
+* ``wb_allow`` is high only while the bank holds its column's token and at
+  least 4 of the column buffer's 8 beats are free.
 
-The bank sends a read request only while ``rd_allow`` is high, and admits a
-response-producing op into the lookup stage only while ``rsp_allow`` is high.
+The bank admits a response-producing op into the lookup stage only while
+``rsp_allow`` is high, sends a read request only while ``rd_allow`` is high,
+and starts a write-back line only while ``wb_allow`` is high. Because it
+registers each level, the bank may still send one host read after
+``rd_allow`` falls and start one more write-back line (2 beats) after
+``wb_allow`` falls. The margins cover both.
 
 The response crossbar gives each port the oldest line addressed to it in each
 bank's buffer, so a line for a busy port does not block a line for another
@@ -396,15 +460,15 @@ Errors
 
    * - event
      - result
-   * - correctable error in any array
+   * - correctable error in a tag or data word
      - corrected in the data used, counted in ERR_CORRECTED
    * - uncorrectable data word on a read
      - line returned with raw (uncorrected) data and ``rsp_poison``, counted
        in ERR_UNCORRECTABLE
    * - uncorrectable data word under a write
-     - the write is performed and acknowledged with ``rsp_poison``. An
-       uncorrectable 8-byte code word with all its bytes enabled is stored
-       clean, and one partly written keeps the poison code.
+     - the write is performed, and its acknowledgment may carry
+       ``rsp_poison``. An uncorrectable 8-byte code word with all its bytes
+       enabled is stored clean, and one partly written keeps the poison code.
    * - read-modify-write
      - old check bytes are kept for words that are not written, so an error
        is never re-encoded as good data
@@ -412,14 +476,21 @@ Errors
      - the way is invalidated and the set's sticky poison flag is set. Every
        access to the set answers poisoned until a flush clears the flag,
        because the way may have held the only copy of dirty data.
-   * - uncorrectable table word
-     - treated as a table miss (the host table is clean)
+   * - correctable or uncorrectable table word
+     - treated as a table miss and fetched again (the host table is clean),
+       counted as corrected or uncorrectable
    * - table entry not present, or its fetch returned ``dma_rdata_error``
-     - request answered poisoned with data 0, nothing installed
+     - every request waiting for the fetch, including those to other lines
+       of the page and those queued behind them, answered poisoned (reads
+       with data 0), nothing installed
    * - line fetch returned ``dma_rdata_error``
-     - request answered poisoned with data 0, nothing installed
+     - every request waiting for the line answered poisoned (reads with data
+       0), nothing installed
    * - dirty victim with an uncorrectable word
      - written back with ``dma_wr_poison`` on both beats
+   * - victim translation fetch returned not present or
+       ``dma_rdata_error``
+     - victim dropped and its dirty data lost, counted in ERR_UNCORRECTABLE
 
 Every uncorrectable event in any array is counted in ERR_UNCORRECTABLE, and
 every read beat that arrives with ``dma_rdata_error`` in ERR_DMA. A write
@@ -503,26 +574,49 @@ ungated clock. It follows these rules.
 * It resets to on and stays on during a core reset and until the bank's
   ``ready`` output is high, so the bank samples its reset and runs its sweep
   (DR-1).
-* It is raised in cycle 1, when ingress has chosen the bank, so the bank has
-  its edge for the station's request in cycle 4 (DR-2).
-* It stays on for a window of 8 cycles after the last dispatch to the bank,
-  read data return to the bank, credit return from the bank's buffer or lane,
-  or register command (DR-2).
-* It stays on while any station queue entry or the station output register
-  holds a request for the bank, so a request that waits in the station past
-  the window still finds the bank clocked (R2-2).
+* It is raised when the ingress dispatch register names the bank in cycle 2.
+  The enable is on in cycle 3, so the bank gets the edge that ends cycle 3,
+  which refreshes its registered reset and allow levels, ahead of the edge
+  that takes the request in cycle 4 (DR-2). Raising it from the dispatch
+  register keeps the ingress decision out of the enable path.
+* It stays on for a window of 16 cycles after the last of these events: a
+  dispatch that names the bank, a read data beat delivered to the bank, a
+  ``wb_done`` pulse for the bank, and the delivery of a command or an
+  injection arm to the bank (DR-2).
+* It stays on while a station queue entry or the bank's pin register holds a
+  request for the bank, so a request that waits in the station past the
+  window still finds the bank clocked (R2-2).
 * It stays on while the bank's registered ``busy`` output is high. ``busy``
-  covers every queue, miss entry, replay, write-back buffer, output beat and
-  running command in the bank.
+  covers every queue, miss entry, replay, write-back buffer, output beat,
+  pending error event and running command in the bank.
+* It stays on while a flush, a table invalidate or an injection arm waits for
+  delivery. A command reaches the bank only after its clock has run for two
+  cycles, so a bank that was gated has its input registers clocked when the
+  pulse arrives.
 * CONTROL[0] = 0 keeps every bank clock running, and ``scan_mode`` makes every
   gate transparent.
 
-The window covers the 6 cycles from a dispatch in cycle 1 to the bank's
-registered ``busy`` being seen by the enable register (request captured in
-cycle 4, ``busy`` registered in cycle 5, sampled by the spine in cycle 6), with
-2 cycles to spare. The credit counters for the bank's buffer, lane and chain
-are on the ungated clock, so a credit returned while the bank is gated is never
-lost.
+The window only has to bridge the cycles between an event and the first cycle
+in which a registered hold keeps the enable on. An enable that is on in a
+cycle lets through the edge that ends that cycle.
+
+* Dispatch in cycle 2. The station's hold register is set in cycle 4 by the
+  queue entry and keeps the enable on from cycle 5. The hold for the pin
+  register and then the bank's ``busy``, which counts the request on its pins
+  in cycle 4 and is seen by the spine in cycle 6, take over without a gap. The
+  window covers cycle 4 only.
+* Command delivered in cycle t. The pulse is on the bank's pin in t+1 and in
+  its input register in t+2, ``busy`` is high in t+3 and the spine sees it in
+  t+4, so the enable is held from t+5. The window covers t+2 to t+4, 3
+  cycles.
+* Read data and ``wb_done`` only reach a bank that is busy with the miss or
+  write-back they belong to, so ``busy`` already holds the enable.
+
+The longest gap is 3 cycles. We use 16 to leave a wide margin, at the cost of
+about 17 cycles of bank clock after the last event, which is small against the
+idle periods that the idle-power figure measures. The credit counters for the
+bank's buffer, lane and column buffer are on the ungated clock, so a credit
+returned while the bank is gated is never lost.
 
 The enables and the spine-to-bank hold paths are on the critical list. The
 enable register is clocked from the trunk ahead of the balancing delay, so the
@@ -578,7 +672,7 @@ Bank partition
 
 Every bank output is driven from a register. Every bank input except the
 request pins is registered in the bank before use. The request pins come from
-the station output register and feed the tag and table SRAM address
+the station's pin register and feed the tag and table SRAM address
 multiplexers directly in cycle 4, which is what lets the hit meet cycle 11.
 
 Budgets
@@ -587,48 +681,47 @@ Budgets
 All bank ports connect to spine registers at the bank's own row, except two
 groups that make the spine hop. The response bus runs to the south end and the
 read-request lane to the north end. The read data is broadcast down from the
-north end and registered at each row. The hop is at most four bank heights (4 x 140 = 560 um). With repeated
-wire at 0.6 ps/um *(est.)* it costs 336 ps, and with a 90 ps clock to output
-and a 35 ps setup *(est.)* the hop takes 461 ps of the 661 ps left after the
-20 ps uncertainty and 5% OCV. Row-local connections run at most 120 um (half
-the spine width plus half a bank height of pin spread), about 72 ps of wire.
+north end and registered at each row. The hop is at most four bank heights
+(4 x 140 = 560 um). With repeated wire at 0.6 ps/um *(est.)* it costs 336 ps,
+and with a 90 ps clock to output and a 35 ps setup *(est.)* the hop takes
+461 ps of the 661 ps left after the 20 ps uncertainty and 5% OCV. Row-local
+connections run at most 120 um (half the spine width plus half a bank height
+of pin spread), about 72 ps of wire.
 
-We give every input the same budget and every output the same budget, set by
-the longest case.
+The constraints give each group of bank ports one budget, derived in
+*Constraints*, section "Bank port budgets". Budgets count from the mean clock
+arrival at the bank's registers, and the two shares of each path add to
+694 ps, the period less the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 34 22 44
 
    * - group
-     - top share
-     - bank share
-     - derivation
+     - outside the bank
+     - inside the bank
    * - request pins (``req_*``)
-     - 300 ps
-     - 394 ps to the SRAM address pin, 55 ps setup included
-     - station register 90 ps plus 120 um of wire 72 ps at the pin
-       *(est.)*; the bank needs a 2:1 address multiplexer and fan-out to
-       six macros, about 150 ps *(est.)*
-   * - other inputs
-     - 300 ps
-     - 394 ps to the first flop
-     - the read data is registered at each row before it leaves the spine,
-       so every input is row-local
-   * - outputs
+     - 150 ps
+     - 544 ps for the address multiplexer, the route across the bank and the
+       55 ps SRAM setup
+   * - registered inputs (reset, allow levels, read data, ``wb_done``,
+       commands, injection)
+     - 480 ps
+     - 214 ps to the first flop
+   * - registered outputs
      - 480 ps
      - 214 ps from the bank clock to the pin
-     - spine hop 336 ps plus about 50 ps of buffer write or merge logic and
-       35 ps setup, 421 ps; bank clock to output 90 ps plus about 60 ps to
-       the pin *(est.)*
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 4,000 ps
+     - the rest of the 10 ns period
 
-Shares are measured from the bank's internal clock (the ideal clock plus the
-bank's insertion delay) and add to 694 ps, the period less the setup
-uncertainty. The bank's clock tree is built to an insertion delay of 150 ps at
-the slow corner *(est.)*, and the top balances its station and row registers
-to the arrival at the bank's clock pin plus the insertion delay that the bank's
-timing view states. Hold on the request pins, which go straight into the SRAM
-addresses, is checked flat across both levels.
+Every minimum delay is 0 and every output sees 4 fF. The 480 ps outside
+covers the spine hop above (461 ps). The request pins are driven by the
+station register beside the bank, at most half the spine width away. The top
+balances its station and row registers to the arrival at the bank's clock pin
+plus the insertion delay that the bank's timing view states. Hold on the
+request pins, which go straight into the SRAM addresses, is checked flat
+across both levels.
 
 Ports
 -----
@@ -969,9 +1062,9 @@ cross its busiest cut, which is above row 0.
    * - request buses of the four ports, north
      - 183
      - 732
-   * - station credit returns of rows 1 to 3
-     - 1
-     - 24
+   * - station credit returns of rows 1 to 3, one per port
+     - 4
+     - 12
    * - read data broadcast to row 0, south
      - 266
      - 266
@@ -981,18 +1074,22 @@ cross its busiest cut, which is above row 0.
    * - read-request lanes of banks 0 and 1, north
      - 52
      - 104
+   * - write-back token of each column from row 3 to row 0, and column
+       buffer credit returns
+     - 2
+     - 4
    * - control and status of banks 2 to 7 (allow levels, commands,
        injection, counters, ready, busy, reset)
      - 30
      - 180
    * - total
      -
-     - 3,524
+     - 3,516
 
 The vertical tracks on M3 (36 nm), M5 (48 nm) and M7 (64 nm) give
 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um. After about 25% for the M7
 straps, pin access and the spine's own cell wiring, 48 tracks per um are
-usable, so the cut alone needs 3,524 / 48 = 73 um. We make the spine **90 um**
+usable, so the cut alone needs 3,516 / 48 = 73 um. We make the spine **90 um**
 wide (5,781 tracks before adjustment, about 4,300 usable, 82% used at the cut).
 M7 over the bank columns is open to the top as well (2 x 140 / 0.064 = 4,375
 more tracks before straps), with repeaters in the inter-bank channels, and
@@ -1005,10 +1102,10 @@ takes any overflow.
 
 The ingress and the response crossbar sit at the south end of the spine, the
 host arbiter at the north end, and one station beside each bank row. The
-top's cells, about 19,600 um2 *(est.: 47,500 flops at 0.365 um2 and 28,500
-other cells at 0.08 um2)*, fill 36% of the spine. Write-back data is merged row by row into one registered chain per column, and
-each bank has only a narrow read-request lane to the north. The top routes to
-M7.
+top's cells take about 27,700 um2 in the placement of the current top (about
+139,000 cells), about half the area of a 90 um spine. Write-back data runs north on one registered chain per
+column, and each bank has only a narrow read-request lane to the north. The
+top routes to M7.
 
 Top pins
 --------
@@ -1022,8 +1119,8 @@ Top pins
      - pins
    * - south
      - four requester ports (185 request, 266 response each), register port
-       75, clocks and resets 4, scan 82 (40 chains)
-     - 1,965
+       75, clocks and resets 4, scan 118 (58 chains)
+     - 2,001
    * - north
      - DMA read request 62, read data 267, write 312
      - 641
@@ -1032,7 +1129,7 @@ Top pins
      -
 
 The south pins are placed over the middle 200 um of the edge on M5 and M7 with
-a pin on every second track (2,083 + 1,562 = 3,645 positions, 54% used), and
+a pin on every second track (2,083 + 1,562 = 3,645 positions, 55% used), and
 the north pins over the middle 90 um above the spine (937 + 703 = 1,640
 positions, 39% used).
 
@@ -1061,79 +1158,150 @@ the window has passed and ``busy`` has fallen. What remains is leakage, the
 clock trunk up the spine with its eight ICGs, and the spine registers on the
 ungated clock (credit counters, allow levels, clock enables, reset registers
 and the register block), about 1,500 flops *(est.)*. Every wide spine register
-has an inferred gate. Against about 107,000 flops clocked at full load this is
-under 5% of the clock and register power *(est.)*, so leakage decides the
+has an inferred gate. Against about 110,000 registers clocked at full load
+(8 x 7,832 in the banks and 47,062 at the top, by synthesis) this is under 5%
+of the clock and register power *(est.)*, so leakage decides the
 margin. SLVT cells are kept to at most 25% at each level. The ratio is measured
 with the workload run's activity for full load and an idle activity with the
 clocks running and every port quiet.
 
 
-Cell estimates
-==============
+Cell counts
+===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 22 22 22
 
-   * - level and unit
-     - flops
+   * - level
+     - synthesized cells
+     - registers
      - placed cells
-   * - bank (32,000 placed, 26,000 synthesized)
-     - 7,500
-     - 32,000
-   * - top: ingress x4
-     - 1,600
-     - 4,000
-   * - top: stations (8 banks x 4 ports x 2 entries x 178 bits, output
-       registers)
-     - 12,850
-     - 17,000
-   * - top: response buffers (8 banks x 6 lines x 2 beats x 266 bits)
-     - 25,500
-     - 30,000
-   * - top: merge and port output registers
-     - 1,100
-     - 5,000
-   * - top: host arbiter, lanes, write-back chains, read data rows, DMA
-       registers
-     - 5,800
-     - 8,000
-   * - top: register block, clock gates, resets
-     - 700
-     - 2,000
-   * - top: spine repeaters
-     -
-     - 10,000
-   * - top total
-     - 47,500
-     - 76,000
+   * - bank
+     - 28,407
+     - 7,832
+     - about 32,900
+   * - top, ``NUM_BANKS = 8``
+     - 101,184
+     - 47,062
+     - about 139,000
+   * - top, ``NUM_BANKS = 6``
+     - 84,850
+     - 38,465
+     - not placed
+   * - top, ``NUM_BANKS = 4``
+     - 60,170
+     - 28,412
+     - not placed
    * - eight banks and top
-     - 107,500
-     - 332,000
+     - 328,440
+     - 109,718
+     - about 402,000
 
-All figures are estimates. The response buffer depth of 6 lines is an
-assumption of this estimate (4 lines of allow margin and 2 in service). The top
-is larger than the 45,000 cells first planned, because the station queues and
-response buffers are flop arrays.
+The bank's synthesis counts are from run 002. The top's counts and both
+placements are from the build after the station queues became shared per row,
+which has no run record yet (run 002 has the top at 108,228 cells before that
+change). The top's counts leave out the bank instances.
+
+``NUM_BANKS`` stays 8, for the reasons given in run 002 (the outline target
+needs four rows, and six banks cost the ingress a second cycle). The excess
+over the planned 300,000 cells is in the top, not the banks. The top is more
+than twice the 45,000 cells first planned, because its storage (response
+buffers, station queues and write-back column buffers) is built from
+flip-flops.
 
 
 Scan
 ====
 
 Scan uses SDFH flops with ``scan_en``. Chains are separate per clock domain.
-Each bank has four chains on its own scan ports, about 1,900 flops each. The top
-has ``4 * NUM_BANKS + 8`` scan ports. Chain ``4 * b + i`` is chain ``i`` of
-bank ``b``, and the last eight are seven core chains and one ``clk_cfg`` chain
-of the top.
-At the estimated top flop count the seven core chains hold about 6,800 flops
-each. Shift runs both clocks at 10 ns.
+Each bank has four chains on its own scan ports, about 2,100 flops each (8,400
+bank flops). The top has ``4 * NUM_BANKS + 26`` scan ports, 58 at eight banks.
+Chain ``4 * b + i`` is chain ``i`` of bank ``b``. The next 25 are the top's
+``clk_core`` chains, about 1,900 flops each, sized for the 46,981 core flops
+of the top at eight banks, and the last is the top's ``clk_cfg`` chain. The
+top's own chains are stitched by the layout flow, so their outputs are tied to
+0 in the RTL. Shift runs both clocks at 10 ns.
 
 
 Protocol models
 ===============
 
-The miss unit, replay and write-back rules are model-checked in Murphi before
-their RTL is written. The models under ``model/`` run at the smallest size at
-which requests collide (the message model has two ports, one set of two ways
-over three lines, two miss entries and one write-back buffer), and check
-ownership, data, order and deadlock.
+The miss unit, replay and write-back rules were model-checked in Murphi before
+their RTL was written. The two models under ``model/`` run at the smallest size
+at which requests collide (one set of two ways over three lines, two ports with
+two requests each, two miss entries and one write-back buffer), and check
+ownership, data, order and deadlock. Their runs, traces and what they leave
+out are in *Protocol models of the bank*. The bank RTL follows the rules in
+section "Ordering and hazards". Where it differs from the rule the model
+checked, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - finding or rule
+     - rule the model checked
+     - rule in the RTL
+   * - P1, stale tag view. A request reads the tags in cycle 4 while the two
+       ops ahead of it still write tag, miss and write-back state in cycle 6,
+       so a write can land in a row that is being refilled
+     - in cycle 5 a request of the same set as the op in cycle 6, or the op
+       that left cycle 6 a cycle earlier, goes to the replay queue when that
+       op wrote such state
+     - Same-set spacing. A lookup enters cycle 4 only when no lookup of its
+       set is in cycles 5 to 7, so no bypass is needed. The model did not
+       check the spacing.
+   * - P2, replay order. A replayed request sent back to the queue joins the
+       tail, behind a later request of its own port to the same line
+     - the queue is in order, only the head re-enters, one at a time, and an
+       entry stays until its request passes cycle 6, so a head sent back
+       keeps its place
+     - entries stay until their request passes cycle 6 and completes, and
+       order is kept by each entry's dependencies on the older entries it
+       matched, not by one head. The model checked the in-order queue.
+   * - issue credits
+     - a credit returns when its request completes as a hit or becomes the
+       primary request of a miss entry. Returning it at entry overflows the
+       replay queue (run ``messages_fault_credit``).
+     - the credit returns at entry to cycle 4, and a new request enters only
+       while the replay queue has room for it and every new request in
+       cycles 4 to 6. The model did not check this backpressure, for overflow
+       or for deadlock.
+   * - primary request of a miss
+     - held by the miss entry and performed by the fill, a write merged into
+       the fill
+     - waits in the replay queue and replays after the fill
+   * - write and its row write
+     - a write reserves the slot after it at cycle 4 for its second slot
+     - the second slot is the first slot after the write's cycle-6 outcome
+       that no fill or install takes, and no write and no lookup of its set
+       enters between the two
+   * - tag macros single-port (a cycle-4 read and a cycle-6 write meet)
+     - not modelled
+     - every tag write takes a cycle-4 slot of its own
+   * - flush eviction. The flush ends before a line dirty at the command and
+       evicted by a miss is written back
+     - an eviction from a way the flush has not reached counts toward the
+       flush
+     - every write-back buffer full at the start and every victim taken
+       during the flush counts toward it, which includes the model's case
+   * - stale table fetch installed after a table invalidate
+     - a stale fetch serves only its miss entry or write-back buffer, is
+       never installed, and STATUS[2] stays high until every stale fetch has
+       returned
+     - the same
+   * - victim choice
+     - the LRU way, or another way when the LRU way has a fill in flight
+     - the lowest empty way, else the pseudo-LRU way, steered away from ways
+       with a fill in flight, and never a way with a fill in flight
+   * - dirty victim with no free write-back buffer, and a write-back buffer
+       released before ``wb_done``
+     - the miss waits, and the buffer keeps its line address until
+       ``wb_done``
+     - the same
+
+Each counterexample is written as a directed case in ``tests/cases/``
+(``model_*.txt``), but the testbench does not run them yet. The contention run
+repeats the write-back release case and the commands run the stale table case
+with sequences of their own. No run repeats the pipeline traces of P1 and P2.
