@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD := build
 BANK := $(BUILD)/cmt_bank
@@ -117,13 +118,17 @@ else echo fail > $(CI_OUT)/$(1).status; fi
 @echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
 endef
 
-CI_STEPS := bench-bank bench-top place-bank early-bank equiv-bank views place-top early-top check-layout equiv-top
+CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank views place-top early-top check-layout slvt equiv-top
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
 	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/bank)
 ci-bench-top:
 	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/top)
+ci-unit:
+	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh)
+ci-xcheck:
+	$(call ci_step,xcheck,,$(MAKE) xcheck)
 ci-place-bank:
 	$(call ci_step,place-bank,,$(MAKE) $(BANK)/3_place.def)
 ci-early-bank: ci-place-bank
@@ -138,6 +143,8 @@ ci-early-top: ci-place-top
 	$(call ci_step,early-top,place-top,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --early $(TOP)/3_place.def --out $(CI_OUT)/top.early)
 ci-check-layout: ci-place-top
 	$(call ci_step,check-layout,place-bank place-top,$(MAKE) check-layout)
+ci-slvt: ci-place-top
+	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
 ci-equiv-top: ci-place-top
 	$(call ci_step,equiv-top,place-top,$(MAKE) equiv-top LAST_STAGE=$(LAST_STAGE))
 ci-steps: $(CI_STEPS:%=ci-%)
