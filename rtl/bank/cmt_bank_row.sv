@@ -82,12 +82,21 @@ module cmt_bank_row
   // A word that had an uncorrectable error keeps the poison code unless all sixteen
   // bytes are written. Words without enabled bytes keep their stored check byte. The
   // written words are encoded on the way to the array, in the second slot.
+  // Each pair is compared with merge_word rather than selected at a variable offset.
+  // Yosys writes a variable part-select on the left as a select at a negative offset,
+  // which Verilator then reads as offset zero, so the mutant runs stored zeros.
   assign full = &merge_data.enable;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      old_word[k] = corrected[64*(2*merge_word + k) +: 64];
-      old_double[k] = double[2*merge_word + k];
+      old_word[k] = '0;
+      old_double[k] = 1'b0;
+      for (int p = 0; p < WORDS / 2; p++) begin
+        if (merge_word == 2'(p)) begin
+          old_word[k] = corrected[64*(2*p + k) +: 64];
+          old_double[k] = double[2*p + k];
+        end
+      end
       written[k] = |merge_data.enable[8*k +: 8];
       for (int b = 0; b < 8; b++) begin
         new_word[k][8*b +: 8] = merge_data.enable[8*k + b] ? merge_data.data[64*k + 8*b +: 8] : old_word[k][8*b +: 8];
@@ -99,11 +108,11 @@ module cmt_bank_row
     merged = raw_q;
     encode = '0;
     poison = '0;
-    for (int k = 0; k < 2; k++) begin
-      if (written[k]) begin
-        merged[64*(2*merge_word + k) +: 64] = new_word[k];
-        encode[2*merge_word + k] = 1'b1;
-        poison[2*merge_word + k] = old_double[k] && !full;
+    for (int w = 0; w < WORDS; w++) begin
+      if (merge_word == 2'(w / 2) && written[w % 2]) begin
+        merged[64*w +: 64] = new_word[w % 2];
+        encode[w] = 1'b1;
+        poison[w] = old_double[w % 2] && !full;
       end
     end
   end
