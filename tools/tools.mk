@@ -4,6 +4,7 @@ SIMULATOR := poppy
 EQUIV := eqcheck
 ROUTER := laypnr
 LAYOUT_VIEWER := openroad
+GDS_STREAM := klayout
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
