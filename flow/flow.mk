@@ -1,0 +1,107 @@
+# LAYOUT
+# Every stage is one router session on a script of flow/, run from the root.
+LAYOUT_THREADS ?= 4
+layout_run = mkdir -p $(dir $(2))logs && $(3) THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(patsubst %/,%,$(dir $(2))) \
+  BANK_VIEWS=$(BANK)/views $(ROUTER) -exit $(1) 2>&1 | tee $(dir $(2))logs/$(notdir $(2)).log
+picture_run = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" \
+  PICTURE_VIEW=$(if $(findstring floorplan,$(2)),grid,cells) PICTURE_RESOLUTION=$(4) \
+  $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(basename $(2)).log 2>&1
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_BANK := $(FLOW_COMMON) flow/bank/settings.tcl
+FLOW_TOP := $(FLOW_COMMON) flow/top/settings.tcl
+BANK_VIEWS := $(BANK)/views/cmt_bank.lef $(BANK)/views/cmt_bank_slow.lib
+BANK_CORNER_VIEWS := $(BANK)/views/cmt_bank_typical.lib $(BANK)/views/cmt_bank_fast.lib
+
+# BANK
+$(BANK)/2_floorplan.odb $(BANK)/2_floorplan.def &: $(BANK)/synth/cmt_bank.v $(FLOW_BANK) \
+    flow/bank/floorplan.tcl flow/bank/pins.tcl flow/bank/pdn.tcl
+	$(call layout_run,flow/bank/floorplan.tcl,$(BANK)/2_floorplan)
+
+$(BANK)/3_place.odb $(BANK)/3_place.def $(BANK)/3_place.v &: $(BANK)/2_floorplan.odb $(FLOW_BANK) \
+    flow/place.tcl flow/bank/place.tcl constraints/cmt_bank.sdc
+	$(call layout_run,flow/bank/place.tcl,$(BANK)/3_place)
+
+$(BANK)/4_cts.odb $(BANK)/4_cts.def $(BANK)/4_cts.v &: $(BANK)/3_place.odb $(FLOW_BANK) \
+    flow/cts.tcl flow/bank/cts.tcl constraints/cmt_bank.sdc
+	$(call layout_run,flow/bank/cts.tcl,$(BANK)/4_cts)
+
+$(BANK)/5_route.odb $(BANK)/5_route.def $(BANK)/5_route.v &: $(BANK)/4_cts.odb $(FLOW_BANK) \
+    flow/route.tcl flow/bank/route.tcl constraints/cmt_bank.sdc
+	$(call layout_run,flow/bank/route.tcl,$(BANK)/5_route)
+
+# Each corner's timing view comes from a session with that corner alone.
+$(BANK_VIEWS) &: $(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc \
+    constraints/cmt_bank.sdc
+	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_slow,CORNER=slow)
+
+$(BANK)/views/cmt_bank_%.lib: $(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc \
+    constraints/cmt_bank.sdc
+	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_$*,CORNER=$*)
+
+# TOP
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def $(TOP)/power_sources.toml $(TOP)/bumps_VDD.vsrc $(TOP)/bumps_VSS.vsrc &: $(TOP)/synth/cmt_top.v \
+    $(BANK)/views/cmt_bank.lef $(FLOW_TOP) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+	$(call layout_run,flow/top/floorplan.tcl,$(TOP)/2_floorplan)
+
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/2_floorplan.odb $(BANK_VIEWS) $(FLOW_TOP) \
+    flow/place.tcl flow/top/place.tcl constraints/cmt_top.sdc
+	$(call layout_run,flow/top/place.tcl,$(TOP)/3_place)
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/3_place.odb $(BANK_VIEWS) $(FLOW_TOP) \
+    flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc
+	$(call layout_run,flow/top/cts.tcl,$(TOP)/4_cts)
+
+$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/4_cts.odb $(BANK_VIEWS) $(FLOW_TOP) \
+    flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc
+	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
+
+# FINAL AND GDS
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(PLATFORM)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_run = $(GDS_STREAM) -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(2)" \
+  -rd gds="$(KIT_GDS)" -rd blocks="$(3)" -rd def_file=$(1) -rd out=$(4) > $(basename $(4)).gds.log 2>&1 \
+  || { tail -5 $(basename $(4)).gds.log; exit 1; }
+
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v &: $(BANK)/5_route.odb flow/final.tcl flow/bank/final.tcl
+	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_route.odb flow/final.tcl flow/top/final.tcl
+	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
+
+$(BANK)/6_final.gds: $(BANK)/6_final.def flow/gds.py
+	$(call gds_run,$<,$(KIT_LEFS),,$@)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(BANK)/6_final.gds $(BANK)/views/cmt_bank.lef flow/gds.py
+	$(call gds_run,$<,$(KIT_LEFS) $(BANK)/views/cmt_bank.lef,$(BANK)/6_final.gds,$@)
+
+# PICTURES
+$(BANK)/reports/%.png: $(BANK)/%.def flow/picture.tcl
+	$(call picture_run,$<,$@,,0.12)
+
+$(TOP)/reports/%.png: $(TOP)/%.def $(BANK)/views/cmt_bank.lef flow/picture.tcl
+	$(call picture_run,$<,$@,$(BANK)/views/cmt_bank.lef,0.25)
+
+.PHONY: pictures
+pictures: $(foreach level,$(BANK) $(TOP),$(level)/reports/2_floorplan.png $(level)/reports/3_place.png)
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-layout
+check-layout: $(BANK)/3_place.def $(TOP)/3_place.def
+	status=0; \
+	LEVEL=cmt_bank DEF=$(BANK)/3_place.def $(ROUTER) -exit scripts/check_floorplan.tcl || status=1; \
+	LEVEL=cmt_top DEF=$(TOP)/3_place.def BANK_LEF=$(BANK)/views/cmt_bank.lef \
+	  $(ROUTER) -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+LAYOUT_RESULTS := $(BANK)/6_final.def $(BANK)/6_final.gds $(BANK_CORNER_VIEWS) $(TOP)/6_final.def $(TOP)/6_final.gds
+
+# The check must refuse a placed bank with one pin moved off the east edge.
+.PHONY: check-layout-fails
+check-layout-fails: $(BANK)/3_place.odb tests/cases/bank_pin_moved.tcl scripts/check_floorplan.tcl
+	ODB=$(BANK)/3_place.odb BAD_DEF=$(BANK)/reports/pin_moved.def $(ROUTER) -exit tests/cases/bank_pin_moved.tcl
+	! LEVEL=cmt_bank DEF=$(BANK)/reports/pin_moved.def $(ROUTER) -exit scripts/check_floorplan.tcl \
+	  > $(BANK)/reports/pin_moved.log 2>&1
+	grep -q 'FAIL: pin rsp_valid is off the east edge' $(BANK)/reports/pin_moved.log

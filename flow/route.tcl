@@ -1,0 +1,36 @@
+open_stage 4_cts $blocks {slow fast} 1
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+# The repair's buffers can leave a few gcells over capacity; the detailed router
+# takes those, so the update may end with overflow.
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end]
+
+# FILL
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/5_route.odb
+write_verilog $build_dir/5_route.v
+write_def $build_dir/5_route.def
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/route_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/route_hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/route_setup_paths.rpt

@@ -1,0 +1,55 @@
+# OUTLINE
+# The die follows from the bank's size: two columns of banks either side of the
+# spine, rows at most a channel apart, and margins for the pins. A 90 um spine
+# overflowed global routing between rows 0 and 2 (8.8% of the die over
+# capacity), and 112 um leaves every edge with free tracks.
+set spine_width 112.0
+set channel_limit 10.0
+set edge_margin {4.968 9.216}         ;# x y, on a 0.192 um step
+set core_margin 1.08
+set bank_master cmt_bank
+set bank_halo {1.08 1.08}
+set east_orientation MY
+
+# ROWS AND TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_layers {M8 M9}
+# The platform gives M8 and M9 no resistance, so the extraction rules' values stand in.
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# PINS
+# Each side gets a window centred on the spine.
+set pin_windows {
+  south {200.0 rq_* cfg_* scan_* clk_core clk_cfg rst_core_n rst_cfg_n}
+  north {90.0 dma_*}
+}
+set pin_layers {M5 M7}
+
+# POWER
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# SCAN
+set scan_chain_limit 2200                ;# about 2,000 flops a chain
+set scan_domains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56} clk_cfg {57}}
+set scan_column_width 10.0
+set scan_skip {*stage1*}
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_limit 30
+set setup_margin 0
+set hold_margin 5
+
+# ROUTING
+set routing_adjustment 0.25
