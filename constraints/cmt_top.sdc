@@ -96,6 +96,11 @@ set scan_controls [get_ports {scan_en scan_mode}]
 if {$cmt_mode eq "flow"} {
   set_input_delay {*}$core_outside -max 290 $scan_controls
   set_input_delay {*}$core_outside -min 0 $scan_controls
+  # scan_mode is a static test pin: both sign-off modes fix it by case analysis,
+  # and it never toggles while either clock runs. Left free in the layout's view so
+  # that the test paths get buffers, it would otherwise be timed as a clk_core
+  # input into the clk_cfg reset and clock-gate logic, which no operation uses.
+  set_false_path -from [get_ports scan_mode]
   # The tester holds scan_en, scan_mode and the chain ends for several core
   # periods around each shift edge, so the layout gets four for setup and keeps
   # hold at the launch edge. The chains' setup then still shows in the bank's
