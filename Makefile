@@ -122,9 +122,9 @@ CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank vi
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
-	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/bank)
+	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/bank)
 ci-bench-top:
-	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/top)
+	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/top)
 ci-unit:
 	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh)
 ci-xcheck:

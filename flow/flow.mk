@@ -105,3 +105,13 @@ check-layout-fails: $(BANK)/3_place.odb tests/cases/bank_pin_moved.tcl scripts/c
 	! LEVEL=cmt_bank DEF=$(BANK)/reports/pin_moved.def $(ROUTER) -exit scripts/check_floorplan.tcl \
 	  > $(BANK)/reports/pin_moved.log 2>&1
 	grep -q 'FAIL: pin rsp_valid is off the east edge' $(BANK)/reports/pin_moved.log
+
+# README PICTURE
+# A small picture of the placed top, committed for the README. The viewer draws
+# no standard cell below a few pixels, so it renders finely and is scaled down.
+README_PICTURE_SCALER ?= /usr/bin/convert
+doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flow/picture.tcl
+	mkdir -p $(@D) $(TOP)/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/reports/readme_full.png PICTURE_LEFS="$(BANK)/views/cmt_bank.lef" \
+	  PICTURE_VIEW=cells PICTURE_RESOLUTION=0.25 $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TOP)/reports/readme_picture.log 2>&1
+	$(README_PICTURE_SCALER) $(TOP)/reports/readme_full.png -resize 560x -strip $@

@@ -54,3 +54,39 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 21,958 (without the banks)
+   * - `003 <003-floorplans.rst>`_
+     - cmt_top, 90 um spine
+     - global route
+     - -131 (placement)
+     - -87
+     - not timed
+     - 8.8% of gcell edges
+     - not routed
+     - die 395 x 639 um
+   * - `003 <003-floorplans.rst>`_
+     - cmt_top, 112 um spine
+     - placement
+     - -131
+     - -87
+     - not timed
+     - 0 at global route
+     - not routed
+     - die 414 x 632 um
+   * - `004 <004-bank-route.rst>`_
+     - cmt_bank
+     - detailed route
+     - -3.9
+     - -0.010
+     - +8.6
+     - 0
+     - 0
+     - die 146 x 146 um, 62%
+   * - `005 <005-rtl-as-read-for-mutants.rst>`_
+     - cmt_top RTL
+     - mutant check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
