@@ -1,4 +1,4 @@
-// Small register FIFO with a combinational head.
+// Small register FIFO with a registered empty flag.
 module cmt_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -21,7 +21,6 @@ module cmt_fifo #(
   logic             do_pop;
   logic [$clog2(DEPTH+1)-1:0] count;
 
-  assign head_valid = (count != '0);
   assign head_data = storage[read_ptr];
   assign do_pop = pop && head_valid;
   assign count_next = count + ($clog2(DEPTH+1))'(push) - ($clog2(DEPTH+1))'(do_pop);
@@ -39,6 +38,7 @@ module cmt_fifo #(
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + PTR_W'(1);
@@ -47,6 +47,7 @@ module cmt_fifo #(
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + PTR_W'(1);
       end
       count <= count_next;
+      head_valid <= (count_next != '0);
     end
   end
 

@@ -59,6 +59,7 @@ module cmt_host_arbiter
 
   // READ REQUEST LANES
   logic [NUM_BANKS-1:0]                  lane_valid;
+  logic [NUM_BANKS-1:0]                  lane_valid_next;
   logic [NUM_BANKS-1:0][LANE_W-1:0]      lane_head;
   logic [NUM_BANKS-1:0]                  lane_pop;
   logic [NUM_BANKS-1:0]                  lane_grant;
@@ -79,6 +80,8 @@ module cmt_host_arbiter
       .head_data(lane_head[b]),
       .count_next(count_next)
     );
+
+    assign lane_valid_next[b] = (count_next != '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -107,15 +110,28 @@ module cmt_host_arbiter
   assign arbiter_enable = rd_space && !table_valid;
   assign lane_pop = arbiter_enable ? lane_grant : '0;
 
-  cmt_rr_arbiter #(
-    .N(NUM_BANKS)
-  ) u_read_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(lane_valid),
-    .advance(arbiter_enable),
-    .grant(lane_grant)
-  );
+  // The round-robin grant is formed a cycle ahead from the lanes' next state and registered, so
+  // that the head select starts at the clock.
+  logic [NUM_BANKS-1:0]     lane_mask;       // lanes at or above the pointer
+  logic [NUM_BANKS-1:0]     lane_mask_next;
+  logic [NUM_BANKS-1:0]     masked_next;
+  logic [NUM_BANKS-1:0]     grant_next;
+
+  assign lane_mask_next = (arbiter_enable && (lane_grant != '0)) ? ~((lane_grant << 1) - NUM_BANKS'(1))
+                                                                 : lane_mask;
+  assign masked_next = lane_valid_next & lane_mask_next;
+  assign grant_next = (masked_next != '0) ? (masked_next & (~masked_next + NUM_BANKS'(1)))
+                                          : (lane_valid_next & (~lane_valid_next + NUM_BANKS'(1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_mask <= '1;
+      lane_grant <= '0;
+    end else begin
+      lane_mask <= lane_mask_next;
+      lane_grant <= grant_next;
+    end
+  end
 
   always_comb begin
     chosen = '0;
@@ -193,12 +209,12 @@ module cmt_host_arbiter
     end
   end
 
+  // The pins are captured every cycle, and rdata_valid qualifies them, so no clock gate with a port
+  // in its enable is formed on this register.
   always_ff @(posedge clk) begin
-    if (dma_rdata_valid && dma_rdata_ready) begin
-      rdata_tag <= dma_rdata_tag;
-      rdata_data <= dma_rdata;
-      rdata_last <= dma_rdata_last;
-    end
+    rdata_tag <= dma_rdata_tag;
+    rdata_data <= dma_rdata;
+    rdata_last <= dma_rdata_last;
   end
 
   // WRITE-BACK COLUMN BUFFERS
@@ -281,13 +297,21 @@ module cmt_host_arbiter
   );
 
   // WRITE-BACK DONE
+  // The bank of a last beat is decoded from the output register, so the port's ready meets only
+  // the final gate.
+  logic [NUM_BANKS-1:0]     wr_last_bank;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      wr_last_bank[b] = dma_wr_last && (dma_wr_bank == 3'(b));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_wb_done <= '0;
     end else begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_wb_done[b] <= wr_accepted && dma_wr_last && (dma_wr_bank == 3'(b));
-      end
+      bank_wb_done <= wr_accepted ? wr_last_bank : '0;
     end
   end
 

@@ -80,47 +80,59 @@ module cmt_response_buffer
   end
 
   // READ PORT
-  // The entry and beat read this cycle come from registers, so the data select starts at the clock.
+  // The data select is decoded a cycle ahead into one-hot registers per entry and beat, with the
+  // arrival register as one more source, so the read is one AND-OR from registers alone.
   logic                         locked;        // second beat of a line this cycle
   logic [LINES-1:0]             locked_entry;
   logic [LINES-1:0]             offer_entry;
   logic [LINES-1:0]             read_entry;
-  logic                         bypass;
+  logic [LINES-1:0]             pick_first;
+  logic [LINES-1:0]             pick_second;
+  logic                         pick_arrival;
   logic [BEAT_W-1:0]            stored_data;
   logic                         stored_poison;
 
   assign read_entry = locked ? locked_entry : offer_entry;
-  assign bypass = arrival_valid && ((arrival_entry & read_entry) != '0) && (arrival_second == locked);
 
   always_comb begin
     stored_data = '0;
     stored_poison = 1'b0;
     read_id = '0;
     for (int e = 0; e < LINES; e++) begin
+      if (pick_first[e] && !locked) begin
+        stored_data = stored_data | entry_data0[e];
+        stored_poison = stored_poison | entry_poison0[e];
+      end
+      if (pick_second[e]) begin
+        stored_data = stored_data | entry_data1[e];
+        stored_poison = stored_poison | entry_poison1[e];
+      end
       if (read_entry[e]) begin
-        stored_data = stored_data | (locked ? entry_data1[e] : entry_data0[e]);
-        stored_poison = stored_poison | (locked ? entry_poison1[e] : entry_poison0[e]);
         read_id = read_id | entry_id[e];
       end
     end
   end
 
-  assign read_data = bypass ? arrival_data : stored_data;
-  assign read_poison = bypass ? arrival_poison : stored_poison;
+  assign read_data = stored_data | (pick_arrival ? arrival_data : '0);
+  assign read_poison = stored_poison | (pick_arrival && arrival_poison);
   assign read_last = locked || offer_single;
 
-  // RELEASE
-  logic [LINES-1:0]             release_entry;
+  // LOCK
   logic                         lock_next;
 
-  assign release_entry = (locked ? locked_entry : '0) | ((taken && offer_single) ? offer_entry : '0);
   assign lock_next = taken && !offer_single;
 
   // NEXT OFFER
   // Lines still held after this cycle are offered first, the oldest for the chosen port; a line
-  // arriving now is offered directly only when nothing else can go.
+  // arriving now is offered directly only when nothing else can go. The oldest line per port is
+  // formed from registers for both outcomes of the take, which comes late from the ports and
+  // only selects between them.
+  logic [LINES-1:0]             kept;          // held entries if the offer is not taken
+  logic [1:0][LINES-1:0]        kept_case;     // by the take
+  logic [1:0][NUM_PORTS-1:0][LINES-1:0] candidate;
+  logic [1:0][NUM_PORTS-1:0][LINES-1:0] oldest_case;
+  logic [1:0][NUM_PORTS-1:0]    holds_case;
   logic [LINES-1:0]             available;
-  logic [NUM_PORTS-1:0][LINES-1:0] candidate;
   logic [NUM_PORTS-1:0][LINES-1:0] oldest;
   logic [NUM_PORTS-1:0]         port_wanted;
   logic [NUM_PORTS-1:0]         port_grant;
@@ -129,24 +141,33 @@ module cmt_response_buffer
   logic [LINES-1:0]             next_entry;
   logic [NUM_PORTS-1:0]         arrival_port;
 
-  assign available = valid & ~release_entry;
+  assign kept = valid & ~(locked ? locked_entry : '0);
+  assign kept_case[0] = kept;
+  assign kept_case[1] = kept & ~(offer_single ? offer_entry : '0);
+  assign available = taken ? kept_case[1] : kept_case[0];
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int e = 0; e < LINES; e++) begin
-        candidate[p][e] = available[e] && (entry_port[e] == 2'(p));
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int e = 0; e < LINES; e++) begin
+          candidate[c][p][e] = kept_case[c][e] && (entry_port[e] == 2'(p));
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int e = 0; e < LINES; e++) begin
+          oldest_case[c][p][e] = candidate[c][p][e];
+          for (int j = 0; j < LINES; j++) begin
+            if (candidate[c][p][j] && older[j][e]) begin
+              oldest_case[c][p][e] = 1'b0;
+            end
+          end
+        end
+        holds_case[c][p] = (candidate[c][p] != '0);
       end
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int e = 0; e < LINES; e++) begin
-        oldest[p][e] = candidate[p][e];
-        for (int j = 0; j < LINES; j++) begin
-          if (candidate[p][j] && older[j][e]) begin
-            oldest[p][e] = 1'b0;
-          end
-        end
-      end
-      port_wanted[p] = port_free_next[p] && (candidate[p] != '0);
+      oldest[p] = taken ? oldest_case[1][p] : oldest_case[0][p];
+      port_wanted[p] = port_free_next[p] && (taken ? holds_case[1][p] : holds_case[0][p]);
       arrival_port[p] = (in_port == 2'(p));
     end
   end
@@ -173,20 +194,39 @@ module cmt_response_buffer
     end
   end
 
+  // READ SELECT FOR THE NEXT CYCLE
+  // A beat still in the arrival register is read from there. A held offer's first beat is always
+  // stored, since its entry was written at least a cycle before, so only a direct offer of an
+  // arriving line or a second beat on the bus now can take the arrival path. The first-beat select
+  // takes the held choice unqualified and is masked by the lock register at the read, which keeps
+  // the late take out of its input.
+  logic [LINES-1:0]             pick_first_next;
+  logic [LINES-1:0]             pick_second_next;
+  logic                         pick_arrival_next;
+
+  assign pick_arrival_next = lock_next ? (second_beat && ((open_entry & offer_entry) != '0))
+                                       : (first_beat && !offer_held && (allocate != '0));
+  assign pick_first_next = next_entry;
+  assign pick_second_next = lock_next ? (offer_entry & ~(second_beat ? open_entry : '0)) : '0;
+
   // ENTRY STATE
   // The allow level counts the release of a second beat, which is known from the lock register,
   // but not the release of a one-beat acknowledgment, to keep the port choice out of its path.
-  logic [LINES-1:0]             held_next;
-  logic [COUNT_W-1:0]           held_count;
-
-  assign held_next = (valid & ~(locked ? locked_entry : '0)) | allocate;
+  // A line arriving now takes exactly one entry, so the level is formed for both cases and the
+  // late bus only selects it.
+  logic [COUNT_W-1:0]           kept_count;
+  logic                         allow_idle;
+  logic                         allow_arrival;
 
   always_comb begin
-    held_count = '0;
+    kept_count = '0;
     for (int e = 0; e < LINES; e++) begin
-      held_count = held_count + COUNT_W'(held_next[e]);
+      kept_count = kept_count + COUNT_W'(kept[e]);
     end
   end
+
+  assign allow_idle = (COUNT_W'(LINES) - kept_count) >= COUNT_W'(MARGIN);
+  assign allow_arrival = (COUNT_W'(LINES) - kept_count) >= COUNT_W'(MARGIN + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,6 +240,9 @@ module cmt_response_buffer
       offer_entry <= '0;
       offer_single <= 1'b0;
       rsp_allow <= 1'b0;
+      pick_first <= '0;
+      pick_second <= '0;
+      pick_arrival <= 1'b0;
     end else begin
       valid <= available | allocate;
       if (first_beat) begin
@@ -214,7 +257,10 @@ module cmt_response_buffer
       offer_port <= offer_held ? port_grant : arrival_port;
       offer_entry <= offer_held ? next_entry : allocate;
       offer_single <= offer_held ? ((next_entry & entry_single) != '0) : in_last;
-      rsp_allow <= (COUNT_W'(LINES) - held_count) >= COUNT_W'(MARGIN);
+      rsp_allow <= first_beat ? allow_arrival : allow_idle;
+      pick_first <= pick_first_next;
+      pick_second <= pick_second_next;
+      pick_arrival <= pick_arrival_next;
     end
   end
 

@@ -18,11 +18,14 @@ module cmt_skid #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             out_free;
+  logic             out_fill;
 
   assign in_ready = !skid_valid;
   assign out_free = !out_full || out_ready;
   assign out_accepted = out_full && out_ready;
+  assign out_fill = skid_valid || in_valid;
 
+  // STATE
   // The port's valid is a copy of the output state that drives nothing else, so it leaves
   // the register with a light load.
   always_ff @(posedge clk) begin
@@ -30,36 +33,46 @@ module cmt_skid #(
       out_full <= 1'b0;
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_full <= skid_valid || in_valid;
-      out_valid <= skid_valid || in_valid;
-      skid_valid <= 1'b0;
-    end else if (in_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      out_full <= !out_free || out_fill;
+      out_valid <= !out_free || out_fill;
+      skid_valid <= !out_free && out_fill;
     end
   end
 
-  // The output register loads whenever it is free, so that the port's ready is its only late enable.
+  // OUTPUT REGISTER
+  // The port's ready reaches the output register only as the last data select: the register loads
+  // every cycle and reloads from a shadow copy while the port stalls. An enable would place the
+  // port in a clock gate's enable, which the gate's early clock cannot meet.
   logic [WIDTH-1:0] out_next;
+  logic [WIDTH-1:0] out_shadow;  // equal to out_data
+  logic [WIDTH-1:0] out_keep;
+  logic [WIDTH-1:0] shadow_keep;
 
-  assign out_next = skid_valid ? skid_data : in_data;
+  assign out_next[WIDTH-1:CONTROL_W] = skid_valid ? skid_data[WIDTH-1:CONTROL_W] : in_data[WIDTH-1:CONTROL_W];
+  assign out_next[CONTROL_W-1:0] = !out_fill ? '0 : skid_valid ? skid_data[CONTROL_W-1:0] : in_data[CONTROL_W-1:0];
+  assign out_keep = out_full ? out_shadow : out_next;
+  assign shadow_keep = out_full ? out_data : out_next;
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data[WIDTH-1:CONTROL_W] <= out_next[WIDTH-1:CONTROL_W];
-    end
+    out_data[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : out_keep[WIDTH-1:CONTROL_W];
+    out_shadow[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : shadow_keep[WIDTH-1:CONTROL_W];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data[CONTROL_W-1:0] <= '0;
-    end else if (out_free) begin
-      out_data[CONTROL_W-1:0] <= (skid_valid || in_valid) ? out_next[CONTROL_W-1:0] : '0;
+      out_shadow[CONTROL_W-1:0] <= '0;
+    end else begin
+      out_data[CONTROL_W-1:0] <= out_ready ? out_next[CONTROL_W-1:0] : out_keep[CONTROL_W-1:0];
+      out_shadow[CONTROL_W-1:0] <= out_ready ? out_next[CONTROL_W-1:0] : shadow_keep[CONTROL_W-1:0];
     end
   end
 
+  // SKID REGISTER
+  // It loads whenever it is empty, since the data is used only once skid_valid is set.
   always_ff @(posedge clk) begin
-    if (!out_free && in_valid && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end
