@@ -90,3 +90,21 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - no layout
+   * - `006 <006-top-placement.rst>`_
+     - cmt_top, A (dddd071)
+     - placement
+     - -208
+     - -89.5
+     - not timed
+     - not routed
+     - not routed
+     - 132,334 cells
+   * - `006 <006-top-placement.rst>`_
+     - cmt_top, B (bc05c94)
+     - placement
+     - -148
+     - -45.7
+     - not timed
+     - not routed
+     - not routed
+     - 132,955 cells
