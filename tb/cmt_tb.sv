@@ -1431,6 +1431,573 @@ module cmt_tb;
     check_host_copy();
   endtask
 
+  // DIRECTED CASES
+  // The protocol model cases name lines A to E of type 0 at indices 32 * n with STRIDE0 at 10, so
+  // they are pages 0, 8, 16, 24 and 32 of bank 0 and share the set of their index and line. Each
+  // case starts from a core reset and from host lines of zero, as the models do.
+  localparam int SND = 0;
+  localparam int RCV = 1;
+  localparam int CPL = 2;
+  localparam int KEY = 3;
+  localparam int LINE_A = 0;
+  localparam int LINE_B = 1;
+  localparam int LINE_C = 2;
+  localparam int LINE_D = 3;
+  localparam int LINE_E = 4;
+  localparam logic [39:0] OLD_FRAME = 40'h60_1000;   // frames of the stale table case, above the default map
+  localparam logic [39:0] NEW_FRAME = 40'h60_2000;
+
+  string case_name = "";
+  int labels [int];                      // request id of the case to ticket
+  request_t group_requests[$];
+  int group_ports[$];
+  int group_ids[$];
+  longint wb_taken [bit [45:0]];         // cycle the last beat of a write-back was taken
+  longint line_read_taken [bit [45:0]];  // cycle the last line read was taken
+
+  always @(posedge clk_core) begin
+    if (!core_reset && dma_wr_valid && dma_wr_ready && dma_wr_last) wb_taken[dma_wr_addr[51:6]] = cycle;
+    if (!core_reset && dma_rd_valid && dma_rd_ready && dma_rd_len) line_read_taken[dma_rd_addr[51:6]] = cycle;
+  end
+
+  function automatic bit [27:0] case_line(int name, int set = 0);
+    return {22'(8 * name), 6'(set)};
+  endfunction
+
+  function automatic request_t case_read(int name, int set = 0);
+    request_t request;
+    request = '{check: CHECK_EXACT, default: 0};
+    request.kind = 0;
+    request.index = 24'(32 * name + set / 16);
+    request.line = 4'(set % 16);
+    return request;
+  endfunction
+
+  function automatic request_t case_write(int name, int set, int word, bit [127:0] data);
+    request_t request;
+    request = case_read(name, set);
+    request.write = 1;
+    request.word = 2'(word);
+    request.wdata = data;
+    request.wbe = 16'hFFFF;
+    return request;
+  endfunction
+
+  function automatic bit [45:0] host_line_of(bit [27:0] line_addr);
+    bit [51:0] address;
+    address = host_address(line_addr);
+    return address[51:6];
+  endfunction
+
+  // Requests of one group are presented in consecutive cycles. The case goes on once all are taken.
+  function automatic void present(int port, int id, request_t request);
+    group_ports.push_back(port);
+    group_ids.push_back(id);
+    group_requests.push_back(request);
+  endfunction
+
+  task automatic go(int lead = 3);
+    longint start;
+    int waited;
+    bit taken;
+    start = cycle + lead;
+    foreach (group_requests[k]) begin
+      group_requests[k].not_before = start + k;
+      labels[group_ids[k]] = send(group_ports[k], group_requests[k]);
+    end
+    waited = 0;
+    do begin
+      idle(1);
+      taken = 1;
+      foreach (group_ids[k]) if (!results[labels[group_ids[k]]].accepted) taken = 0;
+      if (++waited > HANG_CYCLES) begin
+        fail($sformatf("%s: requests not taken", case_name));
+        break;
+      end
+    end while (!taken);
+    group_requests.delete();
+    group_ports.delete();
+    group_ids.delete();
+  endtask
+
+  task automatic request_now(int port, int id, request_t request);
+    present(port, id, request);
+    go();
+  endtask
+
+  task automatic case_start(string name, int sets[$] = '{0});
+    longint released;
+    case_name = name;
+    $display("directed: %s", name);
+    wait_idle();
+    assert_core_reset();
+    idle(8);
+    release_core_reset(released);
+    wait_ports_ready(released);
+    program_registers();
+    labels.delete();
+    wb_taken.delete();
+    line_read_taken.delete();
+    host_latency_min = 12;
+    host_latency_max = 40;
+    host_rd_ready_percent = 100;
+    host_wr_ready_percent = 100;
+    host_wr_stall = 0;
+    set_traffic_style(0, 0, 2);
+    reg_write(REG_STRIDE0, 10);
+    for (int name_index = LINE_A; name_index <= LINE_E; name_index++)
+      foreach (sets[s]) model.host_write(host_line_of(case_line(name_index, sets[s])), 0, 0);
+  endtask
+
+  // set of A (dirty), B, D and E, with B or A least recently used
+  task automatic fill_set(int set, bit b_first);
+    if (b_first) begin
+      request_now(SND, 1, case_read(LINE_B, set));
+      wait_idle();
+      request_now(SND, 2, case_write(LINE_A, set, 0, 128'h1111));
+      wait_idle();
+      present(SND, 3, case_read(LINE_D, set));
+      present(SND, 4, case_read(LINE_E, set));
+      go();
+    end else begin
+      request_now(SND, 1, case_write(LINE_A, set, 0, 128'h1111));
+      wait_idle();
+      present(SND, 2, case_read(LINE_B, set));
+      present(SND, 3, case_read(LINE_D, set));
+      present(SND, 4, case_read(LINE_E, set));
+      go();
+    end
+    wait_idle();
+  endtask
+
+  task automatic expect_word(int id, int word, bit [127:0] value);
+    int ticket;
+    ticket = labels[id];
+    wait_ticket(ticket);
+    if (results[ticket].poison || results[ticket].data[128*word +: 128] != value)
+      fail($sformatf("%s: request %0d word %0d reads %h (poison %0d), expected %h", case_name, id, word,
+                     results[ticket].data[128*word +: 128], results[ticket].poison, value));
+  endtask
+
+  task automatic expect_order(int first, int second);
+    wait_ticket(labels[first]);
+    wait_ticket(labels[second]);
+    if (results[labels[first]].rsp_cycle >= results[labels[second]].rsp_cycle)
+      fail($sformatf("%s: request %0d answered in cycle %0d, not before request %0d in cycle %0d", case_name, first,
+                     results[labels[first]].rsp_cycle, second, results[labels[second]].rsp_cycle));
+  endtask
+
+  task automatic expect_status(int bit_index, bit value);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[bit_index] != value)
+      fail($sformatf("%s: STATUS bit %0d is %0d, expected %0d", case_name, bit_index, status[bit_index], value));
+  endtask
+
+  function automatic int table_reads_of(bit [21:0] page);
+    return host_table_reads.exists(page) ? host_table_reads[page] : 0;
+  endfunction
+
+  function automatic int line_reads_of(bit [45:0] host_line);
+    return host_line_reads.exists(host_line) ? host_line_reads[host_line] : 0;
+  endfunction
+
+  // Moves a page to another frame that holds the same data, keeping the model's lines and their open
+  // requests, so a stale and a fresh translation give the same values.
+  function automatic void move_page(bit [21:0] page, bit [39:0] frame);
+    line_state kept [bit [27:0]];
+    bit [27:0] key;
+    bit [63:0] entry;
+    entry = model.table_entry(page);
+    for (int s = 0; s < 64; s++) model.host_write({frame, 6'(s)}, model.host_read({entry[51:12], 6'(s)}), 0);
+    if (model.lines.first(key)) begin
+      do begin
+        if (key[27:6] == page) kept[key] = model.lines[key];
+      end while (model.lines.next(key));
+    end
+    model.set_entry(page, frame, 1);
+    foreach (kept[k]) model.lines[k] = kept[k];
+  endfunction
+
+  // P1: a write one cycle behind a miss that evicts its line
+  task automatic case_stale_hit();
+    case_start("model_pipeline_stale_hit");
+    fill_set(0, 1);
+    present(RCV, 5, case_read(LINE_C));
+    present(RCV, 6, case_write(LINE_B, 0, 0, 128'h3333));
+    go();
+    wait_idle();
+    request_now(RCV, 7, case_read(LINE_B));
+    wait_idle();
+    expect_word(7, 0, 128'h3333);
+  endtask
+
+  // P2: a replayed write sent back must keep its place ahead of the read behind it
+  task automatic case_pipeline_replay_order();
+    case_start("model_pipeline_replay_order");
+    fill_set(0, 0);
+    host_latency_min = 0;
+    host_latency_max = 0;
+    present(RCV, 5, case_write(LINE_C, 0, 0, 128'h4444));
+    present(SND, 6, case_write(LINE_B, 0, 0, 128'h2222));
+    present(SND, 7, case_read(LINE_B));
+    go();
+    wait_idle();
+    expect_order(6, 7);
+    expect_word(7, 0, 128'h2222);
+  endtask
+
+  // M1: an eviction during the flush from a way the walk has not reached. The set is the last one
+  // the walk visits, so the miss meets it before the walk does.
+  task automatic case_flush_eviction();
+    bit [45:0] host_a;
+    bit [511:0] host_value;
+    case_start("model_messages_flush_eviction", '{63});
+    fill_set(63, 0);
+    host_wr_stall = 1;
+    reg_write(REG_COMMAND, 32'h1);
+    request_now(RCV, 5, case_read(LINE_C, 63));
+    idle(100);
+    expect_status(1, 1);
+    host_wr_stall = 0;
+    wait_status_clear(1);
+    host_a = host_line_of(case_line(LINE_A, 63));
+    if (!wb_taken.exists(host_a)) fail($sformatf("%s: line A never written back", case_name));
+    host_value = model.host_read(host_a);
+    if (host_value[127:0] != 128'h1111)
+      fail($sformatf("%s: host copy of line A holds %h after the flush", case_name, host_value[127:0]));
+    wait_idle();
+  endtask
+
+  // Rule 1: a miss to a line whose write-back has left the bank but is not yet taken at dma_wr
+  task automatic case_wb_release();
+    bit [45:0] host_a;
+    int reads_before;
+    case_start("model_messages_wb_release");
+    fill_set(0, 0);
+    host_a = host_line_of(case_line(LINE_A));
+    host_wr_stall = 1;
+    reads_before = line_reads_of(host_a);
+    request_now(RCV, 5, case_read(LINE_C));
+    idle(40);
+    request_now(RCV, 6, case_read(LINE_A));
+    idle(40);
+    if (line_reads_of(host_a) != reads_before) fail($sformatf("%s: line A read while its write-back was held", case_name));
+    host_wr_stall = 0;
+    wait_idle();
+    if (!wb_taken.exists(host_a) || !line_read_taken.exists(host_a) || line_read_taken[host_a] <= wb_taken[host_a])
+      fail($sformatf("%s: line A read before its write-back was taken", case_name));
+    expect_word(6, 0, 128'h1111);
+  endtask
+
+  // Rule 9: table invalidate while the translation fetch of a write miss is held at the host
+  task automatic case_stale_table();
+    bit [21:0] page;
+    bit [51:0] address;
+    int fetches;
+    case_start("model_messages_stale_table", '{0, 1});
+    page = case_line(LINE_C) >> 6;
+    model.set_entry(page, OLD_FRAME, 1);
+    for (int s = 0; s < 2; s++) model.host_write({OLD_FRAME, 6'(s)}, 0, 0);
+    fetches = table_reads_of(page);
+    address = entry_address(page);
+    host_hold[address] = 1;
+    request_now(CPL, 1, case_write(LINE_C, 0, 0, 128'h1111));
+    idle(40);
+    reg_write(REG_COMMAND, 32'h2);
+    move_page(page, NEW_FRAME);
+    host_hold.delete(address);
+    wait_status_clear(2);
+    if (table_reads_of(page) != fetches + 1)
+      fail($sformatf("%s: %0d table fetches of page C before the read of F, expected 1", case_name,
+                     table_reads_of(page) - fetches));
+    request_now(CPL, 2, case_read(LINE_C, 1));
+    wait_idle();
+    if (table_reads_of(page) != fetches + 2)
+      fail($sformatf("%s: %0d table fetches of page C in all, expected 2", case_name, table_reads_of(page) - fetches));
+    if (line_reads_of({NEW_FRAME, 6'd1}) == 0 || line_reads_of({OLD_FRAME, 6'd1}) != 0)
+      fail($sformatf("%s: line F not read from the new frame", case_name));
+    model.set_entry(page, model.default_frame(page), 1);
+  endtask
+
+  // Rule 3: more requests wait behind one miss and one write-back than the replay queue holds. The
+  // bank's queue has eight entries, so eight more requests to A follow the five of the model.
+  task automatic case_replay_overflow();
+    case_start("model_messages_replay_overflow");
+    fill_set(0, 0);
+    host_wr_stall = 1;
+    host_latency_min = 200;
+    host_latency_max = 200;
+    present(SND, 5, case_read(LINE_C));
+    present(SND, 6, case_read(LINE_A));
+    present(RCV, 7, case_read(LINE_A));
+    present(RCV, 8, case_read(LINE_A));
+    present(KEY, 9, case_read(LINE_A));
+    present(CPL, 10, case_read(LINE_A));
+    for (int k = 0; k < 8; k++) present(k % NUM_PORTS, 11 + k, case_read(LINE_A));
+    go();
+    host_wr_stall = 0;
+    wait_idle();
+    expect_word(6, 0, 128'h1111);
+    expect_word(9, 0, 128'h1111);
+    expect_order(7, 8);
+  endtask
+
+  // Rule 7: a request after a fill must not pass an older request of its port in the replay queue.
+  // The write follows the first beat of the fill's answer by 0 to 5 cycles, one set for each.
+  task automatic case_messages_replay_order();
+    int id;
+    case_start("model_messages_replay_order", '{0, 1, 2, 3, 4, 5});
+    for (int set = 0; set < 6; set++) begin
+      id = 10 * set;
+      host_latency_min = 12;
+      host_latency_max = 40;
+      fill_set(set, 0);
+      present(SND, id + 5, case_read(LINE_C, set));
+      present(RCV, id + 6, case_read(LINE_C, set));
+      go();
+      host_latency_min = 0;
+      host_latency_max = 0;
+      while (results[labels[id + 5]].rsp_cycle == 0) idle(1);
+      idle(set);
+      present(RCV, id + 7, case_write(LINE_C, set, 0, 128'h2222));
+      go(1);
+      wait_idle();
+      expect_order(id + 6, id + 7);
+      expect_word(id + 6, 0, 128'h0);
+    end
+  endtask
+
+  // R2-2: a request for bank 1 waits in the row's station queue behind a request for bank 0 for
+  // much longer than the clock gate window of bank 1. Requests for a line whose read is held at the
+  // host fill the replay queue of bank 0 and then its input queue, so bank 0 has no issue credit.
+  task automatic case_station_window();
+    bit [27:0] held;
+    bit [51:0] address;
+    int waiting[14];
+    int behind[2];
+    case_start("station request across the gate window");
+    reg_write(REG_STRIDE0, 6);
+    held = line_of(page_for(0, 9), 21);
+    address = host_address(held);
+    host_hold[address] = 1;
+    idle(60);
+    foreach (waiting[k]) waiting[k] = send(1 + k % 3, read_request(held));
+    foreach (waiting[k]) while (!results[waiting[k]].accepted) idle(1);
+    idle(40);
+    behind[0] = send(0, read_request(line_of(page_for(0, 10), 22)));
+    behind[1] = send(0, read_request(line_of(page_for(1, 10), 22)));
+    idle(150);
+    if (!results[behind[1]].accepted || results[behind[1]].done)
+      fail($sformatf("%s: the request for bank 1 did not wait behind bank 0", case_name));
+    host_hold.delete(address);
+    foreach (waiting[k]) wait_ticket(waiting[k]);
+    foreach (behind[k]) wait_ticket(behind[k]);
+    wait_idle();
+  endtask
+
+  // R2-3: more dirty misses than write-back buffers, victims without translations, write-backs held
+  task automatic case_dirty_victims();
+    bit [27:0] lines[$];
+    bit [27:0] fresh[$];
+    case_start("dirty victims with write-backs held");
+    reg_write(REG_STRIDE0, 6);
+    working_set(lines, '{3}, '{20, 21, 22, 23}, '{50, 51});
+    foreach (lines[k]) void'(send(k % NUM_PORTS, write_request(lines[k], k % 4, random_data(), 16'hFFFF)));
+    wait_idle();
+    table_invalidate();
+    host_latency_min = 4;
+    host_latency_max = 20;
+    host_wr_stall = 1;
+    working_set(fresh, '{3}, '{24, 25, 26, 27}, '{50, 51});
+    foreach (fresh[k]) void'(send(k % NUM_PORTS, random_request(fresh[k], 50)));
+    idle(400);
+    host_wr_stall = 0;
+    wait_idle();
+    flush();
+    check_host_copy();
+    read_back(lines);
+    read_back(fresh);
+  endtask
+
+  // R2-4: register accesses started while the core is in reset
+  task automatic case_access_in_reset();
+    longint released;
+    case_start("register accesses started in core reset");
+    assert_core_reset();
+    idle(6);
+    side_access(0, REG_STATUS, 0);
+    idle(80);
+    if (side_done) fail($sformatf("%s: register read completed in core reset", case_name));
+    release_core_reset(released);
+    wait_side();
+    if (!side_completed || side_data != 32'h0000_0800)
+      fail($sformatf("%s: STATUS read started in reset gave %h (completed %0d), expected 00000800 of the sweep",
+                     case_name, side_data, side_completed));
+    wait_ports_ready(released);
+    assert_core_reset();
+    idle(6);
+    side_access(1, REG_BASE0 + 3, 32'h5_4321);
+    idle(80);
+    if (side_done) fail($sformatf("%s: register write completed in core reset", case_name));
+    release_core_reset(released);
+    wait_side();
+    if (!side_completed) fail($sformatf("%s: register write started in reset did not complete", case_name));
+    wait_ports_ready(released);
+    reg_expect(REG_BASE0 + 3, 32'h5_4321, "written in core reset");
+    program_registers();
+  endtask
+
+  // R2-5: with credits held by the requesters, exactly 16 lines per port are answered, before and
+  // after a core reset with responses owed.
+  task automatic case_credits_after_reset();
+    longint released;
+    int tickets[NUM_PORTS][$];
+    int answered;
+    case_start("response credits after a core reset");
+    reg_write(REG_STRIDE0, 6);
+    for (int round = 0; round < 2; round++) begin
+      set_traffic_style(0, 1500, 1500);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        tickets[p].delete();
+        for (int i = 0; i < RSP_CREDITS + 4; i++)
+          tickets[p].push_back(send(p, read_request(line_of(page_for(i % NUM_BANKS, 12 + p), 40 + i / NUM_BANKS))));
+      end
+      idle(800);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        answered = 0;
+        foreach (tickets[p][k]) if (results[tickets[p][k]].done) answered++;
+        if (answered != RSP_CREDITS)
+          fail($sformatf("%s: port %0d answered %0d lines on its credit in round %0d", case_name, p, answered, round));
+      end
+      if (round == 0) begin
+        clear_queues();
+        assert_core_reset();
+        idle(10);
+        release_core_reset(released);
+        wait_ports_ready(released);
+        program_registers();
+      end
+    end
+    set_traffic_style(0, 0, 2);
+    wait_idle();
+  endtask
+
+  // Flush meets a tag with a single error
+  task automatic case_flush_tag_error();
+    bit [31:0] corrected;
+    bit [27:0] line_addr;
+    case_start("flush over a tag with a single error");
+    reg_write(REG_STRIDE0, 6);
+    reg_read(REG_ERR_CORRECTED, corrected);
+    line_addr = line_of(page_for(2, 11), 33);
+    read_now(0, line_addr);
+    arm_injection(2, 0, 4, 0, 0);
+    write_now(1, line_addr, 3, random_data(), 16'hFFFF);
+    injection_done(2, 0, 0);
+    flush();
+    counter_delta(REG_ERR_CORRECTED, corrected, 1, 2, "flush over a tag single error");
+    check_host_copy();
+    read_now(2, line_addr);
+  endtask
+
+  // Victim translations: absent at the write-back, and held at the host across a table invalidate
+  task automatic case_victim_translation();
+    bit [27:0] lines[$];
+    bit [21:0] page;
+    bit [51:0] address;
+    bit [31:0] uncorrectable;
+    int fetches;
+    int ticket;
+    int waited;
+    case_start("victim translations");
+    reg_write(REG_STRIDE0, 6);
+    working_set(lines, '{6, 7}, '{20, 21, 22, 23}, '{44});
+    foreach (lines[k]) write_now(k % NUM_PORTS, lines[k], k % 4, random_data(), 16'hFFFF);
+    wait_idle();
+
+    // The dirty line of page 20 is dropped when its entry is found absent at the write-back.
+    reg_read(REG_ERR_UNCORRECTABLE, uncorrectable);
+    page = page_for(6, 20);
+    model.set_entry(page, model.default_frame(page), 0);
+    table_invalidate();
+    read_now(1, line_of(page_for(6, 24), 44));
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 1, 1, "dirty line with an absent translation");
+    model.set_entry(page, model.default_frame(page), 1);
+    table_invalidate();
+    read_now(2, line_of(page, 44));
+
+    // A table invalidate while the victim's fetch is held stays busy until it returns.
+    page = page_for(7, 20);
+    address = entry_address(page);
+    fetches = table_reads_of(page);
+    host_hold[address] = 1;
+    ticket = send(2, read_request(line_of(page_for(7, 24), 44)));
+    waited = 0;
+    while (table_reads_of(page) == fetches) begin
+      idle(1);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: table fetch of the victim not seen", case_name));
+        break;
+      end
+    end
+    reg_write(REG_COMMAND, 32'h2);
+    idle(60);
+    expect_status(2, 1);
+    host_hold.delete(address);
+    wait_status_clear(2);
+    wait_ticket(ticket);
+    wait_idle();
+    flush();
+    check_host_copy();
+  endtask
+
+  // Table invalidates at many points of the issue of table fetches held back by rd_allow. The
+  // fetches wait while dma_rd_ready is low and are issued once it rises, at a sweep of delays
+  // after the command write starts.
+  task automatic case_invalidate_sweep();
+    bit [27:0] lines[$];
+    case_start("table invalidates across table fetch issue");
+    reg_write(REG_STRIDE0, 6);
+    host_latency_min = 4;
+    host_latency_max = 20;
+    for (int delay = 0; delay < 40; delay += 2) begin
+      lines.delete();
+      for (int k = 0; k < 8; k++) begin
+        lines.push_back(line_of(page_for(0, 100 + 8 * delay + k), k));
+        lines.push_back(line_of(page_for(1, 100 + 8 * delay + k), k));
+      end
+      host_rd_ready_percent = 0;
+      foreach (lines[k]) void'(send(k % NUM_PORTS, read_request(lines[k])));
+      idle(60);
+      side_access(1, REG_COMMAND, 32'h2);
+      idle(delay);
+      host_rd_ready_percent = 100;
+      wait_side();
+      if (!side_completed) fail($sformatf("%s: command write did not complete", case_name));
+      wait_status_clear(2);
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_directed();
+    case_stale_hit();
+    case_pipeline_replay_order();
+    case_flush_eviction();
+    case_wb_release();
+    case_stale_table();
+    case_replay_overflow();
+    case_messages_replay_order();
+    case_station_window();
+    case_dirty_victims();
+    case_access_in_reset();
+    case_credits_after_reset();
+    case_flush_tag_error();
+    case_victim_translation();
+    case_invalidate_sweep();
+    case_name = "";
+  endtask
+
   // MAIN
   initial begin
     real period_ns;
@@ -1461,6 +2028,7 @@ module cmt_tb;
       "registers": test_registers();
       "contention": test_contention();
       "ordering": test_ordering();
+      "directed": test_directed();
       default: fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
