@@ -160,7 +160,8 @@ or a run record in ``runs/``.
      - message model runs ``messages_base`` and
        ``messages_fault_wb_release``; ``test=contention`` (a dirty line
        evicted and read again while its write-back waits at ``dma_wr``);
-       ``test=random`` (write-backs held at the host)
+       ``test=directed`` (the model's write-back release and replay
+       overflow traces); ``test=random`` (write-backs held at the host)
    * - R2-2
      - A request waits in the station for an issue credit for longer than
        the window. The bank returns the credit and drops ``busy`` before the
@@ -169,8 +170,9 @@ or a run record in ``runs/``.
      - high
      - The enable is also held while any station queue entry or the bank's
        pin register at the station holds a request for the bank.
-     - ``test=contention`` (requests waiting for issue credits, gating
-       enabled); ``test=latency`` (idle gaps)
+     - ``test=directed`` (a bank 1 request held about 150 cycles in the
+       station behind a bank 0 request without issue credit);
+       ``test=contention``; ``test=latency`` (idle gaps)
    * - R2-3
      - A bank's fills wait to write their rows until dirty victims leave for
        write-back buffers. A write-back waits for its victim's table fetch,
@@ -182,7 +184,8 @@ or a run record in ``runs/``.
        read data is always taken and never depends on a write-back finishing.
      - message model deadlock check (``messages_base``); ``test=contention``
        (dirty misses whose victims need table fetches while fills return);
-       ``test=random``
+       ``test=directed`` (more dirty misses than write-back buffers with the
+       write-backs held at the host); ``test=random``
    * - R2-4
      - A core reset during a register access leaves the port hung, because
        the master holds ``cfg_req`` high and the core waits for a new rising
@@ -196,7 +199,8 @@ or a run record in ``runs/``.
      - ``test=reset_core`` (core reset before and after an access executes,
        and at several points of a read); ``test=reset_cfg`` (register port
        reset during accesses); ``test=registers`` (accesses during the
-       post-reset sweep)
+       post-reset sweep); ``test=directed`` (a read and a write started while
+       the core is in reset complete after it)
    * - R2-5
      - The response credit count is undefined after a core reset, and a
        requester that keeps its old slots can be sent more lines than it
@@ -206,4 +210,6 @@ or a run record in ``runs/``.
        requests and buffered lines. Each ingress holds 16 lines of response
        credit after reset, matching the requester's slots.
      - ``test=reset_core`` (reset with responses owed, then a request
-       accepted in the first cycle each port is ready)
+       accepted in the first cycle each port is ready); ``test=directed``
+       (exactly 16 lines answered per port without credit returns, before
+       and after a core reset)
