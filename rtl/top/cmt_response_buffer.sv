@@ -89,22 +89,28 @@ module cmt_response_buffer
   logic [LINES-1:0]             pick_first;
   logic [LINES-1:0]             pick_second;
   logic                         pick_arrival;
-  logic [BEAT_W-1:0]            stored_data;
   logic                         stored_poison;
+
+  // Copies of the read select for each slice of the data, for fanout. The single registers above
+  // drive the control and the poison.
+  localparam int SLICE_W = 32;
+  localparam int SLICES = BEAT_W / SLICE_W;
+
+  logic [SLICES-1:0][LINES-1:0] slice_pick_first;
+  logic [SLICES-1:0][LINES-1:0] slice_pick_second;
+  logic [SLICES-1:0]            slice_pick_arrival;
+  logic [SLICES-1:0]            slice_locked;
 
   assign read_entry = locked ? locked_entry : offer_entry;
 
   always_comb begin
-    stored_data = '0;
     stored_poison = 1'b0;
     read_id = '0;
     for (int e = 0; e < LINES; e++) begin
       if (pick_first[e] && !locked) begin
-        stored_data = stored_data | entry_data0[e];
         stored_poison = stored_poison | entry_poison0[e];
       end
       if (pick_second[e]) begin
-        stored_data = stored_data | entry_data1[e];
         stored_poison = stored_poison | entry_poison1[e];
       end
       if (read_entry[e]) begin
@@ -113,7 +119,24 @@ module cmt_response_buffer
     end
   end
 
-  assign read_data = stored_data | (pick_arrival ? arrival_data : '0);
+  for (genvar s = 0; s < SLICES; s++) begin : g_read_slice
+    logic [SLICE_W-1:0] slice_data;
+
+    always_comb begin
+      slice_data = slice_pick_arrival[s] ? arrival_data[s*SLICE_W +: SLICE_W] : '0;
+      for (int e = 0; e < LINES; e++) begin
+        if (slice_pick_first[s][e] && !slice_locked[s]) begin
+          slice_data = slice_data | entry_data0[e][s*SLICE_W +: SLICE_W];
+        end
+        if (slice_pick_second[s][e]) begin
+          slice_data = slice_data | entry_data1[e][s*SLICE_W +: SLICE_W];
+        end
+      end
+    end
+
+    assign read_data[s*SLICE_W +: SLICE_W] = slice_data;
+  end
+
   assign read_poison = stored_poison | (pick_arrival && arrival_poison);
   assign read_last = locked || offer_single;
 
@@ -243,6 +266,10 @@ module cmt_response_buffer
       pick_first <= '0;
       pick_second <= '0;
       pick_arrival <= 1'b0;
+      slice_pick_first <= '0;
+      slice_pick_second <= '0;
+      slice_pick_arrival <= '0;
+      slice_locked <= '0;
     end else begin
       valid <= available | allocate;
       if (first_beat) begin
@@ -261,6 +288,10 @@ module cmt_response_buffer
       pick_first <= pick_first_next;
       pick_second <= pick_second_next;
       pick_arrival <= pick_arrival_next;
+      slice_pick_first <= {SLICES{pick_first_next}};
+      slice_pick_second <= {SLICES{pick_second_next}};
+      slice_pick_arrival <= {SLICES{pick_arrival_next}};
+      slice_locked <= {SLICES{lock_next}};
     end
   end
 

@@ -97,6 +97,9 @@ module cmt_response_xbar
   end
 
   // MERGE AND PORT OUTPUT REGISTERS
+  localparam int SLICE_W = 32;
+  localparam int SLICES = BEAT_W / SLICE_W;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [NUM_BANKS-1:0] source;
     logic                 merge_valid;
@@ -105,23 +108,52 @@ module cmt_response_xbar
     logic                 merge_last;
     logic                 merge_poison;
     logic                 offered;
+    logic [SLICES-1:0]    slice_locked;       // copies of the lock per data slice, for fanout
+    logic [SLICES-1:0][NUM_BANKS-1:0] slice_locked_bank;
 
     assign source = port_locked[p] ? port_locked_bank[p] : port_pick[p];
     assign merge_valid = (source != '0);
     assign offered = port_locked[p] || (port_request[p] != '0);
 
     always_comb begin
-      merge_data = '0;
       merge_id = '0;
       merge_last = 1'b0;
       merge_poison = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (source[b]) begin
-          merge_data = merge_data | read_data[b];
           merge_id = merge_id | read_id[b];
           merge_last = merge_last | read_last[b];
           merge_poison = merge_poison | read_poison[b];
         end
+      end
+    end
+
+    // Data merge per slice, each with its own source select
+    for (genvar s = 0; s < SLICES; s++) begin : g_merge_slice
+      logic [NUM_BANKS-1:0] slice_source;
+      logic [SLICE_W-1:0]   slice_data;
+
+      assign slice_source = slice_locked[s] ? slice_locked_bank[s] : port_pick[p];
+
+      always_comb begin
+        slice_data = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (slice_source[b]) begin
+            slice_data = slice_data | read_data[b][s*SLICE_W +: SLICE_W];
+          end
+        end
+      end
+
+      assign merge_data[s*SLICE_W +: SLICE_W] = slice_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_locked <= '0;
+        slice_locked_bank <= '0;
+      end else begin
+        slice_locked <= {SLICES{port_starts_line[p]}};
+        slice_locked_bank <= {SLICES{port_pick[p]}};
       end
     end
 
