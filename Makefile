@@ -13,7 +13,6 @@ TOP := $(BUILD)/cmt_top
 # Stage whose netlist the equivalence check proves (synth, 3_place, 4_cts, ...)
 LAST_STAGE ?= 3_place
 
--include flow/flow.mk
 
 # SOURCES
 # The design descriptions hold the file lists, so that synthesis, the simulator
@@ -31,12 +30,14 @@ MODELS := $(foreach m,$(MACROS),tb/models/$(m).sv) $(foreach x,2 3 4 5,tb/models
 # after a checkout or a touch.
 # $(call stamp,STAMP_FILE,FILES,SETTINGS)
 define stamp
-$(1): FORCE
+$(1): FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$@ changed"; fi
 endef
 FORCE:
+
+-include flow/flow.mk
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 BANK_VIEW_SLOW := $(wildcard $(BANK)/views/cmt_bank_slow.lib)

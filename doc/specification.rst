@@ -621,8 +621,12 @@ returned while the bank is gated is never lost.
 The enables and the spine-to-bank hold paths are on the critical list. The
 enable register is clocked from the trunk ahead of the balancing delay, so the
 ICG enable check has nearly a full cycle. Wide spine registers (station
-queues, response buffers, bus registers, write-back chain, read data rows and
-DMA skid registers) use clock gates inferred from their load enables.
+queues, response buffers, bus registers, write-back chain and read data rows)
+use clock gates inferred from their load enables. The registers that take the
+DMA read data pins and the DMA skid output registers load every cycle instead,
+because an enable that comes from a port (``dma_rdata_valid``,
+``dma_rd_ready``, ``dma_wr_ready``) would reach its clock gate too late once the
+clock tree is built.
 
 
 Registers

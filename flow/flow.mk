@@ -13,47 +13,56 @@ FLOW_TOP := $(FLOW_COMMON) flow/top/settings.tcl
 BANK_VIEWS := $(BANK)/views/cmt_bank.lef $(BANK)/views/cmt_bank_slow.lib
 BANK_CORNER_VIEWS := $(BANK)/views/cmt_bank_typical.lib $(BANK)/views/cmt_bank_fast.lib
 
+# CONTENT STAMPS
+# Each stage depends on a stamp of its inputs' content (the Makefile's stamp
+# rule), so a fresh checkout or a restored cache redoes only the stages whose
+# inputs really changed.
+
 # BANK
-$(BANK)/2_floorplan.odb $(BANK)/2_floorplan.def &: $(BANK)/synth/cmt_bank.v $(FLOW_BANK) \
-    flow/bank/floorplan.tcl flow/bank/pins.tcl flow/bank/pdn.tcl
+$(eval $(call stamp,$(BANK)/2_floorplan.sha256,$(BANK)/synth/cmt_bank.v $(FLOW_BANK) flow/bank/floorplan.tcl flow/bank/pins.tcl flow/bank/pdn.tcl))
+$(BANK)/2_floorplan.odb $(BANK)/2_floorplan.def &: $(BANK)/2_floorplan.sha256
 	$(call layout_run,flow/bank/floorplan.tcl,$(BANK)/2_floorplan)
 
-$(BANK)/3_place.odb $(BANK)/3_place.def $(BANK)/3_place.v &: $(BANK)/2_floorplan.odb $(FLOW_BANK) \
-    flow/place.tcl flow/bank/place.tcl constraints/cmt_bank.sdc
+$(eval $(call stamp,$(BANK)/3_place.sha256,$(BANK)/2_floorplan.odb $(FLOW_BANK) flow/place.tcl flow/bank/place.tcl constraints/cmt_bank.sdc))
+$(BANK)/3_place.odb $(BANK)/3_place.def $(BANK)/3_place.v &: $(BANK)/3_place.sha256
 	$(call layout_run,flow/bank/place.tcl,$(BANK)/3_place)
 
-$(BANK)/4_cts.odb $(BANK)/4_cts.def $(BANK)/4_cts.v &: $(BANK)/3_place.odb $(FLOW_BANK) \
-    flow/cts.tcl flow/bank/cts.tcl constraints/cmt_bank.sdc
+$(eval $(call stamp,$(BANK)/4_cts.sha256,$(BANK)/3_place.odb $(FLOW_BANK) flow/cts.tcl flow/bank/cts.tcl constraints/cmt_bank.sdc))
+$(BANK)/4_cts.odb $(BANK)/4_cts.def $(BANK)/4_cts.v &: $(BANK)/4_cts.sha256
 	$(call layout_run,flow/bank/cts.tcl,$(BANK)/4_cts)
 
-$(BANK)/5_route.odb $(BANK)/5_route.def $(BANK)/5_route.v &: $(BANK)/4_cts.odb $(FLOW_BANK) \
-    flow/route.tcl flow/bank/route.tcl constraints/cmt_bank.sdc
+$(eval $(call stamp,$(BANK)/5_route.sha256,$(BANK)/4_cts.odb $(FLOW_BANK) flow/route.tcl flow/bank/route.tcl constraints/cmt_bank.sdc))
+$(BANK)/5_route.odb $(BANK)/5_route.def $(BANK)/5_route.v &: $(BANK)/5_route.sha256
 	$(call layout_run,flow/bank/route.tcl,$(BANK)/5_route)
 
 # Each corner's timing view comes from a session with that corner alone.
-$(BANK_VIEWS) &: $(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc \
-    constraints/cmt_bank.sdc
+$(eval $(call stamp,$(BANK)/views/cmt_bank_slow.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(BANK_VIEWS) &: $(BANK)/views/cmt_bank_slow.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_slow,CORNER=slow)
 
-$(BANK)/views/cmt_bank_%.lib: $(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc \
-    constraints/cmt_bank.sdc
-	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_$*,CORNER=$*)
+$(eval $(call stamp,$(BANK)/views/cmt_bank_typical.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(BANK)/views/cmt_bank_typical.lib: $(BANK)/views/cmt_bank_typical.sha256
+	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_typical,CORNER=typical)
+
+$(eval $(call stamp,$(BANK)/views/cmt_bank_fast.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(BANK)/views/cmt_bank_fast.lib: $(BANK)/views/cmt_bank_fast.sha256
+	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_fast,CORNER=fast)
 
 # TOP
-$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def $(TOP)/power_sources.toml $(TOP)/bumps_VDD.vsrc $(TOP)/bumps_VSS.vsrc &: $(TOP)/synth/cmt_top.v \
-    $(BANK)/views/cmt_bank.lef $(FLOW_TOP) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+$(eval $(call stamp,$(TOP)/2_floorplan.sha256,$(TOP)/synth/cmt_top.v $(BANK)/views/cmt_bank.lef $(FLOW_TOP) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl))
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def $(TOP)/power_sources.toml $(TOP)/bumps_VDD.vsrc $(TOP)/bumps_VSS.vsrc &: $(TOP)/2_floorplan.sha256
 	$(call layout_run,flow/top/floorplan.tcl,$(TOP)/2_floorplan)
 
-$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/2_floorplan.odb $(BANK_VIEWS) $(FLOW_TOP) \
-    flow/place.tcl flow/top/place.tcl constraints/cmt_top.sdc
+$(eval $(call stamp,$(TOP)/3_place.sha256,$(TOP)/2_floorplan.odb $(BANK_VIEWS) $(FLOW_TOP) flow/place.tcl flow/top/place.tcl constraints/cmt_top.sdc))
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/3_place.sha256
 	$(call layout_run,flow/top/place.tcl,$(TOP)/3_place)
 
-$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/3_place.odb $(BANK_VIEWS) $(FLOW_TOP) \
-    flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc
+$(eval $(call stamp,$(TOP)/4_cts.sha256,$(TOP)/3_place.odb $(BANK_VIEWS) $(FLOW_TOP) flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc))
+$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.sha256
 	$(call layout_run,flow/top/cts.tcl,$(TOP)/4_cts)
 
-$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/4_cts.odb $(BANK_VIEWS) $(FLOW_TOP) \
-    flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc
+$(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(FLOW_TOP) flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc))
+$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha256
 	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
 
 # FINAL AND GDS
@@ -65,17 +74,21 @@ gds_run = $(GDS_STREAM) -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt
   -rd gds="$(KIT_GDS)" -rd blocks="$(3)" -rd def_file=$(1) -rd out=$(4) > $(basename $(4)).gds.log 2>&1 \
   || { tail -5 $(basename $(4)).gds.log; exit 1; }
 
-$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v &: $(BANK)/5_route.odb flow/final.tcl flow/bank/final.tcl
+$(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_route.odb flow/final.tcl flow/bank/final.tcl))
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_route.odb flow/final.tcl flow/top/final.tcl
+$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_route.odb flow/final.tcl flow/top/final.tcl))
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
-$(BANK)/6_final.gds: $(BANK)/6_final.def flow/gds.py
-	$(call gds_run,$<,$(KIT_LEFS),,$@)
+$(eval $(call stamp,$(BANK)/6_final_gds.sha256,$(BANK)/6_final.def flow/gds.py))
+$(BANK)/6_final.gds: $(BANK)/6_final_gds.sha256
+	$(call gds_run,$(BANK)/6_final.def,$(KIT_LEFS),,$@)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(BANK)/6_final.gds $(BANK)/views/cmt_bank.lef flow/gds.py
-	$(call gds_run,$<,$(KIT_LEFS) $(BANK)/views/cmt_bank.lef,$(BANK)/6_final.gds,$@)
+$(eval $(call stamp,$(TOP)/6_final_gds.sha256,$(TOP)/6_final.def $(BANK)/6_final.gds $(BANK)/views/cmt_bank.lef flow/gds.py))
+$(TOP)/6_final.gds: $(TOP)/6_final_gds.sha256
+	$(call gds_run,$(TOP)/6_final.def,$(KIT_LEFS) $(BANK)/views/cmt_bank.lef,$(BANK)/6_final.gds,$@)
 
 # PICTURES
 $(BANK)/reports/%.png: $(BANK)/%.def flow/picture.tcl
