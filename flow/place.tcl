@@ -1,5 +1,10 @@
 open_stage 2_floorplan $blocks slow
 
+# PLACEMENT REGIONS
+if {[info procs place_regions] ne ""} {
+  place_regions
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 
