@@ -40,7 +40,8 @@ FORCE:
 -include flow/flow.mk
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
-BANK_VIEW_SLOW := $(wildcard $(BANK)/views/cmt_bank_slow.lib)
+# The top is synthesized against the routed bank's slow timing view.
+BANK_VIEW_SLOW := $(BANK)/views/cmt_bank_slow.lib
 SYNTH_INPUTS := $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 
 # SYNTHESIS
@@ -51,7 +52,7 @@ $(BANK)/synth/cmt_bank.v: $(BANK)/synth/inputs.sha256
 	$(call synthesize,cmt_bank,$(BANK)/synth,constraints/cmt_bank.sdc,-,$(RTL_BANK))
 
 $(TOP)/synth/cmt_top.v: $(TOP)/synth/inputs.sha256
-	$(call synthesize,cmt_top,$(TOP)/synth,constraints/cmt_top.sdc,$(or $(BANK_VIEW_SLOW),-),$(RTL_TOP))
+	$(call synthesize,cmt_top,$(TOP)/synth,constraints/cmt_top.sdc,$(BANK_VIEW_SLOW),$(RTL_TOP))
 
 .PHONY: synth synth-bank synth-top
 synth-bank: $(BANK)/synth/cmt_bank.v
@@ -119,7 +120,7 @@ else echo fail > $(CI_OUT)/$(1).status; fi
 @echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
 endef
 
-CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank views place-top early-top check-layout slvt equiv-top
+CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank views place-top early-top check-layout slvt equiv-top
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
@@ -127,7 +128,7 @@ ci-bench-bank:
 ci-bench-top:
 	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/top)
 ci-unit:
-	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh)
+	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh && $(MAKE) check-route-fails)
 ci-xcheck:
 	$(call ci_step,xcheck,,$(MAKE) xcheck)
 ci-place-bank:
@@ -136,8 +137,10 @@ ci-early-bank: ci-place-bank
 	$(call ci_step,early-bank,place-bank,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --early $(BANK)/3_place.def --out $(CI_OUT)/bank.early)
 ci-equiv-bank: ci-place-bank
 	$(call ci_step,equiv-bank,place-bank,$(MAKE) equiv-bank LAST_STAGE=$(LAST_STAGE))
-ci-views: ci-place-bank
-	$(call ci_step,views,place-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
+ci-route-bank: ci-place-bank
+	$(call ci_step,route-bank,place-bank,$(MAKE) check-route-bank)
+ci-views: ci-route-bank
+	$(call ci_step,views,route-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
 ci-place-top: ci-views
 	$(call ci_step,place-top,views,$(MAKE) $(TOP)/3_place.def)
 ci-early-top: ci-place-top

@@ -128,3 +128,19 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(TOP)/reports/readme_full.png PICTURE_LEFS="$(BANK)/views/cmt_bank.lef" \
 	  PICTURE_VIEW=cells PICTURE_RESOLUTION=0.25 $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TOP)/reports/readme_picture.log 2>&1
 	$(README_PICTURE_SCALER) $(TOP)/reports/readme_full.png -resize 560x -strip $@
+
+# ROUTE CHECK
+# A routed level passes with no router DRC violation, no net without wire, and
+# slack met or listed open.
+.PHONY: check-route-bank check-route-top check-route-fails
+check-route-bank: $(BANK)/5_route.odb
+	python3 scripts/check_route.py $(BANK)/reports/route_summary.txt --level cmt_bank
+check-route-top: $(TOP)/5_route.odb
+	python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top
+
+# The check must refuse a route with DRC violations and an unlisted setup miss.
+check-route-fails:
+	! python3 scripts/check_route.py tests/cases/route_summary_dirty.txt --level cmt_bank --pending /dev/null \
+	  > $(BUILD)/route_check_dirty.log
+	grep -q 'FAIL: cmt_bank router DRC count is 7' $(BUILD)/route_check_dirty.log
+	grep -q 'FAIL: cmt_bank setup_wns_ps is -12.5 ps and cmt_bank:slack is not listed' $(BUILD)/route_check_dirty.log

@@ -34,3 +34,28 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > 
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/route_hold_endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/route_setup_paths.rpt
+
+# ROUTE SUMMARY
+# Read by the route check, with the open items, to pass or fail the stage.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set drc_count -1
+if {[file exists $reports_dir/route_drc.rpt]} {
+  set report [open $reports_dir/route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set summary [open $reports_dir/route_summary.txt w]
+puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $summary "drc_violations $drc_count"
+puts $summary "unrouted_nets $unrouted"
+close $summary
