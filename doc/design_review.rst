@@ -41,8 +41,9 @@ or a run record in ``runs/``.
        fallen, are dropped, and after a few idle-then-hit sequences the port
        hangs.
      - high
-     - The enable is raised from the dispatch register in cycle 2 and held
-       for a 16-cycle window after the last event. The credit counters are on
+     - The enable is raised while the row's station queue holds a request for
+       the bank (on in cycle 4, the edge that takes the request) and held for
+       a 16-cycle window after the last event. The credit counters are on
        the spine's ungated clock and the bank sees registered allow levels.
      - ``test=latency`` (first hit after a 60-cycle idle gap at every bank
        and port, and 120 single hits after gaps of 4 to 80 cycles, spread 0)

@@ -164,13 +164,12 @@ bank has the same stages, because each spine hop is one cycle to any row.
    * - 2
      - dispatch
      - spine
-     - request bus to the station of the bank's row, bank clock enable
-       raised from the dispatch register
+     - request bus to the station of the bank's row
    * - 3
      - station
      - spine, beside the bank
      - 4:1 arbitration, the station's pin register drives the bank's request
-       pins
+       pins, bank clock enable raised from the station queue
    * - 4
      - lookup
      - bank
@@ -525,7 +524,10 @@ The only crossings are the register port handshake and the reset
 synchronizers. ``cfg_req`` is synchronized into the core by two flops, the
 access is done there, and the completion is synchronized back. Address, write
 data and read data are held stable across the handshake and cross as
-qualified signals, so they need no synchronizer.
+qualified signals, so they need no synchronizer. The core copies the held
+address and data in the first cycle that it sees the synchronized request and
+executes the access from the copies in the next, so the crossing ends at a
+register that the synchronized flag enables.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is high, and ``scan_mode``
 holds the synchronized resets inactive and the clock gates transparent.
@@ -537,8 +539,12 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously and release through a
 two-stage synchronizer in their own domain. Every other flop uses the
 synchronized reset synchronously (ASAP7 scan flops have no asynchronous reset),
-or has no reset. The core reset reaches each bank as a synchronous
-``rst_core_n`` registered in the spine at the bank's row.
+or has no reset. The synchronized core reset reaches every spine unit through
+one more register of the unit's own (each ingress, each station, each bank
+clock unit, the registers, the response crossbar and the host arbiter), so
+that no reset net spans the spine in one cycle and all units leave reset in the
+same cycle. The core reset reaches each bank as a synchronous ``rst_core_n``
+registered once more in the station at the bank's row.
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +580,15 @@ ungated clock. It follows these rules.
 * It resets to on and stays on during a core reset and until the bank's
   ``ready`` output is high, so the bank samples its reset and runs its sweep
   (DR-1).
-* It is raised when the ingress dispatch register names the bank in cycle 2.
-  The enable is on in cycle 3, so the bank gets the edge that ends cycle 3,
-  which refreshes its registered reset and allow levels, ahead of the edge
-  that takes the request in cycle 4 (DR-2). Raising it from the dispatch
-  register keeps the ingress decision out of the enable path.
+* It is raised while an entry of the row's station queue holds a request for
+  the bank. The entry is written at the end of cycle 2, so the enable is on in
+  cycle 4 and the bank gets the edge that ends cycle 4, which takes the
+  request (DR-2). The same edge refreshes the bank's registered allow levels,
+  and a bank that was gated had nothing to send before it. The enable is
+  formed beside the bank from the station's own queue, so no enable path
+  crosses the spine.
 * It stays on for a window of 16 cycles after the last of these events: a
-  dispatch that names the bank, a read data beat delivered to the bank, a
+  station queue entry for the bank, a read data beat delivered to the bank, a
   ``wb_done`` pulse for the bank, and the delivery of a command or an
   injection arm to the bank (DR-2).
 * It stays on while a station queue entry or the bank's pin register holds a
@@ -600,11 +608,11 @@ The window only has to bridge the cycles between an event and the first cycle
 in which a registered hold keeps the enable on. An enable that is on in a
 cycle lets through the edge that ends that cycle.
 
-* Dispatch in cycle 2. The station's hold register is set in cycle 4 by the
-  queue entry and keeps the enable on from cycle 5. The hold for the pin
-  register and then the bank's ``busy``, which counts the request on its pins
-  in cycle 4 and is seen by the spine in cycle 6, take over without a gap. The
-  window covers cycle 4 only.
+* Queue entry in cycle 3. The entry itself keeps the enable on from cycle 4,
+  and the station's hold register, set in cycle 4, from cycle 5. The hold for
+  the pin register and then the bank's ``busy``, which counts the request on
+  its pins in cycle 4 and is seen by the spine in cycle 6, take over without a
+  gap. The window is not needed.
 * Command delivered in cycle t. The pulse is on the bank's pin in t+1 and in
   its input register in t+2, ``busy`` is high in t+3 and the spine sees it in
   t+4, so the enable is held from t+5. The window covers t+2 to t+4, 3
@@ -612,7 +620,7 @@ cycle lets through the edge that ends that cycle.
 * Read data and ``wb_done`` only reach a bank that is busy with the miss or
   write-back they belong to, so ``busy`` already holds the enable.
 
-The longest gap is 3 cycles. We use 16 to leave a wide margin, at the cost of
+The longest gap is 3 cycles, after a command. We use 16 to leave a wide margin, at the cost of
 about 17 cycles of bank clock after the last event, which is small against the
 idle periods that the idle-power figure measures. The credit counters for the
 bank's buffer, lane and column buffer are on the ungated clock, so a credit

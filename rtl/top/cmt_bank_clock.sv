@@ -8,7 +8,7 @@ module cmt_bank_clock #(
   input  logic gating_enable,   // CONTROL[0]
 
   // ACTIVITY
-  input  logic pick,            // ingress selected this bank
+  input  logic queued,          // a station queue entry waits for this bank
   input  logic rdata_event,     // read data delivered to the bank
   input  logic wb_done_event,
   input  logic station_holds,
@@ -33,6 +33,7 @@ module cmt_bank_clock #(
   logic [WINDOW_W-1:0] window;
   logic [1:0]          age;         // cycles the enable has been on, saturating at 3
   logic                busy_seen;
+  logic                gating_seen;
   logic                flush_pending;
   logic                table_inval_pending;
   logic                deliver;
@@ -40,14 +41,16 @@ module cmt_bank_clock #(
   logic                command_event;
   logic                activity;
 
-  // BANK STATUS
+  // BANK STATUS AND CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       busy_seen <= 1'b0;
+      gating_seen <= 1'b1;
     end else begin
       ready <= bank_ready;
       busy_seen <= bank_busy;
+      gating_seen <= gating_enable;
     end
   end
 
@@ -75,7 +78,7 @@ module cmt_bank_clock #(
   end
 
   // ENABLE
-  assign activity = pick || rdata_event || wb_done_event || command_event;
+  assign activity = queued || rdata_event || wb_done_event || command_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +91,7 @@ module cmt_bank_clock #(
       end else if (window != '0) begin
         window <= window - WINDOW_W'(1);
       end
-      enable <= !gating_enable || !ready || activity || (window != '0) || busy_seen || station_holds
+      enable <= !gating_seen || !ready || activity || (window != '0) || busy_seen || station_holds
                 || flush_pending || table_inval_pending || inject_waiting;
       if (!enable) begin
         age <= 2'd0;

@@ -24,24 +24,40 @@ module cmt_ingress
 
   // ADDRESS REGISTERS
   input  logic [3:0][27:0]               base,
-  input  logic [3:0][4:0]                shift_select,  // one-hot stride_log2 - 6 per type
+  input  logic [3:0][3:0]                stride,
 
   // STATION CREDITS AND DISPATCH
   input  logic [NUM_BANKS/2-1:0]         station_credit_return,  // one per row
   output logic                           dispatch_valid,
   output logic [2:0]                     dispatch_bank,
+  output logic [NUM_BANKS/2-1:0]         dispatch_row,     // one-hot row of dispatch_bank
   output logic [REQ_W-1:0]               dispatch_payload
 );
 
   localparam int REST_W = ID_W + 1 + 2 + WDATA_W + 16;
   localparam int NUM_ROWS = NUM_BANKS / 2;
   localparam int ROW_W = (NUM_ROWS > 2) ? 2 : 1;
-  localparam int ENTRY_W = 3 * 2 + 24 + 4 + REST_W;
+  localparam int ENTRY_W = 2 * 5 + 28 + 24 + 4 + REST_W;
+
+  // ADDRESS REGISTER COPIES
+  // Each port keeps its own copy of the bases and the decoded strides. A register write reaches
+  // them a cycle later, long before its acknowledgment.
+  logic [3:0][27:0] base_copy;
+  logic [3:0][4:0]  shift_select;  // one-hot stride_log2 - 6 per type
+
+  always_ff @(posedge clk) begin
+    base_copy <= base;
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 5; k++) begin
+        shift_select[t][k] <= (stride[t] == 4'(6 + k));
+      end
+    end
+  end
 
   // SKID QUEUE
-  // The port pins go straight into the queue: a free entry loads them every cycle, and the
-  // handshake only marks the entry at the write pointer valid. The type is held in three copies,
-  // for the shift and for each half of the base select, to split its load.
+  // A free entry loads the port pins every cycle, and the handshake only marks the entry at the
+  // write pointer valid. The type is resolved as the entry loads: it holds its type's base and
+  // decoded shift, the shift in two copies to split its load, so the adders start from registers.
   logic [ENTRY_W-1:0] entry [2];
   logic [1:0]         entry_valid;
   logic [ENTRY_W-1:0] incoming;
@@ -52,7 +68,8 @@ module cmt_ingress
   logic [1:0]         count;
   logic [1:0]         count_next;
 
-  assign incoming = {req_type, req_type, req_type, req_index, req_line, req_id, req_write, req_word, req_wdata, req_wbe};
+  assign incoming = {shift_select[req_type], shift_select[req_type], base_copy[req_type], req_index, req_line, req_id,
+                      req_write, req_word, req_wdata, req_wbe};
   assign accept = req_valid && req_ready;
   assign count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
   assign count_next = count + 2'(accept) - 2'(dequeue);
@@ -93,31 +110,35 @@ module cmt_ingress
   logic [27:0]        head_line_address;
 
   for (genvar e = 0; e < 2; e++) begin : g_address
-    logic [1:0]  shift_type;
-    logic [1:0]  base_high_type;
-    logic [1:0]  base_low_type;
+    logic [4:0]  shift_high;
+    logic [4:0]  shift_low;
+    logic [27:0] entry_base;
     logic [23:0] entry_index;
     logic [3:0]  entry_line;
-    logic [4:0]  entry_shift;
-    logic [27:0] entry_base;
+    logic [27:0] offset_high;
+    logic [27:0] offset_low;
     logic [27:0] entry_offset;
 
-    assign shift_type = entry[e][ENTRY_W-1 -: 2];
-    assign base_high_type = entry[e][ENTRY_W-3 -: 2];
-    assign base_low_type = entry[e][ENTRY_W-5 -: 2];
-    assign entry_index = entry[e][ENTRY_W-7 -: 24];
-    assign entry_line = entry[e][ENTRY_W-31 -: 4];
-    assign entry_shift = shift_select[shift_type];
-    assign entry_base = {base[base_high_type][27:14], base[base_low_type][13:0]};
+    assign shift_high = entry[e][ENTRY_W-1 -: 5];
+    assign shift_low = entry[e][ENTRY_W-6 -: 5];
+    assign entry_base = entry[e][ENTRY_W-11 -: 28];
+    assign entry_index = entry[e][ENTRY_W-39 -: 24];
+    assign entry_line = entry[e][ENTRY_W-63 -: 4];
 
     always_comb begin
-      entry_offset = '0;
+      offset_high = '0;
+      offset_low = '0;
       for (int k = 0; k < 5; k++) begin
-        if (entry_shift[k]) begin
-          entry_offset = entry_offset | (28'(entry_index) << k);
+        if (shift_high[k]) begin
+          offset_high = offset_high | (28'(entry_index) << k);
+        end
+        if (shift_low[k]) begin
+          offset_low = offset_low | (28'(entry_index) << k);
         end
       end
     end
+
+    assign entry_offset = {offset_high[27:14], offset_low[13:0]};
 
     assign entry_line_address[e] = entry_base + entry_offset + 28'(entry_line);
   end
@@ -255,20 +276,22 @@ module cmt_ingress
     end
   end
 
+  // A station's credit returns from its row across the spine, so it selects between the counts
+  // already formed for this cycle's dispatch. A returned credit always leaves the queue open.
   for (genvar r = 0; r < NUM_ROWS; r++) begin : g_station_credit
     logic       taken;
-    logic [1:0] credit_in;
+    logic [1:0] credit_kept;
 
     assign taken = dispatch && (current_row == ROW_W'(r));
-    assign credit_in = station_credit[r] + 2'(station_credit_return[r]);
+    assign credit_kept = taken ? (station_credit[r] - 2'd1) : station_credit[r];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         station_credit[r] <= 2'(STATION_QUEUE);
         station_open[r] <= 1'b1;
       end else begin
-        station_credit[r] <= taken ? (credit_in - 2'd1) : credit_in;
-        station_open[r] <= taken ? (credit_in > 2'd1) : (credit_in != 2'd0);
+        station_credit[r] <= station_credit_return[r] ? (credit_kept + 2'd1) : credit_kept;
+        station_open[r] <= station_credit_return[r] || (credit_kept != 2'd0);
       end
     end
   end
@@ -292,6 +315,7 @@ module cmt_ingress
   always_ff @(posedge clk) begin
     if (current_valid) begin
       dispatch_bank <= current_bank;
+      dispatch_row <= NUM_ROWS'(1) << current_row;
       dispatch_payload <= {current_key, current_set, current_id, current_tail};
     end
   end

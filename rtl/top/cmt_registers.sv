@@ -52,8 +52,28 @@ module cmt_registers
     .q(pending_seen)
   );
 
-  assign execute = pending_seen && !core_done && rst_n;
-  assign write_access = execute && cfg_write;
+  // ACCESS COPIES
+  // The held words are copied once the synchronized request is seen, and the access runs from the
+  // copies a cycle later, so that the crossing ends at a register and the decode has a full cycle.
+  logic        copied;
+  logic        access_write;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    copied <= pending_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_seen && !copied) begin
+      access_write <= cfg_write;
+      access_addr <= cfg_addr;
+      access_wdata <= cfg_wdata;
+    end
+  end
+
+  assign execute = pending_seen && copied && !core_done && rst_n;
+  assign write_access = execute && access_write;
 
   // The done flag has no reset of its own: it falls only when pending falls, so a core reset
   // neither repeats an executed access nor completes one that has not run.
@@ -70,6 +90,7 @@ module cmt_registers
   logic [19:0] table_base_high;
   logic [2:0]  inj_bank;
   logic        inj_armed;
+  logic [NUM_BANKS-1:0] inj_done_seen;
 
   assign table_base = {table_base_high, table_base_low};
 
@@ -87,46 +108,56 @@ module cmt_registers
       inj_bit0 <= '0;
       inj_bit1 <= '0;
     end else begin
-      if (write_access && (cfg_addr == REG_CONTROL)) begin
-        gating_enable <= cfg_wdata[0];
+      if (write_access && (access_addr == REG_CONTROL)) begin
+        gating_enable <= access_wdata[0];
       end
       for (int t = 0; t < 4; t++) begin
-        if (write_access && (cfg_addr == REG_BASE0 + 8'(t))) begin
-          base[t] <= cfg_wdata[27:0];
+        if (write_access && (access_addr == REG_BASE0 + 8'(t))) begin
+          base[t] <= access_wdata[27:0];
         end
-        if (write_access && (cfg_addr == REG_STRIDE0 + 8'(t))) begin
-          if (cfg_wdata[3:0] < 4'd6) begin
+        if (write_access && (access_addr == REG_STRIDE0 + 8'(t))) begin
+          if (access_wdata[3:0] < 4'd6) begin
             stride[t] <= 4'd6;
-          end else if (cfg_wdata[3:0] > 4'd10) begin
+          end else if (access_wdata[3:0] > 4'd10) begin
             stride[t] <= 4'd10;
           end else begin
-            stride[t] <= cfg_wdata[3:0];
+            stride[t] <= access_wdata[3:0];
           end
         end
       end
-      if (write_access && (cfg_addr == REG_TABLE_BASE_LO)) begin
-        table_base_low <= cfg_wdata[31:12];
+      if (write_access && (access_addr == REG_TABLE_BASE_LO)) begin
+        table_base_low <= access_wdata[31:12];
       end
-      if (write_access && (cfg_addr == REG_TABLE_BASE_HI)) begin
-        table_base_high <= cfg_wdata[19:0];
+      if (write_access && (access_addr == REG_TABLE_BASE_HI)) begin
+        table_base_high <= access_wdata[19:0];
       end
-      if (write_access && (cfg_addr == REG_INJECT)) begin
-        inj_bank <= cfg_wdata[2:0];
-        inj_array <= cfg_wdata[4:3];
-        inj_double <= cfg_wdata[5];
-        inj_armed <= cfg_wdata[8];
-      end else if ((bank_inj_done & inject_arm) != '0) begin
+      if (write_access && (access_addr == REG_INJECT)) begin
+        inj_bank <= access_wdata[2:0];
+        inj_array <= access_wdata[4:3];
+        inj_double <= access_wdata[5];
+        inj_armed <= access_wdata[8];
+      end else if (inj_done_seen[inj_bank]) begin
         inj_armed <= 1'b0;
       end
-      if (write_access && (cfg_addr == REG_INJECT_BITS)) begin
-        inj_bit0 <= cfg_wdata[9:0];
-        inj_bit1 <= cfg_wdata[25:16];
+      if (write_access && (access_addr == REG_INJECT_BITS)) begin
+        inj_bit0 <= access_wdata[9:0];
+        inj_bit1 <= access_wdata[25:16];
       end
     end
   end
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_inject
-    assign inject_arm[b] = inj_armed && (inj_bank == 3'(b));
+  // The arm levels and the done flags are registered at this end, since both run to every row.
+  // A bank flips bits once per rising arm, so the later fall of its arm is harmless.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_arm <= '0;
+      inj_done_seen <= '0;
+    end else begin
+      inj_done_seen <= bank_inj_done;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        inject_arm[b] <= inj_armed && (inj_bank == 3'(b));
+      end
+    end
   end
 
   // COMMANDS
@@ -144,8 +175,8 @@ module cmt_registers
       settle <= '0;
       cmd_busy_seen <= '0;
     end else begin
-      flush_request <= write_access && (cfg_addr == REG_COMMAND) && cfg_wdata[0];
-      table_inval_request <= write_access && (cfg_addr == REG_COMMAND) && cfg_wdata[1];
+      flush_request <= write_access && (access_addr == REG_COMMAND) && access_wdata[0];
+      table_inval_request <= write_access && (access_addr == REG_COMMAND) && access_wdata[1];
       cmd_busy_seen <= bank_cmd_busy;
       if (flush_request || table_inval_request) begin
         settle <= 5'(SETTLE);
@@ -177,12 +208,15 @@ module cmt_registers
   logic [32:0]          corrected_sum;
   logic [32:0]          uncorrectable_sum;
 
-  always_comb begin
-    corrected_events = '0;
-    uncorrectable_events = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      corrected_events = corrected_events + 4'(corrected_seen[b]);
-      uncorrectable_events = uncorrectable_events + 4'(uncorrectable_seen[b]);
+  // The events of a cycle are counted into a register before they are added, because the flags
+  // come from every row of the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_events <= '0;
+      uncorrectable_events <= '0;
+    end else begin
+      corrected_events <= 4'($countones(corrected_seen));
+      uncorrectable_events <= 4'($countones(uncorrectable_seen));
     end
   end
 
@@ -201,17 +235,17 @@ module cmt_registers
       corrected_seen <= bank_err_corrected;
       uncorrectable_seen <= bank_err_uncorrectable;
       dma_error_seen <= dma_error_beat;
-      if (write_access && (cfg_addr == REG_ERR_CORRECTED)) begin
+      if (write_access && (access_addr == REG_ERR_CORRECTED)) begin
         err_corrected <= '0;
       end else begin
         err_corrected <= corrected_sum[32] ? '1 : corrected_sum[31:0];
       end
-      if (write_access && (cfg_addr == REG_ERR_UNCORRECTABLE)) begin
+      if (write_access && (access_addr == REG_ERR_UNCORRECTABLE)) begin
         err_uncorrectable <= '0;
       end else begin
         err_uncorrectable <= uncorrectable_sum[32] ? '1 : uncorrectable_sum[31:0];
       end
-      if (write_access && (cfg_addr == REG_ERR_DMA)) begin
+      if (write_access && (access_addr == REG_ERR_DMA)) begin
         err_dma <= '0;
       end else if (dma_error_seen && (err_dma != '1)) begin
         err_dma <= err_dma + 32'd1;
@@ -226,7 +260,7 @@ module cmt_registers
 
   always_comb begin
     read_value = '0;
-    case (cfg_addr)
+    case (access_addr)
       REG_ID: read_value = ID_VALUE;
       REG_STATUS: read_value = {20'd0, 4'(NUM_BANKS), 4'd0, inj_armed, table_inval_busy, flush_busy, banks_ready};
       REG_CONTROL: read_value = {31'd0, gating_enable};
@@ -240,10 +274,10 @@ module cmt_registers
       default: read_value = '0;
     endcase
     for (int t = 0; t < 4; t++) begin
-      if (cfg_addr == REG_BASE0 + 8'(t)) begin
+      if (access_addr == REG_BASE0 + 8'(t)) begin
         read_value = {4'd0, base[t]};
       end
-      if (cfg_addr == REG_STRIDE0 + 8'(t)) begin
+      if (access_addr == REG_STRIDE0 + 8'(t)) begin
         read_value = {28'd0, stride[t]};
       end
     end

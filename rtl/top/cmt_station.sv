@@ -3,6 +3,7 @@ module cmt_station
   import cmt_pkg::*;
 #(
   parameter int ROW = 0,
+  parameter int NUM_BANKS = 8,
   parameter int REQ_W = 179,
   parameter int WB_W = 3 + LINE_ADDR_W + BEAT_W + 2,  // bank, address, data, last, poison
   parameter int WB_FIFO_BEATS = 8
@@ -13,9 +14,11 @@ module cmt_station
   // REQUEST BUSES
   input  logic [NUM_PORTS-1:0]                  dispatch_valid,
   input  logic [NUM_PORTS-1:0][2:0]             dispatch_bank,
+  input  logic [NUM_PORTS-1:0][NUM_BANKS/2-1:0] dispatch_row,     // one-hot row of dispatch_bank
   input  logic [NUM_PORTS-1:0][REQ_W-1:0]       dispatch_payload,
   output logic [NUM_PORTS-1:0]                  station_credit_return,
   output logic [1:0]                            holds,
+  output logic [1:0]                            queued,     // a queue entry waits for the bank
 
   // BANK REQUEST PINS (0 WEST, 1 EAST)
   output logic [1:0]                            bank_req_valid,
@@ -74,7 +77,7 @@ module cmt_station
   logic [1:0][NUM_PORTS-1:0]       grant;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    assign queue_push[p] = dispatch_valid[p] && (dispatch_bank[p][2:1] == 2'(ROW));
+    assign queue_push[p] = dispatch_valid[p] && dispatch_row[p][ROW];
     assign head_valid[p] = queue_valid[p][queue_read_ptr[p]];
     assign head_side[p] = queue_side[p][queue_read_ptr[p]];
     assign queue_head[p] = queue_entry[p][queue_read_ptr[p]];
@@ -189,6 +192,8 @@ module cmt_station
         holds[side] <= holds_entry || bank_req_valid[side];
       end
     end
+
+    assign queued[side] = holds_entry;
 
     always_ff @(posedge clk) begin
       if (waiting != '0) begin

@@ -134,6 +134,24 @@ module cmt_top
     .rst_n_out(rst_n)
   );
 
+  // Every unit takes the synchronized reset through a register of its own, one stage for all, so
+  // that no single net spans the spine in a cycle.
+  logic [NUM_PORTS-1:0]    ingress_rst_n;
+  logic [NUM_ROWS-1:0]     station_rst_n;
+  logic [NUM_BANKS-1:0]    clock_rst_n;
+  logic                    registers_rst_n;
+  logic                    xbar_rst_n;
+  logic                    host_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    ingress_rst_n <= {NUM_PORTS{rst_n}};
+    station_rst_n <= {NUM_ROWS{rst_n}};
+    clock_rst_n <= {NUM_BANKS{rst_n}};
+    registers_rst_n <= rst_n;
+    xbar_rst_n <= rst_n;
+    host_rst_n <= rst_n;
+  end
+
   // BANK SIGNALS
   logic [NUM_BANKS-1:0]                  bank_clk;
   logic [NUM_ROWS-1:0]                   row_rst_n;
@@ -231,13 +249,21 @@ module cmt_top
   logic                      banks_ready;
   logic                      dma_error_beat;
 
-  assign banks_ready = &ready;
+  // The ports open a cycle after the last bank's sweep, so that the ready flags of all rows meet in a
+  // register before they reach the ingress and the status read.
+  always_ff @(posedge clk_core) begin
+    if (!registers_rst_n) begin
+      banks_ready <= 1'b0;
+    end else begin
+      banks_ready <= &ready;
+    end
+  end
 
   cmt_registers #(
     .NUM_BANKS(NUM_BANKS)
   ) u_registers (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(registers_rst_n),
     .cfg_pending(cfg_pending),
     .cfg_write(cfg_held_write),
     .cfg_addr(cfg_held_addr),
@@ -299,24 +325,12 @@ module cmt_top
   assign {rq_key_rsp_last, rq_cpl_rsp_last, rq_rcv_rsp_last, rq_snd_rsp_last} = rsp_last;
   assign {rq_key_rsp_poison, rq_cpl_rsp_poison, rq_rcv_rsp_poison, rq_snd_rsp_poison} = rsp_poison;
 
-  // STRIDE DECODE
-  // The stride is decoded into a one-hot shift in a register, since it changes only by a register write.
-  logic [3:0][4:0]                         shift_select;
-
-  always_ff @(posedge clk_core) begin
-    for (int t = 0; t < 4; t++) begin
-      for (int k = 0; k < 5; k++) begin
-        shift_select[t][k] <= (stride[t] == 4'(6 + k));
-      end
-    end
-  end
-
   // INGRESS
   logic [NUM_PORTS-1:0]                    dispatch_valid;
   logic [NUM_PORTS-1:0][2:0]               dispatch_bank;
+  logic [NUM_PORTS-1:0][NUM_ROWS-1:0]      dispatch_row;
   logic [NUM_PORTS-1:0][REQ_W-1:0]         dispatch_payload;
   logic [NUM_ROWS-1:0][NUM_PORTS-1:0]      station_credit_return;
-  logic [NUM_BANKS-1:0]                    pick;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ingress
     logic [NUM_ROWS-1:0] credit_return;
@@ -330,7 +344,7 @@ module cmt_top
       .REQ_W(REQ_W)
     ) u_ingress (
       .clk(clk_core),
-      .rst_n(rst_n),
+      .rst_n(ingress_rst_n[p]),
       .banks_ready(banks_ready),
       .req_valid(req_valid[p]),
       .req_ready(req_ready[p]),
@@ -344,29 +358,18 @@ module cmt_top
       .req_wbe(req_wbe[p]),
       .rsp_credit(rsp_credit[p]),
       .base(base),
-      .shift_select(shift_select),
+      .stride(stride),
       .station_credit_return(credit_return),
       .dispatch_valid(dispatch_valid[p]),
       .dispatch_bank(dispatch_bank[p]),
+      .dispatch_row(dispatch_row[p]),
       .dispatch_payload(dispatch_payload[p])
     );
   end
 
-  // The bank clock is raised from the dispatch registers in cycle 2, which keeps the ingress decision
-  // out of the enable path and still gives the bank one edge before the one that takes the request.
-  always_comb begin
-    pick = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (dispatch_valid[p] && (dispatch_bank[p] == 3'(b))) begin
-          pick[b] = 1'b1;
-        end
-      end
-    end
-  end
-
   // STATIONS
   logic [NUM_BANKS-1:0]                    station_holds;
+  logic [NUM_BANKS-1:0]                    station_queued;
   logic [NUM_ROWS-1:0]                     row_rdata_valid;
   logic [NUM_ROWS-1:0][DMA_TAG_W-1:0]      row_rdata_tag;
   logic [NUM_ROWS-1:0][BEAT_W-1:0]         row_rdata_data;
@@ -381,6 +384,17 @@ module cmt_top
   logic                                    north_rdata_last;
   logic                                    north_rdata_error;
   logic [1:0]                              wb_credit_return;
+  logic [1:0]                              token_wrap;
+
+  // The token returns from the north row to row 0 through a register of its own, since that hop
+  // crosses the whole column. A late token only delays the next turn.
+  always_ff @(posedge clk_core) begin
+    if (!station_rst_n[0]) begin
+      token_wrap <= 2'b00;
+    end else begin
+      token_wrap <= row_token[NUM_ROWS-1];
+    end
+  end
 
   for (genvar r = 0; r < NUM_ROWS; r++) begin : g_station
     logic                       rdata_in_valid;
@@ -390,6 +404,7 @@ module cmt_top
     logic                       rdata_in_error;
     logic [1:0]                 chain_in_valid;
     logic [1:0][WB_W-1:0]       chain_in_beat;
+    logic [1:0]                 token_in;
 
     if (r == NUM_ROWS - 1) begin : g_north
       assign rdata_in_valid = north_rdata_valid;
@@ -408,24 +423,29 @@ module cmt_top
     if (r == 0) begin : g_south
       assign chain_in_valid = 2'b00;
       assign chain_in_beat = '0;
+      assign token_in = token_wrap;
     end else begin : g_upper
       assign chain_in_valid = row_chain_valid[r-1];
       assign chain_in_beat = row_chain_beat[r-1];
+      assign token_in = row_token[r-1];
     end
 
     cmt_station #(
       .ROW(r),
+      .NUM_BANKS(NUM_BANKS),
       .REQ_W(REQ_W),
       .WB_W(WB_W),
       .WB_FIFO_BEATS(WB_FIFO_BEATS)
     ) u_station (
       .clk(clk_core),
-      .rst_n(rst_n),
+      .rst_n(station_rst_n[r]),
       .dispatch_valid(dispatch_valid),
       .dispatch_bank(dispatch_bank),
+      .dispatch_row(dispatch_row),
       .dispatch_payload(dispatch_payload),
       .station_credit_return(station_credit_return[r]),
       .holds(station_holds[2*r+1 -: 2]),
+      .queued(station_queued[2*r+1 -: 2]),
       .bank_req_valid(bank_req_valid[2*r+1 -: 2]),
       .bank_req_port(bank_req_port[2*r+1 -: 2]),
       .bank_req_payload(bank_req_payload[2*r+1 -: 2]),
@@ -453,7 +473,7 @@ module cmt_top
       .chain_out_valid(row_chain_valid[r]),
       .chain_out_beat(row_chain_beat[r]),
       .wb_credit_return(wb_credit_return),
-      .token_in(row_token[(r + NUM_ROWS - 1) % NUM_ROWS]),
+      .token_in(token_in),
       .token_out(row_token[r])
     );
   end
@@ -464,7 +484,7 @@ module cmt_top
     .BUFFER_LINES(RSP_BUFFER_LINES)
   ) u_response_xbar (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(xbar_rst_n),
     .bank_rsp_valid(bank_rsp_valid),
     .bank_rsp_port(bank_rsp_port),
     .bank_rsp_id(bank_rsp_id),
@@ -487,7 +507,7 @@ module cmt_top
     .WB_FIFO_BEATS(WB_FIFO_BEATS)
   ) u_host_arbiter (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(host_rst_n),
     .table_base(table_base),
     .bank_rd_valid(bank_rd_valid),
     .bank_rd_table(bank_rd_table),
@@ -524,14 +544,28 @@ module cmt_top
 
   assign dma_error_beat = north_rdata_error;
 
+  // INJECTION SETTINGS
+  // A copy per row, a cycle late like the arm level, which passes through the bank clock unit.
+  logic [NUM_ROWS-1:0][1:0]  row_inj_array;
+  logic [NUM_ROWS-1:0]       row_inj_double;
+  logic [NUM_ROWS-1:0][9:0]  row_inj_bit0;
+  logic [NUM_ROWS-1:0][9:0]  row_inj_bit1;
+
+  always_ff @(posedge clk_core) begin
+    row_inj_array <= {NUM_ROWS{inj_array}};
+    row_inj_double <= {NUM_ROWS{inj_double}};
+    row_inj_bit0 <= {NUM_ROWS{inj_bit0}};
+    row_inj_bit1 <= {NUM_ROWS{inj_bit1}};
+  end
+
   // BANK CLOCKS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_clock
     cmt_bank_clock u_bank_clock (
       .clk(clk_core),
-      .rst_n(rst_n),
+      .rst_n(clock_rst_n[b]),
       .scan_mode(scan_mode),
       .gating_enable(gating_enable),
-      .pick(pick[b]),
+      .queued(station_queued[b]),
       .rdata_event(bank_rdata_valid[b]),
       .wb_done_event(bank_wb_done[b]),
       .station_holds(station_holds[b]),
@@ -594,10 +628,10 @@ module cmt_top
     .cmd_flush(bank_cmd_flush[0]),
     .cmd_table_inval(bank_cmd_table_inval[0]),
     .inj_arm(bank_inj_arm[0]),
-    .inj_array(inj_array),
-    .inj_double(inj_double),
-    .inj_bit0(inj_bit0),
-    .inj_bit1(inj_bit1),
+    .inj_array(row_inj_array[0]),
+    .inj_double(row_inj_double[0]),
+    .inj_bit0(row_inj_bit0[0]),
+    .inj_bit1(row_inj_bit1[0]),
     .inj_done(bank_inj_done[0]),
     .err_corrected(bank_err_corrected[0]),
     .err_uncorrectable(bank_err_uncorrectable[0]),
@@ -649,10 +683,10 @@ module cmt_top
     .cmd_flush(bank_cmd_flush[1]),
     .cmd_table_inval(bank_cmd_table_inval[1]),
     .inj_arm(bank_inj_arm[1]),
-    .inj_array(inj_array),
-    .inj_double(inj_double),
-    .inj_bit0(inj_bit0),
-    .inj_bit1(inj_bit1),
+    .inj_array(row_inj_array[0]),
+    .inj_double(row_inj_double[0]),
+    .inj_bit0(row_inj_bit0[0]),
+    .inj_bit1(row_inj_bit1[0]),
     .inj_done(bank_inj_done[1]),
     .err_corrected(bank_err_corrected[1]),
     .err_uncorrectable(bank_err_uncorrectable[1]),
@@ -704,10 +738,10 @@ module cmt_top
     .cmd_flush(bank_cmd_flush[2]),
     .cmd_table_inval(bank_cmd_table_inval[2]),
     .inj_arm(bank_inj_arm[2]),
-    .inj_array(inj_array),
-    .inj_double(inj_double),
-    .inj_bit0(inj_bit0),
-    .inj_bit1(inj_bit1),
+    .inj_array(row_inj_array[1]),
+    .inj_double(row_inj_double[1]),
+    .inj_bit0(row_inj_bit0[1]),
+    .inj_bit1(row_inj_bit1[1]),
     .inj_done(bank_inj_done[2]),
     .err_corrected(bank_err_corrected[2]),
     .err_uncorrectable(bank_err_uncorrectable[2]),
@@ -759,10 +793,10 @@ module cmt_top
     .cmd_flush(bank_cmd_flush[3]),
     .cmd_table_inval(bank_cmd_table_inval[3]),
     .inj_arm(bank_inj_arm[3]),
-    .inj_array(inj_array),
-    .inj_double(inj_double),
-    .inj_bit0(inj_bit0),
-    .inj_bit1(inj_bit1),
+    .inj_array(row_inj_array[1]),
+    .inj_double(row_inj_double[1]),
+    .inj_bit0(row_inj_bit0[1]),
+    .inj_bit1(row_inj_bit1[1]),
     .inj_done(bank_inj_done[3]),
     .err_corrected(bank_err_corrected[3]),
     .err_uncorrectable(bank_err_uncorrectable[3]),
@@ -815,10 +849,10 @@ module cmt_top
       .cmd_flush(bank_cmd_flush[4]),
       .cmd_table_inval(bank_cmd_table_inval[4]),
       .inj_arm(bank_inj_arm[4]),
-      .inj_array(inj_array),
-      .inj_double(inj_double),
-      .inj_bit0(inj_bit0),
-      .inj_bit1(inj_bit1),
+      .inj_array(row_inj_array[2]),
+      .inj_double(row_inj_double[2]),
+      .inj_bit0(row_inj_bit0[2]),
+      .inj_bit1(row_inj_bit1[2]),
       .inj_done(bank_inj_done[4]),
       .err_corrected(bank_err_corrected[4]),
       .err_uncorrectable(bank_err_uncorrectable[4]),
@@ -870,10 +904,10 @@ module cmt_top
       .cmd_flush(bank_cmd_flush[5]),
       .cmd_table_inval(bank_cmd_table_inval[5]),
       .inj_arm(bank_inj_arm[5]),
-      .inj_array(inj_array),
-      .inj_double(inj_double),
-      .inj_bit0(inj_bit0),
-      .inj_bit1(inj_bit1),
+      .inj_array(row_inj_array[2]),
+      .inj_double(row_inj_double[2]),
+      .inj_bit0(row_inj_bit0[2]),
+      .inj_bit1(row_inj_bit1[2]),
       .inj_done(bank_inj_done[5]),
       .err_corrected(bank_err_corrected[5]),
       .err_uncorrectable(bank_err_uncorrectable[5]),
@@ -927,10 +961,10 @@ module cmt_top
       .cmd_flush(bank_cmd_flush[6]),
       .cmd_table_inval(bank_cmd_table_inval[6]),
       .inj_arm(bank_inj_arm[6]),
-      .inj_array(inj_array),
-      .inj_double(inj_double),
-      .inj_bit0(inj_bit0),
-      .inj_bit1(inj_bit1),
+      .inj_array(row_inj_array[3]),
+      .inj_double(row_inj_double[3]),
+      .inj_bit0(row_inj_bit0[3]),
+      .inj_bit1(row_inj_bit1[3]),
       .inj_done(bank_inj_done[6]),
       .err_corrected(bank_err_corrected[6]),
       .err_uncorrectable(bank_err_uncorrectable[6]),
@@ -982,10 +1016,10 @@ module cmt_top
       .cmd_flush(bank_cmd_flush[7]),
       .cmd_table_inval(bank_cmd_table_inval[7]),
       .inj_arm(bank_inj_arm[7]),
-      .inj_array(inj_array),
-      .inj_double(inj_double),
-      .inj_bit0(inj_bit0),
-      .inj_bit1(inj_bit1),
+      .inj_array(row_inj_array[3]),
+      .inj_double(row_inj_double[3]),
+      .inj_bit0(row_inj_bit0[3]),
+      .inj_bit1(row_inj_bit1[3]),
       .inj_done(bank_inj_done[7]),
       .err_corrected(bank_err_corrected[7]),
       .err_uncorrectable(bank_err_uncorrectable[7]),
