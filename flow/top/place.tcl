@@ -63,4 +63,14 @@ proc place_regions {} {
   }
 }
 
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 source $flow_dir/place.tcl

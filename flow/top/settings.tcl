@@ -24,10 +24,13 @@ set power_layers {M8 M9}
 set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PINS
-# Each side gets a window centred on the spine.
+# Each side gets a window centred on the spine, shared out from west to east
+# among its groups by their pin counts. Each requester port keeps its pins
+# together, so that its ingress and response register stay compact; the clock,
+# reset, register and scan pins sit in the middle.
 set pin_windows {
-  south {200.0 rq_* cfg_* scan_* clk_core clk_cfg rst_core_n rst_cfg_n}
-  north {90.0 dma_*}
+  south {200.0 {rq_snd_*} {rq_rcv_*} {clk_core clk_cfg rst_core_n rst_cfg_n cfg_* scan_*} {rq_cpl_*} {rq_key_*}}
+  north {90.0 {dma_*}}
 }
 set pin_layers {M5 M7}
 
