@@ -18,8 +18,8 @@ module cmt_response_buffer
 
   // OFFER TO THE PORTS
   input  logic [NUM_PORTS-1:0]  port_free_next,  // ports that can start a line next cycle
-  output logic                  offer_valid,
-  output logic [NUM_PORTS-1:0]  offer_port,
+  output logic [NUM_PORTS-1:0]  offer_port,      // one-hot, zero when there is no offer
+  output logic [NUM_PORTS-1:0]  offer_line_port, // the same for a two-beat line
   output logic                  offer_single,
   input  logic                  taken,
   output logic [BEAT_W-1:0]     read_data,
@@ -57,11 +57,13 @@ module cmt_response_buffer
 
   // ARRIVAL REGISTER
   // The bus arrives late from the far rows, so it is registered before the entry write, which then
-  // has an early enable.
+  // has an early enable. The read takes its own copy of the data, placed by the read mux rather
+  // than among the entries.
   logic                         arrival_valid;
   logic                         arrival_second;
   logic [LINES-1:0]             arrival_entry;
   logic [BEAT_W-1:0]            arrival_data;
+  logic [BEAT_W-1:0]            arrival_read_data;
   logic                         arrival_poison;
 
   always_ff @(posedge clk) begin
@@ -76,6 +78,7 @@ module cmt_response_buffer
     arrival_second <= second_beat;
     arrival_entry <= second_beat ? open_entry : allocate;
     arrival_data <= in_data;
+    arrival_read_data <= in_data;
     arrival_poison <= in_poison;
   end
 
@@ -93,21 +96,21 @@ module cmt_response_buffer
 
   // Copies of the read select for each slice of the data, for fanout. The single registers above
   // drive the control and the poison.
-  localparam int SLICE_W = 32;
+  localparam int SLICE_W = 16;
   localparam int SLICES = BEAT_W / SLICE_W;
 
   logic [SLICES-1:0][LINES-1:0] slice_pick_first;
   logic [SLICES-1:0][LINES-1:0] slice_pick_second;
   logic [SLICES-1:0]            slice_pick_arrival;
-  logic [SLICES-1:0]            slice_locked;
 
+  // READ
   assign read_entry = locked ? locked_entry : offer_entry;
 
   always_comb begin
     stored_poison = 1'b0;
     read_id = '0;
     for (int e = 0; e < LINES; e++) begin
-      if (pick_first[e] && !locked) begin
+      if (pick_first[e]) begin
         stored_poison = stored_poison | entry_poison0[e];
       end
       if (pick_second[e]) begin
@@ -123,9 +126,9 @@ module cmt_response_buffer
     logic [SLICE_W-1:0] slice_data;
 
     always_comb begin
-      slice_data = slice_pick_arrival[s] ? arrival_data[s*SLICE_W +: SLICE_W] : '0;
+      slice_data = slice_pick_arrival[s] ? arrival_read_data[s*SLICE_W +: SLICE_W] : '0;
       for (int e = 0; e < LINES; e++) begin
-        if (slice_pick_first[s][e] && !slice_locked[s]) begin
+        if (slice_pick_first[s][e]) begin
           slice_data = slice_data | entry_data0[e][s*SLICE_W +: SLICE_W];
         end
         if (slice_pick_second[s][e]) begin
@@ -147,90 +150,127 @@ module cmt_response_buffer
 
   // NEXT OFFER
   // Lines still held after this cycle are offered first, the oldest for the chosen port; a line
-  // arriving now is offered directly only when nothing else can go. The oldest line per port is
-  // formed from registers for both outcomes of the take, which comes late from the ports and
-  // only selects between them.
+  // arriving now is offered directly only when nothing else can go. The take comes late from the
+  // ports, so the choice is formed for both outcomes of the take, and the take only selects between
+  // them. A take that locks the bank for the second beat leaves no offer. The free ports come from
+  // the other banks' offer registers, so the grant is written with the free bits at its last gates.
   logic [LINES-1:0]             kept;          // held entries if the offer is not taken
   logic [1:0][LINES-1:0]        kept_case;     // by the take
-  logic [1:0][NUM_PORTS-1:0][LINES-1:0] candidate;
   logic [1:0][NUM_PORTS-1:0][LINES-1:0] oldest_case;
   logic [1:0][NUM_PORTS-1:0]    holds_case;
+  logic [1:0][NUM_PORTS-1:0]    line_case;     // the oldest line for the port has two beats
+  logic [1:0][NUM_PORTS-1:0]    grant_case;
+  logic [1:0][LINES-1:0]        next_case;
+  logic [1:0]                   held_case;
+  logic [1:0]                   arrival_case;
+  logic [1:0][NUM_PORTS-1:0]    line_port_case;
+  logic [1:0]                   single_case;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;  // ahead[q][p]: port q comes before port p
   logic [LINES-1:0]             available;
-  logic [NUM_PORTS-1:0][LINES-1:0] oldest;
-  logic [NUM_PORTS-1:0]         port_wanted;
-  logic [NUM_PORTS-1:0]         port_grant;
-  logic                         offer_held;
-  logic                         offer_arrival;
-  logic [LINES-1:0]             next_entry;
   logic [NUM_PORTS-1:0]         arrival_port;
+  logic                         arrival_wanted;
+  logic [NUM_PORTS-1:0]         priority_mask; // ports at or above the round-robin pointer
+  logic                         offer_case;    // outcome whose offer goes next
 
   assign kept = valid & ~(locked ? locked_entry : '0);
   assign kept_case[0] = kept;
-  assign kept_case[1] = kept & ~(offer_single ? offer_entry : '0);
-  assign available = taken ? kept_case[1] : kept_case[0];
+  assign kept_case[1] = kept & ~offer_entry;
+  assign offer_case = taken && offer_single;
+  assign available = offer_case ? kept_case[1] : kept_case[0];
 
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_arrival_port
+    assign arrival_port[p] = (in_port == 2'(p));
+  end
+
+  assign arrival_wanted = first_beat && ((port_free_next & arrival_port) != '0);
+
+  // Round-robin order from the pointer
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
+    for (int q = 0; q < NUM_PORTS; q++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int e = 0; e < LINES; e++) begin
-          candidate[c][p][e] = kept_case[c][e] && (entry_port[e] == 2'(p));
+        if (priority_mask[q] != priority_mask[p]) begin
+          ahead[q][p] = priority_mask[q];
+        end else begin
+          ahead[q][p] = (q < p);
         end
       end
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int e = 0; e < LINES; e++) begin
-          oldest_case[c][p][e] = candidate[c][p][e];
-          for (int j = 0; j < LINES; j++) begin
-            if (candidate[c][p][j] && older[j][e]) begin
-              oldest_case[c][p][e] = 1'b0;
-            end
-          end
-        end
-        holds_case[c][p] = (candidate[c][p] != '0);
-      end
-    end
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      oldest[p] = taken ? oldest_case[1][p] : oldest_case[0][p];
-      port_wanted[p] = port_free_next[p] && (taken ? holds_case[1][p] : holds_case[0][p]);
-      arrival_port[p] = (in_port == 2'(p));
     end
   end
 
-  cmt_rr_arbiter #(
-    .N(NUM_PORTS)
-  ) u_port_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(port_wanted),
-    .advance(!lock_next),
-    .grant(port_grant)
-  );
-
-  assign offer_held = (port_wanted != '0);
-  assign offer_arrival = !offer_held && first_beat && ((port_free_next & arrival_port) != '0);
+  // Oldest held line of each entry's own port, for both cases
+  logic [LINES-1:0][LINES-1:0]  older_same_port;  // entry i is older than entry j and has its port
+  logic [LINES-1:0][NUM_PORTS-1:0] entry_for;  // the line in entry i is for port p
+  logic [1:0][LINES-1:0]        oldest_any;
 
   always_comb begin
-    next_entry = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (port_grant[p]) begin
-        next_entry = next_entry | oldest[p];
+    for (int i = 0; i < LINES; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        entry_for[i][p] = (entry_port[i] == 2'(p));
       end
+      for (int j = 0; j < LINES; j++) begin
+        older_same_port[i][j] = older[i][j] && (entry_port[i] == entry_port[j]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int e = 0; e < LINES; e++) begin
+        oldest_any[c][e] = kept_case[c][e];
+        for (int j = 0; j < LINES; j++) begin
+          if (kept_case[c][j] && older_same_port[j][e]) begin
+            oldest_any[c][e] = 1'b0;
+          end
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        holds_case[c][p] = 1'b0;
+        line_case[c][p] = 1'b0;
+        for (int e = 0; e < LINES; e++) begin
+          oldest_case[c][p][e] = oldest_any[c][e] && entry_for[e][p];
+          holds_case[c][p] = holds_case[c][p] | (kept_case[c][e] && entry_for[e][p]);
+          line_case[c][p] = line_case[c][p] | (oldest_case[c][p][e] && !entry_single[e]);
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        grant_case[c][p] = port_free_next[p] && holds_case[c][p];
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          if (q != p && holds_case[c][q] && ahead[q][p] && port_free_next[q]) begin
+            grant_case[c][p] = 1'b0;
+          end
+        end
+      end
+      for (int e = 0; e < LINES; e++) begin
+        next_case[c][e] = oldest_any[c][e] && ((grant_case[c] & entry_for[e]) != '0);
+      end
+      held_case[c] = ((port_free_next & holds_case[c]) != '0);
+      arrival_case[c] = !held_case[c] && arrival_wanted;
+      line_port_case[c] = grant_case[c] & line_case[c];
+      single_case[c] = ((grant_case[c] & ~line_case[c]) != '0);
     end
   end
 
   // READ SELECT FOR THE NEXT CYCLE
   // A beat still in the arrival register is read from there. A held offer's first beat is always
   // stored, since its entry was written at least a cycle before, so only a direct offer of an
-  // arriving line or a second beat on the bus now can take the arrival path. The first-beat select
-  // takes the held choice unqualified and is masked by the lock register at the read, which keeps
-  // the late take out of its input.
+  // arriving line or a second beat on the bus now can take the arrival path. The arrival select is
+  // formed for both values of the bus's last flag, so that the late bus comes in at the last gate.
+  logic                         open_offered;  // the line on the bus is the one on offer
+  logic                         room;
+  logic                         arrival_pick_one;
+  logic                         arrival_pick_last;
   logic [LINES-1:0]             pick_first_next;
   logic [LINES-1:0]             pick_second_next;
   logic                         pick_arrival_next;
 
-  assign pick_arrival_next = lock_next ? (second_beat && ((open_entry & offer_entry) != '0))
-                                       : (first_beat && !offer_held && (allocate != '0));
-  assign pick_first_next = next_entry;
+  assign open_offered = ((open_entry & offer_entry) != '0);
+  assign room = (free_entries != '0);
+  assign arrival_pick_one = !lock_next && !held_case[offer_case] && room;
+  assign arrival_pick_last = lock_next ? (open_valid && open_offered)
+                                       : (!open_valid && !held_case[offer_case] && room);
+  assign pick_arrival_next = in_valid && (in_last ? arrival_pick_last : arrival_pick_one);
   assign pick_second_next = lock_next ? (offer_entry & ~(second_beat ? open_entry : '0)) : '0;
+  assign pick_first_next = taken ? (offer_single ? next_case[1] : '0) : next_case[0];
 
   // ENTRY STATE
   // The allow level counts the release of a second beat, which is known from the lock register,
@@ -258,18 +298,15 @@ module cmt_response_buffer
       open_entry <= '0;
       locked <= 1'b0;
       locked_entry <= '0;
-      offer_valid <= 1'b0;
       offer_port <= '0;
+      offer_line_port <= '0;
       offer_entry <= '0;
       offer_single <= 1'b0;
+      priority_mask <= '1;
       rsp_allow <= 1'b0;
       pick_first <= '0;
       pick_second <= '0;
       pick_arrival <= 1'b0;
-      slice_pick_first <= '0;
-      slice_pick_second <= '0;
-      slice_pick_arrival <= '0;
-      slice_locked <= '0;
     end else begin
       valid <= available | allocate;
       if (first_beat) begin
@@ -280,19 +317,37 @@ module cmt_response_buffer
       end
       locked <= lock_next;
       locked_entry <= offer_entry;
-      offer_valid <= !lock_next && (offer_held || offer_arrival);
-      offer_port <= offer_held ? port_grant : arrival_port;
-      offer_entry <= offer_held ? next_entry : allocate;
-      offer_single <= offer_held ? ((next_entry & entry_single) != '0) : in_last;
+      if (lock_next) begin
+        offer_port <= '0;
+        offer_line_port <= '0;
+      end else if (held_case[offer_case]) begin
+        offer_port <= grant_case[offer_case];
+        offer_line_port <= line_port_case[offer_case];
+      end else if (arrival_case[offer_case]) begin
+        offer_port <= arrival_port;
+        offer_line_port <= in_last ? '0 : arrival_port;
+      end else begin
+        offer_port <= '0;
+        offer_line_port <= '0;
+      end
+      offer_entry <= held_case[offer_case] ? next_case[offer_case] : allocate;
+      offer_single <= held_case[offer_case] ? single_case[offer_case] : in_last;
+      if (!lock_next && held_case[offer_case]) begin
+        priority_mask <= ~((grant_case[offer_case] << 1) - NUM_PORTS'(1));
+      end
       rsp_allow <= first_beat ? allow_arrival : allow_idle;
       pick_first <= pick_first_next;
       pick_second <= pick_second_next;
       pick_arrival <= pick_arrival_next;
-      slice_pick_first <= {SLICES{pick_first_next}};
-      slice_pick_second <= {SLICES{pick_second_next}};
-      slice_pick_arrival <= {SLICES{pick_arrival_next}};
-      slice_locked <= {SLICES{lock_next}};
     end
+  end
+
+  // The slice copies take no reset, to keep the reset tree small. They load zero in the first
+  // cycle of reset, since every offer and the bus are idle then, and only gate data until then.
+  always_ff @(posedge clk) begin
+    slice_pick_first <= {SLICES{pick_first_next}};
+    slice_pick_second <= {SLICES{pick_second_next}};
+    slice_pick_arrival <= {SLICES{pick_arrival_next}};
   end
 
   // A new entry is younger than every entry already held.

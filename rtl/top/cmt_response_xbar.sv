@@ -26,8 +26,8 @@ module cmt_response_xbar
 );
 
   // BANK BUFFERS
-  logic [NUM_BANKS-1:0]                        offer_valid;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0]         offer_port;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]         offer_line_port;
   logic [NUM_BANKS-1:0]                        offer_single;
   logic [NUM_BANKS-1:0]                        taken;
   logic [NUM_BANKS-1:0][BEAT_W-1:0]            read_data;
@@ -50,8 +50,8 @@ module cmt_response_xbar
       .in_poison(bank_rsp_poison[b]),
       .rsp_allow(bank_rsp_allow[b]),
       .port_free_next(port_free_next),
-      .offer_valid(offer_valid[b]),
       .offer_port(offer_port[b]),
+      .offer_line_port(offer_line_port[b]),
       .offer_single(offer_single[b]),
       .taken(taken[b]),
       .read_data(read_data[b]),
@@ -66,27 +66,45 @@ module cmt_response_xbar
   // without meeting another port at the bank.
   logic [NUM_PORTS-1:0]                        port_locked;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_locked_bank;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_mask;    // banks at or above the pointer
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_offered;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_request;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_pick;
-  logic [NUM_PORTS-1:0]                        port_starts_line;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_line_offered;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]         port_line_pick;
+
+  function automatic logic [NUM_BANKS-1:0] round_robin(input logic [NUM_BANKS-1:0] request,
+                                                       input logic [NUM_BANKS-1:0] mask);
+    logic [NUM_BANKS-1:0] masked;
+    masked = request & mask;
+    if (masked != '0) begin
+      return masked & (~masked + NUM_BANKS'(1));
+    end
+    return request & (~request + NUM_BANKS'(1));
+  endfunction
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_choice
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-      assign port_request[p][b] = !port_locked[p] && offer_valid[b] && offer_port[b][p];
+      assign port_offered[p][b] = offer_port[b][p];
+      assign port_line_offered[p][b] = offer_line_port[b][p];
     end
 
-    cmt_rr_arbiter #(
-      .N(NUM_BANKS)
-    ) u_port_arbiter (
-      .clk(clk),
-      .rst_n(rst_n),
-      .request(port_request[p]),
-      .advance(1'b1),
-      .grant(port_pick[p])
-    );
+    assign port_request[p] = port_locked[p] ? '0 : port_offered[p];
+    assign port_pick[p] = round_robin(port_request[p], port_mask[p]);
+    assign port_line_pick[p] = port_pick[p] & ~offer_single;
 
-    assign port_starts_line[p] = ((port_pick[p] & ~offer_single) != '0);
-    assign port_free_next[p] = !port_starts_line[p];
+    // The buffers choose their next offers before the pick is known, so a port that is offered a
+    // two-beat line counts as busy next cycle even if it picks a one-beat acknowledgment. That
+    // costs the port a cycle only after such a pick.
+    assign port_free_next[p] = port_locked[p] || (port_line_offered[p] == '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_mask[p] <= '1;
+      end else if (port_pick[p] != '0) begin
+        port_mask[p] <= ~((port_pick[p] << 1) - NUM_BANKS'(1));
+      end
+    end
   end
 
   always_comb begin
@@ -97,7 +115,7 @@ module cmt_response_xbar
   end
 
   // MERGE AND PORT OUTPUT REGISTERS
-  localparam int SLICE_W = 32;
+  localparam int SLICE_W = 16;
   localparam int SLICES = BEAT_W / SLICE_W;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -108,10 +126,11 @@ module cmt_response_xbar
     logic                 merge_last;
     logic                 merge_poison;
     logic                 offered;
-    logic [SLICES-1:0]    slice_locked;       // copies of the lock per data slice, for fanout
-    logic [SLICES-1:0][NUM_BANKS-1:0] slice_locked_bank;
+    logic [SLICES-1:0][NUM_BANKS-1:0] slice_locked_bank;  // copies per data slice, for fanout
 
-    assign source = port_locked[p] ? port_locked_bank[p] : port_pick[p];
+    // The locked bank registers are zero unless the port is locked, and a locked port picks
+    // nothing, so the two selects simply merge.
+    assign source = port_locked_bank[p] | port_pick[p];
     assign merge_valid = (source != '0);
     assign offered = port_locked[p] || (port_request[p] != '0);
 
@@ -133,7 +152,7 @@ module cmt_response_xbar
       logic [NUM_BANKS-1:0] slice_source;
       logic [SLICE_W-1:0]   slice_data;
 
-      assign slice_source = slice_locked[s] ? slice_locked_bank[s] : port_pick[p];
+      assign slice_source = slice_locked_bank[s] | port_pick[p];
 
       always_comb begin
         slice_data = '0;
@@ -147,14 +166,9 @@ module cmt_response_xbar
       assign merge_data[s*SLICE_W +: SLICE_W] = slice_data;
     end
 
+    // The slice copies take no reset, like the buffers' read selects.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slice_locked <= '0;
-        slice_locked_bank <= '0;
-      end else begin
-        slice_locked <= {SLICES{port_starts_line[p]}};
-        slice_locked_bank <= {SLICES{port_pick[p]}};
-      end
+      slice_locked_bank <= {SLICES{port_line_pick[p]}};
     end
 
     always_ff @(posedge clk) begin
@@ -166,8 +180,8 @@ module cmt_response_xbar
         rsp_last[p] <= 1'b0;
         rsp_poison[p] <= 1'b0;
       end else begin
-        port_locked[p] <= port_starts_line[p];
-        port_locked_bank[p] <= port_pick[p];
+        port_locked[p] <= (port_line_pick[p] != '0);
+        port_locked_bank[p] <= port_line_pick[p];
         rsp_valid[p] <= merge_valid;
         if (merge_valid) begin
           rsp_id[p] <= merge_id;
