@@ -57,11 +57,11 @@ $(eval $(call stamp,$(TOP)/3_place.sha256,$(TOP)/2_floorplan.odb $(BANK_VIEWS) $
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/3_place.sha256
 	$(call layout_run,flow/top/place.tcl,$(TOP)/3_place)
 
-$(eval $(call stamp,$(TOP)/4_cts.sha256,$(TOP)/3_place.odb $(BANK_VIEWS) $(FLOW_TOP) flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/4_cts.sha256,$(TOP)/3_place.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc))
 $(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.sha256
 	$(call layout_run,flow/top/cts.tcl,$(TOP)/4_cts)
 
-$(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(FLOW_TOP) flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc))
 $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha256
 	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
 
@@ -75,11 +75,11 @@ gds_run = $(GDS_STREAM) -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt
   || { tail -5 $(basename $(4)).gds.log; exit 1; }
 
 $(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_route.odb flow/final.tcl flow/bank/final.tcl))
-$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v &: $(BANK)/6_final.sha256
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
 $(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_route.odb flow/final.tcl flow/top/final.tcl))
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sha256
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
 $(eval $(call stamp,$(BANK)/6_final_gds.sha256,$(BANK)/6_final.def flow/gds.py))
@@ -144,3 +144,56 @@ check-route-fails:
 	  > $(BUILD)/route_check_dirty.log
 	grep -q 'FAIL: cmt_bank router DRC count is 7' $(BUILD)/route_check_dirty.log
 	grep -q 'FAIL: cmt_bank setup_wns_ps is -12.5 ps and cmt_bank:slack is not listed' $(BUILD)/route_check_dirty.log
+# FLAT TIMING
+# Both levels at once: the top's netlist with each bank read as the bank's own
+# netlist and parasitics. One session for each corner and mode, since a session
+# holds one corner.
+FLAT_THREADS ?= 4
+
+# $(call flat_session,CORNER,MODE,TRIAL,LOG,SETTINGS)
+flat_session = CORNER=$(1) MODE=$(2) TRIAL=$(3) THREADS=$(FLAT_THREADS) \
+  BUILD_DIR=$(TOP) BANK_DIR=$(BANK) $(5) $(ROUTER) -exit scripts/flat_timing.tcl > $(4) 2>&1
+
+# $(call flat_sessions,LABEL,TRIAL)
+define flat_sessions
+mkdir -p $(TOP)/reports; \
+status=0; \
+for corner in slow fast; do \
+  for mode in func shift; do \
+    log=$(TOP)/reports/flat_$(1)$${corner}_$${mode}.log; \
+    $(call flat_session,$$corner,$$mode,$(2),$$log) || status=1; \
+    grep -E ' (setup|hold) WNS |without parasitics|^FAIL|: pass$$' $$log || tail -5 $$log; \
+  done; \
+done; \
+exit $$status
+endef
+
+.PHONY: flat-timing flat-timing-trial flat-timing-fails
+flat-timing: $(TOP)/6_final.v $(TOP)/6_final.spef $(BANK)/6_final.v $(BANK)/6_final.spef scripts/flat_timing.tcl
+	$(call flat_sessions,,0)
+
+# TRIAL
+# The placed top with parasitics estimated from its placement and ideal clocks,
+# for a look at the bank boundary before the top is routed.
+$(TOP)/3_place_estimated.spef: $(TOP)/3_place.odb $(BANK_VIEWS) scripts/placed_parasitics.tcl
+	mkdir -p $(TOP)/reports
+	THREADS=$(FLAT_THREADS) BUILD_DIR=$(TOP) BANK_VIEWS=$(BANK)/views $(ROUTER) -exit scripts/placed_parasitics.tcl \
+	  > $(TOP)/reports/placed_parasitics.log 2>&1 || { tail -5 $(TOP)/reports/placed_parasitics.log; exit 1; }
+
+flat-timing-trial: $(TOP)/3_place.v $(TOP)/3_place_estimated.spef $(BANK)/6_final.v $(BANK)/6_final.spef scripts/flat_timing.tcl
+	$(call flat_sessions,trial_,1)
+
+# BAD INPUTS
+# Each session must be refused with its own reason: a missing bank SPEF, the
+# top's nets read for every bank, and a setup check that cannot be met. They run
+# on the trial's inputs, which exist first.
+FLAT_BAD := $(TOP)/reports/flat_bad
+flat-timing-fails: $(TOP)/3_place.v $(TOP)/3_place_estimated.spef $(BANK)/6_final.v $(BANK)/6_final.spef \
+  scripts/flat_timing.tcl tests/cases/flat_top_nets.spef tests/cases/flat_tight_setup.sdc
+	mkdir -p $(TOP)/reports
+	! $(call flat_session,slow,shift,1,$(FLAT_BAD)_missing.log,BANK_SPEF=$(BANK)/6_final_missing.spef)
+	grep '^FAIL: missing $(BANK)/6_final_missing.spef' $(FLAT_BAD)_missing.log
+	! $(call flat_session,slow,shift,1,$(FLAT_BAD)_foreign.log,BANK_SPEF=tests/cases/flat_top_nets.spef)
+	grep -E '^FAIL: [0-9]+ nets have no parasitics' $(FLAT_BAD)_foreign.log
+	! $(call flat_session,slow,shift,1,$(FLAT_BAD)_setup.log,MODE_SDC=tests/cases/flat_tight_setup.sdc)
+	grep '^FAIL: setup slack is negative' $(FLAT_BAD)_setup.log
