@@ -91,3 +91,15 @@ comma := ,
 # $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS): passes when the run's last line is BENCH PASS
 simulate = { $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 $(4) > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'; } \
   || { tail -20 $(3); echo "bench run failed: $(3)"; false; }
+
+# ACTIVITY BENCHES
+# $(call activity_bench,FILE_LIST,TOP,OUT_DIR): builds OUT_DIR/TOP, a two-state
+# run of the bench that writes SAIF where the bench calls $dumpfile. Wide vectors
+# and deep arrays are traced whole, so every register of the design is dumped.
+ACTIVITY_THREADS ?= 4
+define activity_bench
+rm -rf $(3) && mkdir -p $(3)
+$(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 \
+  --trace-max-width 4096 -Wno-fatal -Wno-lint -Wno-style --top-module $(2) -f $(1) \
+  -j $(ACTIVITY_THREADS) --Mdir $(3) -o $(2) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
+endef
