@@ -88,6 +88,69 @@ bench:
 	    $(call simulate,$(BUILD)/bench/files.f,$(BENCH_NAME),$$log,$$plusargs +period_ns=0.714) || failed=1; \
 	  done; exit $$failed; }
 
+# IDLE POWER
+# Standard-cell power of the whole block at full load and at idle, on the latest
+# netlist of each level (POWER_STAGE picks one stage for both). The workload run
+# streams hits on all four ports from about cycle 900 and measures its rate from
+# about cycle 1,200 for 1,500 cycles, so the full-load window of 1,400 cycles from
+# cycle 1,200 is steady. The conversion refuses one under 1.99 lines per cycle.
+POWER_OUT ?= $(BUILD)/power
+POWER_STAGE ?=
+POWER_STAGES := 6_final 5_route 4_cts 3_place
+latest_netlist = $(firstword $(foreach stage,$(POWER_STAGES),$(wildcard $(1)/$(stage).v)))
+POWER_BANK_NETLIST ?= $(if $(POWER_STAGE),$(BANK)/$(POWER_STAGE).v,$(call latest_netlist,$(BANK)))
+POWER_TOP_NETLIST ?= $(if $(POWER_STAGE),$(TOP)/$(POWER_STAGE).v,$(call latest_netlist,$(TOP)))
+POWER_FULL_START ?= 1200
+POWER_WINDOW ?= 1400
+POWER_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_LIBERTY := $(foreach vt,RVT LVT SLVT,$(POWER_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+  $(foreach m,$(MACROS),$(POWER_NLDM)/$(m).lib)
+POWER_BENCH_FILES := tests/power/cmt_power_dump.sv
+
+$(POWER_OUT)/full/cmt_tb: $(RTL_TOP) $(MODELS) $(BENCH_TOP) $(POWER_BENCH_FILES) tests/power/cmt_power_bind.sv
+	mkdir -p $(POWER_OUT)
+	printf '%s\n' $(RTL_TOP) $(MODELS) $(BENCH_TOP) $(POWER_BENCH_FILES) tests/power/cmt_power_bind.sv > $(POWER_OUT)/full.f
+	$(call activity_bench,$(POWER_OUT)/full.f,cmt_tb,$(@D))
+
+$(POWER_OUT)/idle/cmt_power_idle_tb: $(RTL_TOP) $(MODELS) $(POWER_BENCH_FILES) tests/power/cmt_power_idle_tb.sv
+	mkdir -p $(POWER_OUT)
+	printf '%s\n' $(RTL_TOP) $(MODELS) $(POWER_BENCH_FILES) tests/power/cmt_power_idle_tb.sv > $(POWER_OUT)/idle.f
+	$(call activity_bench,$(POWER_OUT)/idle.f,cmt_power_idle_tb,$(@D))
+
+# The netlists are read where they lie and never named as prerequisites, so that
+# these rules cannot start a layout stage.
+power_convert = python3 scripts/power_activity.py --liberty $(POWER_LIBERTY) --top $(POWER_TOP_NETLIST) \
+  --bank $(POWER_BANK_NETLIST) --saif $(POWER_OUT)/$(1)_rtl.saif --log $(POWER_OUT)/$(1)_run.log \
+  --missing $(POWER_OUT)/$(1)_missing.txt --out $(POWER_OUT)/$(1).saif $(2)
+power_run = POWER_BANK_NETLIST=$(POWER_BANK_NETLIST) POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
+  POWER_FULL_ACTIVITY=$(1) POWER_IDLE_ACTIVITY=$(2) POWER_REPORTS=$(3) THREADS=4 \
+  $(ROUTER) -exit scripts/idle_power.tcl
+
+.PHONY: power-activity idle-power idle-power-fails
+power-activity: $(POWER_OUT)/full/cmt_tb $(POWER_OUT)/idle/cmt_power_idle_tb
+	@test -n "$(POWER_BANK_NETLIST)" -a -n "$(POWER_TOP_NETLIST)" || { echo "power-activity: no netlist of cmt_bank or cmt_top"; exit 1; }
+	cd $(POWER_OUT) && ./full/cmt_tb +test=workload +period_ns=0.714 +power_dump=full_rtl.saif \
+	  +power_start_cycle=$(POWER_FULL_START) +power_cycles=$(POWER_WINDOW) > full_run.log 2>&1 \
+	  || { tail -20 full_run.log; exit 1; }
+	cd $(POWER_OUT) && ./idle/cmt_power_idle_tb +period_ns=0.714 +power_dump=idle_rtl.saif \
+	  +power_cycles=$(POWER_WINDOW) > idle_run.log 2>&1 || { tail -20 idle_run.log; exit 1; }
+	grep -h -E '^idle:|^POWER WINDOW' $(POWER_OUT)/full_run.log $(POWER_OUT)/idle_run.log
+	$(call power_convert,full,--scope cmt_tb.dut --min-rate 1.99)
+	$(call power_convert,idle,--scope cmt_power_idle_tb.dut --max-lines 0)
+
+idle-power: power-activity
+	$(call power_run,$(POWER_OUT)/full.saif,$(POWER_OUT)/idle.saif,$(POWER_OUT)/reports) > $(POWER_OUT)/idle_power.log 2>&1 \
+	  || { tail -20 $(POWER_OUT)/idle_power.log; exit 1; }
+	cat $(POWER_OUT)/reports/idle_power.txt
+
+# The check must refuse an idle dump cut off after the first bank, whose other
+# banks' registers then have no activity of their own.
+idle-power-fails: power-activity tests/cases/power_idle_cut.py
+	python3 tests/cases/power_idle_cut.py $(POWER_OUT)/idle.saif $(POWER_OUT)/idle_cut.saif
+	! $(call power_run,$(POWER_OUT)/full.saif,$(POWER_OUT)/idle_cut.saif,$(POWER_OUT)/reports_cut) \
+	  > $(POWER_OUT)/idle_cut.log 2>&1
+	grep 'FAIL: idle activity annotates' $(POWER_OUT)/idle_cut.log
+
 # MODEL
 .PHONY: model
 model:
