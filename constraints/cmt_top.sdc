@@ -112,6 +112,10 @@ if {$cmt_mode eq "flow"} {
   set_multicycle_path 4 -setup -to $scan_data_out
   # As above, for hold at the chain ends.
   set_multicycle_path 3 -hold -to $scan_data_out
+  # As above, for scan_en into the register port's chain, which shifts on
+  # clk_cfg. It is held as long there, so the core period that bounds the
+  # register port's crossing does not apply to it.
+  set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
 } elseif {$cmt_mode eq "func"} {
   # Scan data carries nothing in functional operation; its setup is judged
   # at 10 ns in shift mode, and hold is kept here.

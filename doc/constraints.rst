@@ -81,7 +81,9 @@ they get the requesters' 290 ps (the register port's 1800 ps on the last chain)
 so that hold is measured from a defined edge. In the layout's view ``scan_en``,
 ``scan_mode`` and the scan data ports get four periods for setup, since the tester
 holds them long before and after a shift edge. Their setup checks then still
-appear in the bank's timing views.
+appear in the bank's timing views. ``scan_en`` also reaches the register
+port's chain, which shifts on ``clk_cfg``; that path gets the same four core
+periods in place of the one-period bound of the register port's crossing.
 
 Crossings and resets
 --------------------
