@@ -1,10 +1,5 @@
 open_stage 2_floorplan $blocks slow
 
-# PLACEMENT REGIONS
-if {[info procs place_regions] ne ""} {
-  place_regions
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 
@@ -12,12 +7,6 @@ global_placement -timing_driven -skip_io -density $place_density
 source $flow_dir/scan.tcl
 stitch_scan_chains
 global_placement -incremental -timing_driven -skip_io -density $place_density
-
-# The regions hold the global placement only. Repair buffers join no group, and
-# the legalizer would push those that land inside a region far out of it.
-if {[info procs release_regions] ne ""} {
-  release_regions
-}
 
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own, so that no port meets logic directly.

@@ -1,7 +1,9 @@
 open_stage 4_cts $blocks {slow fast} 1
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin

@@ -55,4 +55,4 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-set routing_adjustment 0.25
+set routing_adjustments {M2-M6 0.25}

@@ -55,4 +55,5 @@ set setup_margin 0
 set hold_margin 5
 
 # ROUTING
-set routing_adjustment 0.25
+# The long spine wires run on M5 and M7, which keep more of their tracks.
+set routing_adjustments {M2-M4 0.25 M5-M7 0.10}
