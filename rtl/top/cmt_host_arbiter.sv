@@ -52,12 +52,13 @@ module cmt_host_arbiter
 );
 
   localparam int LANE_W = 1 + LINE_ADDR_W + LOCAL_TAG_W;
-  localparam int LANE_COUNT_W = $clog2(LANE_DEPTH + 1);
   localparam int MARGIN = 4;  // lane entries the bank may still send after it sees rd_allow fall
   localparam int RD_W = HOST_ADDR_W + 1 + DMA_TAG_W;
   localparam int WR_W = 3 + HOST_ADDR_W + BEAT_W + 2;
 
   // READ REQUEST LANES
+  // Each lane shifts toward entry 0, which is the head, so the arbiter's select starts at a
+  // register rather than behind a read pointer. The fill level is kept as a thermometer code.
   logic [NUM_BANKS-1:0]                  lane_valid;
   logic [NUM_BANKS-1:0]                  lane_valid_next;
   logic [NUM_BANKS-1:0][LANE_W-1:0]      lane_head;
@@ -65,29 +66,56 @@ module cmt_host_arbiter
   logic [NUM_BANKS-1:0]                  lane_grant;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_lane
-    logic [LANE_COUNT_W-1:0] count_next;
+    logic                     push;
+    logic [LANE_W-1:0]        push_data;
+    logic [LANE_DEPTH-1:0]    filled;       // entry e holds a request
+    logic [LANE_DEPTH-1:0]    kept;         // filled after the pop
+    logic [LANE_DEPTH-1:0]    filled_next;
+    logic [LANE_DEPTH-1:0]    slot;         // first free entry after the pop
+    logic [LANE_DEPTH-1:0]    shift;
+    logic [LANE_W-1:0]        entry [LANE_DEPTH];
+    logic [LANE_W-1:0]        above [LANE_DEPTH];
 
-    cmt_fifo #(
-      .WIDTH(LANE_W),
-      .DEPTH(LANE_DEPTH)
-    ) u_lane (
-      .clk(clk),
-      .rst_n(rst_n),
-      .push(bank_rd_valid[b]),
-      .push_data({bank_rd_table[b], bank_rd_addr[b], bank_rd_tag[b]}),
-      .pop(lane_pop[b]),
-      .head_valid(lane_valid[b]),
-      .head_data(lane_head[b]),
-      .count_next(count_next)
-    );
+    assign push = bank_rd_valid[b];
+    assign push_data = {bank_rd_table[b], bank_rd_addr[b], bank_rd_tag[b]};
+    assign lane_head[b] = entry[0];
+    assign lane_valid[b] = filled[0];
 
-    assign lane_valid_next[b] = (count_next != '0);
+    // FILL LEVEL
+    // The bank's valid arrives from across the spine, so it only selects between two levels
+    // formed from the registered fill and the local pop.
+    assign kept = lane_pop[b] ? (filled >> 1) : filled;
+    assign slot = ~kept & {kept[LANE_DEPTH-2:0], 1'b1};
+    assign filled_next = push ? {kept[LANE_DEPTH-2:0], 1'b1} : kept;
+    assign lane_valid_next[b] = filled_next[0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        filled <= '0;
         bank_rd_allow[b] <= 1'b0;
       end else begin
-        bank_rd_allow[b] <= (LANE_COUNT_W'(LANE_DEPTH) - count_next) >= LANE_COUNT_W'(MARGIN);
+        filled <= filled_next;
+        bank_rd_allow[b] <= !filled_next[LANE_DEPTH - MARGIN];
+      end
+    end
+
+    // ENTRIES
+    always_comb begin
+      for (int e = 0; e < LANE_DEPTH - 1; e++) begin
+        above[e] = entry[e + 1];
+        shift[e] = lane_pop[b] && filled[e + 1];
+      end
+      above[LANE_DEPTH-1] = entry[LANE_DEPTH-1];
+      shift[LANE_DEPTH-1] = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < LANE_DEPTH; e++) begin
+        if (push && slot[e]) begin
+          entry[e] <= push_data;
+        end else if (shift[e]) begin
+          entry[e] <= above[e];
+        end
       end
     end
   end
