@@ -55,6 +55,7 @@ module cmt_host_arbiter
   localparam int MARGIN = 4;  // lane entries the bank may still send after it sees rd_allow fall
   localparam int RD_W = HOST_ADDR_W + 1 + DMA_TAG_W;
   localparam int WR_W = 3 + HOST_ADDR_W + BEAT_W + 2;
+  localparam int SPLIT_W = PAGE_W - 9;  // page bits above the entry index
 
   // READ REQUEST LANES
   // Each lane shifts toward entry 0, which is the head, so the arbiter's select starts at a
@@ -122,6 +123,9 @@ module cmt_host_arbiter
 
   // READ ARBITER
   // Table fetches take one extra cycle through the table stage to form the entry address.
+  localparam int HEAD_SLICE_W = 8;
+  localparam int HEAD_SLICES = (LANE_W + HEAD_SLICE_W - 1) / HEAD_SLICE_W;
+
   logic                     rd_space;
   logic                     arbiter_enable;
   logic [LANE_W-1:0]        chosen;
@@ -129,8 +133,11 @@ module cmt_host_arbiter
   logic                     chosen_table;
   logic [LINE_ADDR_W-1:0]   chosen_addr;
   logic [LOCAL_TAG_W-1:0]   chosen_tag;
+  logic [PAGE_W-1:0]        chosen_page;
   logic                     table_valid;
-  logic [PAGE_W-1:0]        table_page;
+  logic [SPLIT_W-1:0]       table_low;       // low part of the table frame
+  logic                     table_carry;     // carry of the low part into the upper
+  logic [8:0]               table_entry;     // entry of the page in its table frame
   logic [DMA_TAG_W-1:0]     table_tag;
   logic                     rd_in_valid;
   logic [RD_W-1:0]          rd_in_data;
@@ -139,14 +146,17 @@ module cmt_host_arbiter
   assign lane_pop = arbiter_enable ? lane_grant : '0;
 
   // The round-robin grant is formed a cycle ahead from the lanes' next state and registered, so
-  // that the head select starts at the clock.
-  logic [NUM_BANKS-1:0]     lane_mask;       // lanes at or above the pointer
-  logic [NUM_BANKS-1:0]     lane_mask_next;
-  logic [NUM_BANKS-1:0]     masked_next;
-  logic [NUM_BANKS-1:0]     grant_next;
+  // that the head select starts at the clock. The pointer that a used grant leaves is registered
+  // with it, and each slice of the head select has its own copy of the grant.
+  logic [NUM_BANKS-1:0]                     lane_mask;       // lanes at or above the pointer
+  logic [NUM_BANKS-1:0]                     lane_mask_next;
+  logic [NUM_BANKS-1:0]                     mask_after;      // lane_mask once lane_grant is used
+  logic                                     grant_any;
+  logic [NUM_BANKS-1:0]                     masked_next;
+  logic [NUM_BANKS-1:0]                     grant_next;
+  logic [HEAD_SLICES-1:0][NUM_BANKS-1:0]    slice_grant;
 
-  assign lane_mask_next = (arbiter_enable && (lane_grant != '0)) ? ~((lane_grant << 1) - NUM_BANKS'(1))
-                                                                 : lane_mask;
+  assign lane_mask_next = (arbiter_enable && grant_any) ? mask_after : lane_mask;
   assign masked_next = lane_valid_next & lane_mask_next;
   assign grant_next = (masked_next != '0) ? (masked_next & (~masked_next + NUM_BANKS'(1)))
                                           : (lane_valid_next & (~lane_valid_next + NUM_BANKS'(1)));
@@ -155,18 +165,36 @@ module cmt_host_arbiter
     if (!rst_n) begin
       lane_mask <= '1;
       lane_grant <= '0;
+      mask_after <= '1;
+      grant_any <= 1'b0;
+      slice_grant <= '0;
     end else begin
       lane_mask <= lane_mask_next;
       lane_grant <= grant_next;
+      mask_after <= ~((grant_next << 1) - NUM_BANKS'(1));
+      grant_any <= (grant_next != '0);
+      slice_grant <= {HEAD_SLICES{grant_next}};
+    end
+  end
+
+  for (genvar s = 0; s < HEAD_SLICES; s++) begin : g_head_slice
+    localparam int LOW = s * HEAD_SLICE_W;
+    localparam int WIDTH = (LANE_W - LOW < HEAD_SLICE_W) ? (LANE_W - LOW) : HEAD_SLICE_W;
+
+    always_comb begin
+      chosen[LOW +: WIDTH] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (slice_grant[s][b]) begin
+          chosen[LOW +: WIDTH] = chosen[LOW +: WIDTH] | lane_head[b][LOW +: WIDTH];
+        end
+      end
     end
   end
 
   always_comb begin
-    chosen = '0;
     chosen_bank = 3'd0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (lane_grant[b]) begin
-        chosen = chosen | lane_head[b];
         chosen_bank = chosen_bank | 3'(b);
       end
     end
@@ -186,22 +214,43 @@ module cmt_host_arbiter
     end
   end
 
+  // TABLE STAGE
+  // The entry address is formed as the page leaves its lane. The static table base crosses the
+  // die through two copy registers, so that the wire ends in registers rather than in the add.
+  // Only the low part of the frame is added here. Its carry picks the upper part a cycle later,
+  // from the base or a copy of it plus one.
+  logic [FRAME_W-1:0]          base_far;
+  logic [FRAME_W-1:0]          base_near;
+  logic [FRAME_W-SPLIT_W-1:0]  base_high_carry;
+  logic [SPLIT_W:0]            frame_low;
+  logic [FRAME_W-1:0]          table_frame;
+
+  always_ff @(posedge clk) begin
+    base_far <= table_base;
+    base_near <= base_far;
+    base_high_carry <= base_far[FRAME_W-1:SPLIT_W] + (FRAME_W-SPLIT_W)'(1);
+  end
+
+  assign chosen_page = PAGE_W'(chosen_addr[KEY_W-1:0] * PAGE_W'(NUM_BANKS)) + PAGE_W'(chosen_bank);
+  assign frame_low = (SPLIT_W+1)'(base_near[SPLIT_W-1:0]) + (SPLIT_W+1)'(chosen_page[PAGE_W-1:9]);
+
   always_ff @(posedge clk) begin
     if (!table_valid && (lane_pop != '0) && chosen_table) begin
-      table_page <= PAGE_W'(chosen_addr[KEY_W-1:0] * PAGE_W'(NUM_BANKS)) + PAGE_W'(chosen_bank);
+      table_low <= frame_low[SPLIT_W-1:0];
+      table_carry <= frame_low[SPLIT_W];
+      table_entry <= chosen_page[8:0];
       table_tag <= {chosen_bank, chosen_tag};
     end
   end
 
+  assign table_frame[SPLIT_W-1:0] = table_low;
+  assign table_frame[FRAME_W-1:SPLIT_W] = table_carry ? base_high_carry : base_near[FRAME_W-1:SPLIT_W];
+
   // DMA READ REQUEST REGISTERS
-  logic [HOST_ADDR_W-13:0]  table_frame;
-
-  assign table_frame = table_base + (HOST_ADDR_W-12)'(table_page[PAGE_W-1:9]);
-
   always_comb begin
     if (table_valid) begin
       rd_in_valid = rd_space;
-      rd_in_data = {table_frame, table_page[8:0], 3'b000, table_tag, 1'b0};
+      rd_in_data = {table_frame, table_entry, 3'b000, table_tag, 1'b0};
     end else begin
       rd_in_valid = (lane_pop != '0) && !chosen_table;
       rd_in_data = {chosen_addr, 6'b000000, chosen_bank, chosen_tag, 1'b1};
