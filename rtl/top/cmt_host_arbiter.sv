@@ -295,21 +295,25 @@ module cmt_host_arbiter
   end
 
   // WRITE-BACK COLUMN BUFFERS
-  logic [1:0]               column_valid;
-  logic [1:0][WB_W-1:0]     column_head;
-  logic [1:0]               column_pop;
-  logic [1:0]               column_grant;
-  logic [1:0]               column_select;
-  logic                     wr_space;
-  logic                     wr_take;
-  logic                     wr_locked;
-  logic [1:0]               wr_locked_column;
-  logic [WB_W-1:0]          wr_beat;
-  logic [2:0]               wr_bank;
-  logic [2:0]               dma_wr_bank;
-  logic                     wr_accepted;
+  localparam int COLUMN_COUNT_W = $clog2(WB_FIFO_BEATS + 1);
+
+  logic [1:0]                       column_valid;
+  logic [1:0]                       column_valid_next;
+  logic [1:0][WB_W-1:0]             column_head;
+  logic [1:0]                       column_pop;
+  logic [1:0]                       column_select;
+  logic                             wr_space;
+  logic                             wr_take;
+  logic                             wr_locked;
+  logic [1:0]                       wr_locked_column;
+  logic [WB_W-1:0]                  wr_beat;
+  logic [2:0]                       wr_bank;
+  logic [2:0]                       dma_wr_bank;
+  logic                             wr_accepted;
 
   for (genvar c = 0; c < 2; c++) begin : g_column
+    logic [COLUMN_COUNT_W-1:0] count_next;
+
     cmt_fifo #(
       .WIDTH(WB_W),
       .DEPTH(WB_FIFO_BEATS)
@@ -321,41 +325,64 @@ module cmt_host_arbiter
       .pop(column_pop[c]),
       .head_valid(column_valid[c]),
       .head_data(column_head[c]),
-      .count_next()
+      .count_next(count_next)
     );
+
+    assign column_valid_next[c] = (count_next != '0);
   end
 
   // WRITE-BACK ARBITER
-  // The two beats of a line leave back to back from one column.
-  cmt_rr_arbiter #(
-    .N(2)
-  ) u_write_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(column_valid),
-    .advance(wr_take && !wr_locked),
-    .grant(column_grant)
-  );
+  // The two beats of a line leave back to back from one column. The column select is formed a
+  // cycle ahead from the buffers' next state and registered, with a copy for each data slice.
+  localparam int BEAT_SLICE_W = 32;
+  localparam int BEAT_SLICES = (WB_W + BEAT_SLICE_W - 1) / BEAT_SLICE_W;
 
-  assign column_select = wr_locked ? (wr_locked_column & column_valid) : column_grant;
+  logic [1:0]                       column_mask;       // columns at or above the pointer
+  logic [1:0]                       column_mask_next;
+  logic [1:0]                       column_masked_next;
+  logic [1:0]                       column_grant_next;
+  logic [1:0]                       column_select_next;
+  logic                             wr_locked_next;
+  logic [1:0]                       wr_locked_column_next;
+  logic [BEAT_SLICES-1:0][1:0]      slice_select;
+
   assign wr_take = wr_space && (column_select != 2'b00);
   assign column_pop = wr_take ? column_select : 2'b00;
-  assign wr_beat = column_select[1] ? column_head[1] : column_head[0];
-  assign wr_bank = wr_beat[WB_W-1 -: 3];
+
+  assign wr_locked_next = wr_take ? !wr_beat[1] : wr_locked;
+  assign wr_locked_column_next = wr_take ? column_select : wr_locked_column;
+  assign column_mask_next = (wr_take && !wr_locked) ? ~((column_select << 1) - 2'd1) : column_mask;
+  assign column_masked_next = column_valid_next & column_mask_next;
+  assign column_grant_next = (column_masked_next != 2'b00) ? (column_masked_next & (~column_masked_next + 2'd1))
+                                                           : (column_valid_next & (~column_valid_next + 2'd1));
+  assign column_select_next = wr_locked_next ? (wr_locked_column_next & column_valid_next) : column_grant_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_locked <= 1'b0;
       wr_locked_column <= 2'b00;
       wb_credit_return <= 2'b00;
+      column_mask <= '1;
+      column_select <= 2'b00;
+      slice_select <= '0;
     end else begin
-      if (wr_take) begin
-        wr_locked <= !wr_beat[1];
-        wr_locked_column <= column_select;
-      end
+      wr_locked <= wr_locked_next;
+      wr_locked_column <= wr_locked_column_next;
       wb_credit_return <= column_pop;
+      column_mask <= column_mask_next;
+      column_select <= column_select_next;
+      slice_select <= {BEAT_SLICES{column_select_next}};
     end
   end
+
+  for (genvar s = 0; s < BEAT_SLICES; s++) begin : g_write_slice
+    localparam int LOW = s * BEAT_SLICE_W;
+    localparam int WIDTH = (WB_W - LOW < BEAT_SLICE_W) ? (WB_W - LOW) : BEAT_SLICE_W;
+
+    assign wr_beat[LOW +: WIDTH] = slice_select[s][1] ? column_head[1][LOW +: WIDTH] : column_head[0][LOW +: WIDTH];
+  end
+
+  assign wr_bank = wr_beat[WB_W-1 -: 3];
 
   // DMA WRITE REGISTERS
   cmt_skid #(
