@@ -269,7 +269,7 @@ module cmt_host_arbiter
     .out_valid(dma_rd_valid),
     .out_data({dma_rd_addr, dma_rd_tag, dma_rd_len}),
     .out_ready(dma_rd_ready),
-    .out_accepted()
+    .out_full()
   );
 
   // READ DATA ENTRY
@@ -309,7 +309,7 @@ module cmt_host_arbiter
   logic [WB_W-1:0]                  wr_beat;
   logic [2:0]                       wr_bank;
   logic [2:0]                       dma_wr_bank;
-  logic                             wr_accepted;
+  logic                             wr_full;
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     logic [COLUMN_COUNT_W-1:0] count_next;
@@ -397,7 +397,7 @@ module cmt_host_arbiter
     .out_valid(dma_wr_valid),
     .out_data({dma_wr_bank, dma_wr_addr, dma_wr_data, dma_wr_last, dma_wr_poison}),
     .out_ready(dma_wr_ready),
-    .out_accepted(wr_accepted)
+    .out_full(wr_full)
   );
 
   // WRITE-BACK DONE
@@ -407,7 +407,7 @@ module cmt_host_arbiter
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      wr_last_bank[b] = dma_wr_last && (dma_wr_bank == 3'(b));
+      wr_last_bank[b] = wr_full && dma_wr_last && (dma_wr_bank == 3'(b));
     end
   end
 
@@ -415,7 +415,7 @@ module cmt_host_arbiter
     if (!rst_n) begin
       bank_wb_done <= '0;
     end else begin
-      bank_wb_done <= wr_accepted ? wr_last_bank : '0;
+      bank_wb_done <= dma_wr_ready ? wr_last_bank : '0;
     end
   end
 

@@ -11,10 +11,9 @@ module cmt_skid #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
-  output logic             out_accepted
+  output logic             out_full
 );
 
-  logic             out_full;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             out_free;
@@ -22,7 +21,6 @@ module cmt_skid #(
 
   assign in_ready = !skid_valid;
   assign out_free = !out_full || out_ready;
-  assign out_accepted = out_full && out_ready;
   assign out_fill = skid_valid || in_valid;
 
   // STATE
@@ -43,28 +41,34 @@ module cmt_skid #(
   // OUTPUT REGISTER
   // The port's ready reaches the output register only as the last data select: the register loads
   // every cycle and reloads from a shadow copy while the port stalls. An enable would place the
-  // port in a clock gate's enable, which the gate's early clock cannot meet.
+  // port in a clock gate's enable, which the gate's early clock cannot meet. The kept nets hold
+  // the stalled case apart, so that synthesis leaves the ready as the select of the last
+  // multiplexer instead of merging it with out_full.
+  // The output register holds the complement of the port, because the library's flip-flops have
+  // only an inverted output. The port is then driven from it without an inverter.
   logic [WIDTH-1:0] out_next;
-  logic [WIDTH-1:0] out_shadow;  // equal to out_data
-  logic [WIDTH-1:0] out_keep;
-  logic [WIDTH-1:0] shadow_keep;
+  logic [WIDTH-1:0] out_inverted;  // complement of out_data
+  logic [WIDTH-1:0] out_shadow;    // equal to out_data
+  (* keep *) logic [WIDTH-1:0] out_keep;
+  (* keep *) logic [WIDTH-1:0] shadow_keep;
 
   assign out_next[WIDTH-1:CONTROL_W] = skid_valid ? skid_data[WIDTH-1:CONTROL_W] : in_data[WIDTH-1:CONTROL_W];
   assign out_next[CONTROL_W-1:0] = !out_fill ? '0 : skid_valid ? skid_data[CONTROL_W-1:0] : in_data[CONTROL_W-1:0];
   assign out_keep = out_full ? out_shadow : out_next;
   assign shadow_keep = out_full ? out_data : out_next;
+  assign out_data = ~out_inverted;
 
   always_ff @(posedge clk) begin
-    out_data[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : out_keep[WIDTH-1:CONTROL_W];
+    out_inverted[WIDTH-1:CONTROL_W] <= ~(out_ready ? out_next[WIDTH-1:CONTROL_W] : out_keep[WIDTH-1:CONTROL_W]);
     out_shadow[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : shadow_keep[WIDTH-1:CONTROL_W];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_data[CONTROL_W-1:0] <= '0;
+      out_inverted[CONTROL_W-1:0] <= '1;
       out_shadow[CONTROL_W-1:0] <= '0;
     end else begin
-      out_data[CONTROL_W-1:0] <= out_ready ? out_next[CONTROL_W-1:0] : out_keep[CONTROL_W-1:0];
+      out_inverted[CONTROL_W-1:0] <= ~(out_ready ? out_next[CONTROL_W-1:0] : out_keep[CONTROL_W-1:0]);
       out_shadow[CONTROL_W-1:0] <= out_ready ? out_next[CONTROL_W-1:0] : shadow_keep[CONTROL_W-1:0];
     end
   end
