@@ -37,7 +37,7 @@ module cmt_ingress
   localparam int REST_W = ID_W + 1 + 2 + WDATA_W + 16;
   localparam int NUM_ROWS = NUM_BANKS / 2;
   localparam int ROW_W = (NUM_ROWS > 2) ? 2 : 1;
-  localparam int ENTRY_W = 2 * 5 + 28 + 24 + 4 + REST_W;
+  localparam int ENTRY_W = 5 + 28 + 24 + 4 + REST_W;
 
   // ADDRESS REGISTER COPIES
   // Each port keeps its own copy of the bases and the decoded strides. A register write reaches
@@ -56,8 +56,8 @@ module cmt_ingress
 
   // SKID QUEUE
   // A free entry loads the port pins every cycle, and the handshake only marks the entry at the
-  // write pointer valid. The type is resolved as the entry loads: it holds its type's base and
-  // decoded shift, the shift in two copies to split its load, so the adders start from registers.
+  // write pointer valid. The type is resolved as the entry loads: the entry holds its type's base
+  // and decoded shift, so that the adders start from registers.
   logic [ENTRY_W-1:0] entry [2];
   logic [1:0]         entry_valid;
   logic [ENTRY_W-1:0] incoming;
@@ -68,8 +68,8 @@ module cmt_ingress
   logic [1:0]         count;
   logic [1:0]         count_next;
 
-  assign incoming = {shift_select[req_type], shift_select[req_type], base_copy[req_type], req_index, req_line, req_id,
-                      req_write, req_word, req_wdata, req_wbe};
+  assign incoming = {shift_select[req_type], base_copy[req_type], req_index, req_line, req_id, req_write, req_word,
+                      req_wdata, req_wbe};
   assign accept = req_valid && req_ready;
   assign count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
   assign count_next = count + 2'(accept) - 2'(dequeue);
@@ -103,49 +103,46 @@ module cmt_ingress
 
   // ADDRESS FORMATION
   // Both entries form their address, and the read pointer selects the result, so that the pointer
-  // does not lead into the adders.
-  logic [1:0][27:0]   entry_line_address;  // context address bits 33:6
-  logic               head_valid;
-  logic [REST_W-1:0]  head_rest;
-  logic [27:0]        head_line_address;
+  // does not lead into the adders. The low nine bits, which hold the set and the bank, have an
+  // adder of their own, so that the bank select does not wait for the wide carry.
+  localparam int LOW_W = 9;
+
+  logic [1:0][27:0]      entry_line_address;  // context address bits 33:6
+  logic [1:0][LOW_W-1:0] entry_low_address;
+  logic                  head_valid;
+  logic [REST_W-1:0]     head_rest;
+  logic [27:0]           head_line_address;
+  logic [LOW_W-1:0]      head_low_address;
 
   for (genvar e = 0; e < 2; e++) begin : g_address
-    logic [4:0]  shift_high;
-    logic [4:0]  shift_low;
+    logic [4:0]  entry_shift;
     logic [27:0] entry_base;
     logic [23:0] entry_index;
     logic [3:0]  entry_line;
-    logic [27:0] offset_high;
-    logic [27:0] offset_low;
     logic [27:0] entry_offset;
 
-    assign shift_high = entry[e][ENTRY_W-1 -: 5];
-    assign shift_low = entry[e][ENTRY_W-6 -: 5];
-    assign entry_base = entry[e][ENTRY_W-11 -: 28];
-    assign entry_index = entry[e][ENTRY_W-39 -: 24];
-    assign entry_line = entry[e][ENTRY_W-63 -: 4];
+    assign entry_shift = entry[e][ENTRY_W-1 -: 5];
+    assign entry_base = entry[e][ENTRY_W-6 -: 28];
+    assign entry_index = entry[e][ENTRY_W-34 -: 24];
+    assign entry_line = entry[e][ENTRY_W-58 -: 4];
 
     always_comb begin
-      offset_high = '0;
-      offset_low = '0;
+      entry_offset = '0;
       for (int k = 0; k < 5; k++) begin
-        if (shift_high[k]) begin
-          offset_high = offset_high | (28'(entry_index) << k);
-        end
-        if (shift_low[k]) begin
-          offset_low = offset_low | (28'(entry_index) << k);
+        if (entry_shift[k]) begin
+          entry_offset = entry_offset | (28'(entry_index) << k);
         end
       end
     end
 
-    assign entry_offset = {offset_high[27:14], offset_low[13:0]};
-
     assign entry_line_address[e] = entry_base + entry_offset + 28'(entry_line);
+    assign entry_low_address[e] = entry_base[LOW_W-1:0] + entry_offset[LOW_W-1:0] + LOW_W'(entry_line);
   end
 
   assign head_valid = entry_valid[read_ptr];
   assign head_rest = entry[read_ptr][REST_W-1:0];
   assign head_line_address = entry_line_address[read_ptr];
+  assign head_low_address = entry_low_address[read_ptr];
 
   // DISPATCH POINT
   logic               current_valid;
@@ -188,8 +185,8 @@ module cmt_ingress
   end else begin : g_direct
     assign dequeue = dispatch;
     assign current_valid = head_valid;
-    assign current_page = head_line_address[27:6];
-    assign current_set = head_line_address[5:0];
+    assign current_page = {head_line_address[27:LOW_W], head_low_address[LOW_W-1:6]};
+    assign current_set = head_low_address[5:0];
     assign current_rest = head_rest;
   end
 

@@ -241,13 +241,21 @@ module cmt_station
     token_state_t state;
     token_state_t state_next;
     logic [COUNT_W-1:0] outstanding;
-    logic [COUNT_W-1:0] outstanding_next;
+    logic [COUNT_W-1:0] outstanding_kept;     // without a credit this cycle
+    logic [COUNT_W-1:0] outstanding_returned; // with one
+    logic               allow_kept;
+    logic               allow_returned;
     logic [3:0]         timer;
     logic               local_valid;
     logic               pass_token;
 
     assign local_valid = bank_wb_valid[side];
-    assign outstanding_next = outstanding + COUNT_W'(local_valid) - COUNT_W'(wb_credit_return[side] && (outstanding != '0));
+    // The credit comes from the north end across the column, so it selects between counts and
+    // allow levels formed for both of its values.
+    assign outstanding_kept = outstanding + COUNT_W'(local_valid);
+    assign outstanding_returned = outstanding_kept - COUNT_W'(outstanding != '0);
+    assign allow_kept = (state_next == TOKEN_ACTIVE) && (outstanding_kept <= COUNT_W'(WB_FIFO_BEATS - 4));
+    assign allow_returned = (state_next == TOKEN_ACTIVE) && (outstanding_returned <= COUNT_W'(WB_FIFO_BEATS - 4));
     assign pass_token = (state == TOKEN_DRAIN) && (timer >= 4'(SETTLE)) && (outstanding == '0);
 
     // Only the token holder of a column sends, and the token moves on only after its beats have left
@@ -282,9 +290,9 @@ module cmt_station
         bank_wb_allow[side] <= 1'b0;
       end else begin
         state <= state_next;
-        outstanding <= outstanding_next;
+        outstanding <= wb_credit_return[side] ? outstanding_returned : outstanding_kept;
         token_out[side] <= pass_token;
-        bank_wb_allow[side] <= (state_next == TOKEN_ACTIVE) && (outstanding_next <= COUNT_W'(WB_FIFO_BEATS - 4));
+        bank_wb_allow[side] <= wb_credit_return[side] ? allow_returned : allow_kept;
         if (state_next != state) begin
           timer <= '0;
         end else if (local_valid) begin
