@@ -1,18 +1,32 @@
 open_stage 2_floorplan $blocks slow
 
+# PLACEMENT REGIONS
+if {[info procs place_regions] ne ""} {
+  place_regions
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 
 # SCAN CHAINS
 source $flow_dir/scan.tcl
 stitch_scan_chains
+if {[info procs release_regions] ne ""} {
+  release_regions $first_placement_regions
+}
 global_placement -incremental -timing_driven -skip_io -density $place_density
+if {[info procs release_regions] ne ""} {
+  release_regions
+}
 
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own, so that no port meets logic directly.
 buffer_ports
 estimate_parasitics -placement
 repair_design
+# Repair every end within reach, not only the worst, so that a few far misses
+# do not leave near ones unrepaired.
+set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 optimize_mirroring

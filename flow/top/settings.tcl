@@ -27,12 +27,14 @@ set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Each side gets a window centred on the spine, shared out from west to east
 # among its groups by their pin counts. Each requester port keeps its pins
 # together, so that its ingress and response register stay compact; the clock,
-# reset, register and scan pins sit in the middle.
+# reset, register and scan pins sit in the middle. The south window stays within
+# the spine, since pins below a bank column reach the spine only through the
+# narrow strip under the banks, and takes M3 as well to hold its 2,000 pins.
 set pin_windows {
-  south {200.0 {rq_snd_*} {rq_rcv_*} {clk_core clk_cfg rst_core_n rst_cfg_n cfg_* scan_*} {rq_cpl_*} {rq_key_*}}
+  south {108.0 {rq_snd_*} {rq_rcv_*} {clk_core clk_cfg rst_core_n rst_cfg_n cfg_* scan_*} {rq_cpl_*} {rq_key_*}}
   north {90.0 {dma_*}}
 }
-set pin_layers {M5 M7}
+set pin_layers {M3 M5 M7}
 
 # POWER
 set bump_pitch 50.0
@@ -46,6 +48,9 @@ set scan_skip {*stage1*}
 
 # PLACEMENT
 set place_density 0.60
+set ingress_band 40.0                ;# height of the ingress region at the south end
+set station_band_margin 6.0          ;# station regions reach this far past the request pins
+set first_placement_regions station_*  ;# released before the second global placement
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer BUFx12_ASAP7_75t_R
