@@ -108,3 +108,39 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 132,955 cells
+   * - `007 <007-top-placement-closure.rst>`_
+     - cmt_top, station bands (6407867)
+     - placement
+     - -442.1
+     - -83.4
+     - not timed
+     - about 100,000 tracks at global route
+     - not routed
+     - 139,638 cells
+   * - `007 <007-top-placement-closure.rst>`_
+     - cmt_top, spine hops (5294d86)
+     - placement
+     - -121.6
+     - -32.1
+     - not timed
+     - not routed
+     - not routed
+     - 138,343 cells
+   * - `007 <007-top-placement-closure.rst>`_
+     - cmt_top (87aa50c)
+     - placement
+     - +8.9
+     - 0
+     - not timed
+     - 2,959 tracks at global route
+     - not routed
+     - 143,739 cells
+   * - `007 <007-top-placement-closure.rst>`_
+     - cmt_bank (87aa50c)
+     - detailed route
+     - +1.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 32,832 cells placed
