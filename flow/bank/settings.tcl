@@ -48,8 +48,10 @@ set scan_skip {*stage1*}
 set place_density 0.68
 
 # CLOCK TREE AND REPAIR
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# LVT buffers take the insertion delay from about 360 to 220 ps at the slow
+# corner, which the top's balancing delay and its port paths pay again.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 30
 set setup_margin 10
 set hold_margin 10
