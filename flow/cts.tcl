@@ -1,5 +1,3 @@
-open_stage 3_place $blocks {slow fast}
-
 # CLOCK TREE
 # The platform's clock wire estimate is far above M5's, where the trunks run.
 set_wire_rc -clock -layer M5

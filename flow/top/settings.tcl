@@ -48,8 +48,11 @@ set scan_skip {*stage1*}
 set place_density 0.60
 
 # CLOCK TREE AND REPAIR
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# LVT buffers, as in the bank: every picosecond of insertion delay costs a
+# tenth of itself in derates on each port path, which has no common clock
+# path with the reference register.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_limit 30
 set setup_margin 0
 set hold_margin 5
