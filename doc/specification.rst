@@ -532,6 +532,14 @@ register that the synchronized flag enables.
 In ``shift`` both clocks run at 10 ns, ``scan_en`` is high, and ``scan_mode``
 holds the synchronized resets inactive and the clock gates transparent.
 
+The bank's clock tree has an insertion delay of 205 ps at the slow corner and
+125 ps at the fast one, from the bank's clock pin to its registers and SRAM
+clock pins, with at most 23 ps between the earliest and the latest of them at
+either corner. These are the figures of the routed bank in run 008 (*Clock
+trees of the bank and the top*), and the bank's timing views carry them. Each
+bank ICG stands at the spine edge beside the bank's clock pin, and the top
+balances its own registers against the arrival at that pin plus this delay.
+
 
 Resets
 ======

@@ -108,3 +108,21 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 132,955 cells
+   * - `008 <008-clock-trees.rst>`_
+     - cmt_bank, LVT tree
+     - detailed route
+     - +16.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - die 146 x 146 um
+   * - `008 <008-clock-trees.rst>`_
+     - cmt_top, LVT tree, ICGs at the bank pins
+     - clock tree
+     - -135
+     - -43.8
+     - +3.5
+     - not routed
+     - not routed
+     - 138,707 cells placed
