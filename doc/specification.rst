@@ -634,9 +634,12 @@ idle periods that the idle-power figure measures. The credit counters for the
 bank's buffer, lane and column buffer are on the ungated clock, so a credit
 returned while the bank is gated is never lost.
 
-The enables and the spine-to-bank hold paths are on the critical list. The
-enable register is clocked from the trunk ahead of the balancing delay, so the
-ICG enable check has nearly a full cycle. Wide spine registers (station
+The enables and the spine-to-bank hold paths are on the critical list. Each
+ICG is placed at its bank's clock pin. The enable register stays on the
+balanced tree, since its own inputs (the station queue flags and the holding
+terms) need most of a cycle; the ICG enable check then has the cycle less the
+bank's insertion delay (205 ps at the slow corner), which it meets with margin
+(run 008). Wide spine registers (station
 queues, response buffers, bus registers, write-back chain and read data rows)
 use clock gates inferred from their load enables. The registers that take the
 DMA read data pins and the DMA skid output registers load every cycle instead,
