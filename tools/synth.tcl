@@ -54,8 +54,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # clocks are taken to reach registers and ports alike.
 set_clock_latency 0 [all_clocks]
 
+# Synthesis aims 40 ps inside the core clock, for placement and its repair to
+# spend: single groups of the top's paths moved by up to 160 ps between
+# placements of netlists that differed only slightly.
+set_clock_uncertainty -setup 60 [get_clocks clk_core]
+
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 
 # RESULTS
