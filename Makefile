@@ -10,8 +10,10 @@ BUILD := build
 BANK := $(BUILD)/cmt_bank
 TOP := $(BUILD)/cmt_top
 
-# Stage whose netlist the equivalence check proves (synth, 3_place, 4_cts, ...)
-LAST_STAGE ?= 3_place
+# Stage of each level whose netlist the equivalence check proves (synth,
+# 3_place, 4_cts, 5_route): the last one that CI builds.
+BANK_LAST_STAGE ?= 5_route
+TOP_LAST_STAGE ?= 3_place
 
 
 # SOURCES
@@ -66,13 +68,13 @@ floorplan: $(BANK)/2_floorplan.odb $(TOP)/2_floorplan.odb
 place: $(BANK)/3_place.def $(TOP)/3_place.def
 
 # EQUIVALENCE
-netlist_at = $(if $(filter synth,$(LAST_STAGE)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(LAST_STAGE).v)
+netlist_at = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(2).v)
 
 .PHONY: equiv equiv-bank equiv-top
 equiv: equiv-bank equiv-top
-equiv-bank: $(call netlist_at,cmt_bank) $(BANK)/synth/cmt_bank.v
+equiv-bank: $(call netlist_at,cmt_bank,$(BANK_LAST_STAGE)) $(BANK)/synth/cmt_bank.v
 	$(call equivalence,cmt_bank,$<,$(BANK)/equiv,$(RTL_BANK),clk_core,$(BANK)/synth/hints)
-equiv-top: $(call netlist_at,cmt_top) $(TOP)/synth/cmt_top.v
+equiv-top: $(call netlist_at,cmt_top,$(TOP_LAST_STAGE)) $(TOP)/synth/cmt_top.v
 	$(call equivalence,cmt_top,$<,$(TOP)/equiv,$(RTL_TOP),clk_core clk_cfg,$(TOP)/synth/hints)
 
 # BENCH
@@ -198,8 +200,8 @@ ci-place-bank:
 	$(call ci_step,place-bank,,$(MAKE) $(BANK)/3_place.def)
 ci-early-bank: ci-place-bank
 	$(call ci_step,early-bank,place-bank,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --early $(BANK)/3_place.def --out $(CI_OUT)/bank.early)
-ci-equiv-bank: ci-place-bank
-	$(call ci_step,equiv-bank,place-bank,$(MAKE) equiv-bank LAST_STAGE=$(LAST_STAGE))
+ci-equiv-bank: ci-route-bank
+	$(call ci_step,equiv-bank,route-bank,$(MAKE) equiv-bank)
 ci-route-bank: ci-place-bank
 	$(call ci_step,route-bank,place-bank,$(MAKE) check-route-bank)
 ci-views: ci-route-bank
@@ -213,7 +215,7 @@ ci-check-layout: ci-place-top
 ci-slvt: ci-place-top
 	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
 ci-equiv-top: ci-place-top
-	$(call ci_step,equiv-top,place-top,$(MAKE) equiv-top LAST_STAGE=$(LAST_STAGE))
+	$(call ci_step,equiv-top,place-top,$(MAKE) equiv-top)
 ci-steps: $(CI_STEPS:%=ci-%)
 
 ci:
