@@ -1201,13 +1201,13 @@ Cell counts
      - registers
      - placed cells
    * - bank
-     - 28,407
+     - 27,958
      - 7,832
-     - about 32,900
+     - 32,373
    * - top, ``NUM_BANKS = 8``
-     - 101,184
-     - 47,062
-     - about 139,000
+     - 110,338
+     - 52,606
+     - 144,293
    * - top, ``NUM_BANKS = 6``
      - 84,850
      - 38,465
@@ -1217,14 +1217,15 @@ Cell counts
      - 28,412
      - not placed
    * - eight banks and top
-     - 328,440
-     - 109,718
-     - about 402,000
+     - 334,002
+     - 115,262
+     - 403,277
 
-The bank's synthesis counts are from run 002. The top's counts and both
-placements are from the build after the station queues became shared per row,
-which has no run record yet (run 002 has the top at 108,228 cells before that
-change). The top's counts leave out the bank instances.
+The eight-bank counts are from commit 299f8f8 (runs 007 and 008), synthesized at
+high effort with 40 ps of margin. The six- and four-bank tops were synthesized
+once, in the build after the station queues became shared per row, and are
+kept for the sizing decision only. The top's counts leave out the bank
+instances.
 
 ``NUM_BANKS`` stays 8, for the reasons given in run 002 (the outline target
 needs four rows, and six banks cost the ingress a second cycle). The excess
