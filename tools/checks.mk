@@ -99,6 +99,16 @@ scan-shift:
 	grep -E '^chain ' $(SCAN_OUT)/scan.log
 	tail -1 $(SCAN_OUT)/scan.log
 
+# The scan check must refuse a bank netlist whose first scan flop has its scan
+# input tied low.
+.PHONY: scan-shift-fails
+scan-shift-fails:
+	mkdir -p $(CHECKS_OUT)/scan
+	python3 tests/cases/break_scan_chain.py $(SCAN_BANK_NETLIST) $(CHECKS_OUT)/scan/broken_bank.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_LEVEL=cmt_bank SCAN_BANK_NETLIST=$(CHECKS_OUT)/scan/broken_bank.v \
+	  SCAN_OUT=$(CHECKS_OUT)/scan/broken > $(CHECKS_OUT)/scan/broken.log 2>&1
+	grep -q 'scan-shift failed' $(CHECKS_OUT)/scan/broken.log
+
 # SLVT SHARE
 # Each level is held to the limit on its own, which also holds the chip to it.
 SLVT_STAGE ?= 3_place
