@@ -185,7 +185,7 @@ else echo fail > $(CI_OUT)/$(1).status; fi
 @echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
 endef
 
-CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank views place-top early-top check-layout slvt equiv-top
+CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank scan-bank views place-top early-top check-layout slvt equiv-top
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
@@ -204,6 +204,8 @@ ci-equiv-bank: ci-route-bank
 	$(call ci_step,equiv-bank,route-bank,$(MAKE) equiv-bank)
 ci-route-bank: ci-place-bank
 	$(call ci_step,route-bank,place-bank,$(MAKE) check-route-bank)
+ci-scan-bank: ci-route-bank
+	$(call ci_step,scan-bank,route-bank,$(MAKE) scan-shift SCAN_LEVEL=cmt_bank SCAN_STAGE=5_route SCAN_BANK_LOG=$(BANK)/logs/3_place.log && $(MAKE) scan-shift-fails SCAN_STAGE=5_route SCAN_BANK_LOG=$(BANK)/logs/3_place.log)
 ci-views: ci-route-bank
 	$(call ci_step,views,route-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
 ci-place-top: ci-views
