@@ -162,3 +162,12 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 138,707 cells placed
+   * - `009 <009-bank-first-signoff.rst>`_
+     - cmt_bank (299f8f8), whole sign-off
+     - sign-off
+     - met (slack check)
+     - 0
+     - met
+     - 0
+     - 0 judged
+     - die 146 x 146 um
