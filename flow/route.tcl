@@ -15,8 +15,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
+set route_limits {}
+if {[info exists detail_route_iterations]} {
+  set route_limits [list -droute_end_iter $detail_route_iterations]
+}
 detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end]
+  -top_routing_layer [lindex $signal_layers end] {*}$route_limits
 
 # FILL
 filler_placement {FILLER* DECAP*}

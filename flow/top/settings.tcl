@@ -63,5 +63,8 @@ set setup_margin 0
 set hold_margin 5
 
 # ROUTING
+# The top's detailed routing stood at about 190 violations from its 8th to its
+# 16th iteration, so it stops at the 20th and leaves the rest to the ECO stage.
+set detail_route_iterations 20
 # The long spine wires run on M5 and M7, which keep more of their tracks.
 set routing_adjustments {M2-M4 0.25 M5-M7 0.10}
