@@ -1,4 +1,4 @@
-read_db $build_dir/5_route.odb
+read_db $build_dir/[expr {[info exists final_source] ? $final_source : "5_route"}].odb
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

@@ -65,6 +65,11 @@ $(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(BANK_
 $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha256
 	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
 
+# The top's last router violations are taken up and routed again.
+$(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/eco.tcl flow/summary.tcl constraints/cmt_top.sdc))
+$(TOP)/5_1_eco.odb $(TOP)/5_1_eco.def $(TOP)/5_1_eco.v &: $(TOP)/5_1_eco.sha256
+	$(call layout_run,flow/top/eco.tcl,$(TOP)/5_1_eco)
+
 # FINAL AND GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -78,7 +83,7 @@ $(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_route.odb flow/final.tcl fl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
-$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_route.odb flow/final.tcl flow/top/final.tcl))
+$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_1_eco.odb flow/final.tcl flow/top/final.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
@@ -135,8 +140,8 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 .PHONY: check-route-bank check-route-top check-route-fails
 check-route-bank: $(BANK)/5_route.odb
 	python3 scripts/check_route.py $(BANK)/reports/route_summary.txt --level cmt_bank
-check-route-top: $(TOP)/5_route.odb
-	python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top
+check-route-top: $(TOP)/5_1_eco.odb
+	python3 scripts/check_route.py $(TOP)/reports/eco_summary.txt --level cmt_top
 
 # The check must refuse a route with DRC violations and an unlisted setup miss.
 check-route-fails:
