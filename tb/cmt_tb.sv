@@ -538,6 +538,23 @@ module cmt_tb;
     model.write_register(REG_INJECT, inject_word(bank, array_select, double_flip) & 32'hFF);
   endtask
 
+  // Bit of a stored data row for code word w and column c (data 0 to 63, then check 64 to 71).
+  function automatic int row_bit(int word, int column);
+    return column < 64 ? 64 * word + column : 512 + 8 * word + column - 64;
+  endfunction
+
+  // Arms a flip, has one write take it and reads the line back. The write leaves the flipped
+  // code words alone, so a flip that lands in it survives to the read. The read follows the
+  // write's row write, so the arm has cleared before the next one, and the error counters show
+  // whether every flip was made.
+  task automatic flip_and_read(int bank, int array_select, int first_bit, int second_bit, bit double_flip,
+                               bit [27:0] line_addr, int word, int port);
+    reg_write(REG_INJECT_BITS, (32'(second_bit) << 16) | 32'(first_bit));
+    reg_write(REG_INJECT, inject_word(bank, array_select, double_flip));
+    write_now(port, line_addr, word, random_data(), 16'hFFFF);
+    read_now((port + 1) % NUM_PORTS, line_addr);
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     bit [27:0] lines[NUM_PORTS][$];
@@ -685,9 +702,9 @@ module cmt_tb;
       set_traffic_style(5, 0, 60);
     end
 
-    // Five pages share each bank and set, and four of their keys share a table set. Even seeds
-    // put the whole set on one line per page, with more writes.
-    if (test_seed % 2 == 1) working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 128, 256, 384}, '{0, 1, 5});
+    // Five pages share each bank and set, and four of their keys share a table set. Sets 1 and 17
+    // differ only in bit 4. Even seeds put the whole set on one line per page, with more writes.
+    if (test_seed % 2 == 1) working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 128, 256, 384}, '{0, 1, 5, 17});
     else working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 128, 256, 384}, '{7});
     random_burst(lines, 250, test_seed % 2 == 1 ? 45 : 60);
     idle(1500);
@@ -796,6 +813,16 @@ module cmt_tb;
     wait_ports_ready(released);
     if (!side_completed) fail("register write across a core reset did not complete");
     reg_expect(REG_BASE0 + 2, 32'h1234, "written across a core reset");
+    side_access(1, REG_TABLE_LO, 32'hFFFF_F000);
+    @(posedge cfg_req);
+    #(1.0);
+    assert_core_reset();
+    idle(20);
+    release_core_reset(released);
+    wait_side();
+    wait_ports_ready(released);
+    if (!side_completed) fail("register write across a core reset did not complete");
+    reg_expect(REG_TABLE_LO, 32'hFFFF_F000, "written across a core reset");
 
     // reset after the register read executed
     $display("reset_core: reset after a register read executed");
@@ -934,6 +961,26 @@ module cmt_tb;
     read_now(3, line_addr);
     counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 1, "overwritten bad word");
 
+    // the same in every bank, with the bad code word at a different place in each
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int word;
+      word = (b + 3) % 8;
+      line_addr = line_of(page_for(b, 0), 21);
+      read_now(b % NUM_PORTS, line_addr);
+      arm_injection(b, 1, 64 * word + 5 * b, 64 * word + 5 * b + 11, 1);
+      write_now(b % NUM_PORTS, line_addr, (word / 2 + 1) % 4, random_data(), 16'hFFFF);
+      injection_done(b, 1, 1);
+      flips = 0;
+      flips[64 * word + 5 * b] = 1;
+      flips[64 * word + 5 * b + 11] = 1;
+      do_request((b + 1) % NUM_PORTS, read_request(line_addr, CHECK_RECORD), ticket);
+      if (!results[ticket].poison || results[ticket].data != (model.line_value(line_addr) ^ flips))
+        fail($sformatf("bank %0d: double error in code word %0d not returned raw and poisoned", b, word));
+      write_now((b + 2) % NUM_PORTS, line_addr, word / 2, random_data(), 16'hFFFF, CHECK_ANY_APPLIED);
+      read_now((b + 3) % NUM_PORTS, line_addr);
+    end
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, NUM_BANKS, 2 * NUM_BANKS, "bad words overwritten whole");
+
     // a partial write keeps the poison code
     line_addr = line_of(page_for(3, 0), 4);
     read_now(0, line_addr);
@@ -1027,6 +1074,25 @@ module cmt_tb;
     counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error of a write");
     read_now(3, line_addr);
 
+    // Either failed beat leaves nothing installed in any bank, so the next read fetches the line again.
+    begin
+      bit [27:0] failed[$];
+      int reads[$];
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int beat = 0; beat < 2; beat++) failed.push_back(line_of(page_for(b, 14 + beat), 24 + b));
+      foreach (failed[k]) begin
+        host_error_beats[host_address(failed[k])] = k % 2 ? 2'b10 : 2'b01;
+        void'(send(k % NUM_PORTS, read_request(failed[k], CHECK_POISON_ZERO)));
+      end
+      wait_idle();
+      counter_delta(REG_ERR_DMA, dma_errors, 16, 16, "line fetch errors on either beat");
+      foreach (failed[k]) reads.push_back(line_reads_of(host_line_of(failed[k])));
+      read_back(failed);
+      foreach (failed[k])
+        if (line_reads_of(host_line_of(failed[k])) != reads[k] + 1)
+          fail($sformatf("line %h: a fetch that failed on beat %0d left the line installed", failed[k], k % 2));
+    end
+
     // DMA read error on a table fetch
     table_invalidate();
     page = page_for(2, 4);
@@ -1054,6 +1120,8 @@ module cmt_tb;
     reg_expect(REG_ERR_CORRECTED, 0, "after clearing");
     reg_expect(REG_ERR_UNCORRECTABLE, 0, "after clearing");
     reg_expect(REG_ERR_DMA, 0, "after clearing");
+    corrected = 0;
+    uncorrectable = 0;
     dma_errors = 0;
 
     // a failed fetch answers every request waiting for it
@@ -1067,6 +1135,52 @@ module cmt_tb;
       foreach (waiting[k]) wait_ticket(waiting[k]);
     end
     counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "table fetch error with two requests waiting");
+
+    // A request to another line of a page whose table fetch is held at the host waits for that
+    // fetch and fails with it, whichever miss entry holds the fetch. In round t of every bank, t
+    // held line reads fill the lower entries first and are let go before the second request comes.
+    for (int t = 0; t < 8; t++) begin
+      bit [21:0] target[NUM_BANKS];
+      int counts[NUM_BANKS];
+      int padding[$];
+      int waiting[$];
+      int waited;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (t == 0) read_now(b % NUM_PORTS, line_of(page_for(b, 16), 63));
+        for (int j = 0; j < t; j++) begin
+          host_hold[host_address(line_of(page_for(b, 16), 8 * t + j))] = 1;
+          padding.push_back(send(j % NUM_PORTS, read_request(line_of(page_for(b, 16), 8 * t + j))));
+        end
+      end
+      idle(30);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        target[b] = page_for(b, 17 + t);
+        address = entry_address(target[b]);
+        host_error_beats[address] = 2'b01;
+        host_hold[address] = 1;
+        counts[b] = table_reads_of(target[b]);
+        waiting.push_back(send(b % NUM_PORTS, read_request(line_of(target[b], 20), CHECK_POISON_ZERO)));
+      end
+      waited = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        while (table_reads_of(target[b]) == counts[b] && waited < 2000) begin
+          idle(1);
+          waited++;
+        end
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int j = 0; j < t; j++) host_hold.delete(host_address(line_of(page_for(b, 16), 8 * t + j)));
+      foreach (padding[k]) wait_ticket(padding[k]);
+      for (int b = 0; b < NUM_BANKS; b++)
+        waiting.push_back(send((b + 1) % NUM_PORTS, read_request(line_of(target[b], 21), CHECK_POISON_ZERO)));
+      idle(40);
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(entry_address(target[b]));
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (table_reads_of(target[b]) != counts[b] + 1)
+          fail($sformatf("page %h: %0d table fetches for two requests waiting on it", target[b],
+                         table_reads_of(target[b]) - counts[b]));
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, 64, 64, "held table fetch errors");
     read_now(2, line_of(page, 15));
     line_addr = line_of(page_for(2, 3), 17);
     host_error_beats[host_address(line_addr)] = 2'b01;
@@ -1079,6 +1193,34 @@ module cmt_tb;
     end
     counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error with three requests waiting");
     read_now(3, line_addr);
+
+    // a single error in every bit of every data code word, two words per row, spread over the banks
+    begin
+      bit [27:0] rows[$];
+      for (int n = 0; n < 288; n++) rows.push_back(line_of(page_for((n + n / 8) % NUM_BANKS, 9), n / 8));
+      read_back(rows);
+      for (int n = 0; n < 288; n++)
+        flip_and_read((n + n / 8) % NUM_BANKS, 1, row_bit(n % 8, n / 8), row_bit((n + 4) % 8, 36 + n / 8), 1, rows[n],
+                      (n % 8 / 2 + 1) % 4, n % NUM_PORTS);
+      wait_status_clear(3);
+      counter_delta(REG_ERR_CORRECTED, corrected, 288, 576, "single errors in every data bit");
+      counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "single errors in every data bit");
+    end
+
+    // a single error in every bit of the tag word of every way, each way a line of its own
+    begin
+      bit [27:0] ways[NUM_BANKS][4];
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int w = 0; w < 4; w++) begin
+          ways[b][w] = line_of(page_for(b, 10 + w), 40);
+          read_now(w, ways[b][w]);
+        end
+      for (int n = 0; n < 4 * 28; n++)
+        flip_and_read(n % NUM_BANKS, 0, n % 28, 0, 0, ways[n % NUM_BANKS][n / 28], 0, n % NUM_PORTS);
+      wait_status_clear(3);
+      counter_delta(REG_ERR_CORRECTED, corrected, 112, 224, "single errors in every tag bit");
+      counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "single errors in every tag bit");
+    end
 
     flush();
     check_host_copy();
@@ -1114,8 +1256,14 @@ module cmt_tb;
     table_invalidate();
     wait_idle();
 
-    // every dirty line reaches the host before the flush ends
+    // every dirty line reaches the host before the flush ends, with one in every set of every bank
     random_burst(lines, 25, 100);
+    begin
+      bit [27:0] every_set[$];
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int set = 0; set < 64; set++) every_set.push_back(line_of(page_for(b, 7), set));
+      foreach (every_set[k]) void'(send(k % NUM_PORTS, write_request(every_set[k], k % 4, random_data(), 16'hFFFF)));
+    end
     wait_idle();
     flush();
     if (!status_seen_busy) fail("STATUS never showed the flush of about a hundred dirty lines busy");
@@ -1131,6 +1279,81 @@ module cmt_tb;
     table_invalidate();
     read_now(1, line_of(page, 1));
     if (host_line_reads[46'(host_address(line_of(page, 1)) >> 6)] == 0) fail("no read from the new frame");
+
+    // the same in every bank, in table sets of both halves
+    begin
+      bit [21:0] moved[$];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        moved.push_back(page_for(b, 61));
+        moved.push_back(page_for(b, 126));
+      end
+      foreach (moved[k]) void'(send(k % NUM_PORTS, read_request(line_of(moved[k], 0))));
+      wait_idle();
+      flush();
+      foreach (moved[k]) model.set_entry(moved[k], 40'h60_0000 + 40'(moved[k]), 1);
+      table_invalidate();
+      foreach (moved[k]) void'(send(k % NUM_PORTS, read_request(line_of(moved[k], 1))));
+      wait_idle();
+      foreach (moved[k])
+        if (line_reads_of(host_line_of(line_of(moved[k], 1))) == 0)
+          fail($sformatf("page %h: no read from its new frame after the table invalidate", moved[k]));
+    end
+
+    // A table fetch held at the host across a table invalidate keeps STATUS[2] high after the
+    // table walk (128 cycles) has ended, and is not installed, in every bank.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int fetches;
+      page = page_for(b, 20);
+      address = entry_address(page);
+      fetches = table_reads_of(page);
+      host_hold[address] = 1;
+      ticket = send(b % NUM_PORTS, read_request(line_of(page, 4)));
+      waited = 0;
+      while (table_reads_of(page) == fetches && waited < 2000) begin
+        idle(1);
+        waited++;
+      end
+      reg_write(REG_COMMAND, 32'h2);
+      idle(300);
+      begin
+        bit [31:0] status;
+        reg_read(REG_STATUS, status);
+        if (!status[2]) fail($sformatf("bank %0d: STATUS[2] fell while a stale table fetch was held", b));
+      end
+      host_hold.delete(address);
+      wait_status_clear(2);
+      wait_ticket(ticket);
+      read_now((b + 1) % NUM_PORTS, line_of(page, 5));
+      if (table_reads_of(page) < fetches + 2)
+        fail($sformatf("bank %0d: the translation after the table invalidate was not fetched again", b));
+    end
+
+    // The table cache keeps the translation used last. Keys 0, 1 and 2 share a table set in every
+    // bank, and key 1 is the one left out when key 2 is installed.
+    table_invalidate();
+    begin
+      bit [21:0] keys[NUM_BANKS][3];
+      int earlier[NUM_BANKS][3];
+      int order[6][2];
+      int expected[3];
+      order = '{'{0, 0}, '{1, 0}, '{0, 1}, '{2, 0}, '{0, 2}, '{1, 1}};
+      expected = '{1, 2, 1};
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int k = 0; k < 3; k++) begin
+          keys[b][k] = page_for(b, 17 + 128 * k);
+          earlier[b][k] = table_reads_of(keys[b][k]);
+        end
+      foreach (order[step]) begin
+        for (int b = 0; b < NUM_BANKS; b++)
+          void'(send(b % NUM_PORTS, read_request(line_of(keys[b][order[step][0]], 50 + order[step][1]))));
+        wait_idle();
+      end
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int k = 0; k < 3; k++)
+          if (table_reads_of(keys[b][k]) - earlier[b][k] != expected[k])
+            fail($sformatf("bank %0d: key %0d of a table set fetched %0d times, expected %0d", b, k,
+                           table_reads_of(keys[b][k]) - earlier[b][k], expected[k]));
+    end
 
     // table invalidate with the table fetch still outstanding
     page = page_for(6, 6);
@@ -1250,6 +1473,7 @@ module cmt_tb;
     random_burst(lines, 20, 50);
     wait_idle();
     reg_write(REG_CONTROL, 1);
+    reg_expect(REG_CONTROL, 1, "clock gating on");
     random_burst(lines, 20, 50);
     wait_idle();
     flush();
@@ -1257,6 +1481,21 @@ module cmt_tb;
   endtask
 
   // CONTENTION
+  task automatic hold_and_read(bit [27:0] line_addr, int port, output int ticket);
+    host_hold[host_address(line_addr)] = 1;
+    ticket = send(port, read_request(line_addr));
+  endtask
+
+  // A read of set 2k+3 of page 2 in every bank is answered while set 2k+2 is held at the host.
+  task automatic next_line_answered(int k);
+    int next[NUM_BANKS];
+    for (int b = 0; b < NUM_BANKS; b++)
+      next[b] = send((b + 1) % NUM_PORTS, read_request(line_of(page_for(b, 2), 2 * k + 3)));
+    idle(150);
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (!results[next[b]].done) fail($sformatf("bank %0d: a miss waited for the held read of another line", b));
+  endtask
+
   task automatic test_contention();
     bit [27:0] lines[$];
     bit [27:0] victim;
@@ -1293,6 +1532,53 @@ module cmt_tb;
     host_latency_min = 10;
     host_latency_max = 40;
     read_back(lines);
+
+    // A miss never waits for the line read of another line of its page. Reads of even sets are held
+    // at the host in every miss entry of every bank, and a miss to the next set must be answered
+    // meanwhile. Held lines 0 to 6 take entries 0 to 6 and their next lines entry 7, then held line
+    // 7 takes entry 7 and its next line entry 0.
+    begin
+      bit [27:0] held[NUM_BANKS][8];
+      int first[NUM_BANKS][8];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        void'(send(b % NUM_PORTS, read_request(line_of(page_for(b, 2), 0))));
+        for (int k = 0; k < 8; k++) held[b][k] = line_of(page_for(b, 2), 2 * k + 2);
+      end
+      wait_idle();
+      for (int k = 0; k < 8; k++) begin
+        if (k == 7) begin
+          for (int b = 0; b < NUM_BANKS; b++) hold_and_read(held[b][7], b % NUM_PORTS, first[b][7]);
+          idle(30);
+          for (int j = 0; j < 7; j++)
+            for (int b = 0; b < NUM_BANKS; b++) begin
+              host_hold.delete(host_address(held[b][j]));
+              wait_ticket(first[b][j]);
+            end
+        end else begin
+          for (int b = 0; b < NUM_BANKS; b++) hold_and_read(held[b][k], b % NUM_PORTS, first[b][k]);
+          idle(30);
+        end
+        next_line_answered(k);
+      end
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(host_address(held[b][7]));
+      wait_idle();
+    end
+
+    // Each port reads lines of two banks in turn, faster than it can take them, so its lines queue
+    // in both bank buffers. Reads of one line from one port still come back in order.
+    begin
+      bit [27:0] piled[NUM_PORTS][3];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        piled[p][0] = line_of(page_for(2 * p, 3), 44);
+        piled[p][1] = line_of(page_for(2 * p + 1, 3), 44);
+        piled[p][2] = line_of(page_for(2 * p, 4), 45);
+        for (int k = 0; k < 3; k++) void'(send(p, read_request(piled[p][k])));
+      end
+      wait_idle();
+      for (int i = 0; i < 48; i++)
+        for (int p = 0; p < NUM_PORTS; p++) void'(send(p, read_request(piled[p][i % 3])));
+      wait_idle();
+    end
 
     // a dirty line evicted and read again while its write-back waits at dma_wr_ready
     victim = line_of(page_for(0, 0), 30);
@@ -1980,6 +2266,38 @@ module cmt_tb;
     end
   endtask
 
+  // A miss to another line of a page whose table fetch is in flight waits for that fetch and then
+  // reads its own line. Only the first line's read fails at the host, so only it is poisoned.
+  task automatic case_page_follower();
+    bit [21:0] page;
+    bit [51:0] address;
+    int fetches;
+    int first;
+    int second;
+    int waited;
+    case_start("other line of a page whose first line read fails");
+    reg_write(REG_STRIDE0, 6);
+    page = page_for(1, 30);
+    address = entry_address(page);
+    host_hold[address] = 1;
+    host_error_beats[host_address(line_of(page, 5))] = 2'b01;
+    fetches = table_reads_of(page);
+    first = send(SND, read_request(line_of(page, 5), CHECK_POISON_ZERO));
+    waited = 0;
+    while (table_reads_of(page) == fetches && waited < 2000) begin
+      idle(1);
+      waited++;
+    end
+    idle(20);
+    second = send(RCV, read_request(line_of(page, 6)));
+    idle(40);
+    host_hold.delete(address);
+    wait_ticket(first);
+    wait_ticket(second);
+    if (line_reads_of(host_line_of(line_of(page, 6))) == 0)
+      fail($sformatf("%s: the second line was never read from the host", case_name));
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -1995,6 +2313,7 @@ module cmt_tb;
     case_flush_tag_error();
     case_victim_translation();
     case_invalidate_sweep();
+    case_page_follower();
     case_name = "";
   endtask
 
@@ -2032,6 +2351,13 @@ module cmt_tb;
       default: fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
+
+    // Only the errors and directed runs inject errors or fail host reads.
+    if (name != "errors" && name != "directed") begin
+      reg_expect(REG_ERR_CORRECTED, 0, "at the end of a run without errors");
+      reg_expect(REG_ERR_UNCORRECTABLE, 0, "at the end of a run without errors");
+      reg_expect(REG_ERR_DMA, 0, "at the end of a run without errors");
+    end
 
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors", errors);

@@ -107,6 +107,9 @@ module cmt_tb_host
     end
     read.error[0] = error_beats[0];
     read.error[1] = error_beats[1];
+
+    // A failed beat carries no valid data, so nothing of it may reach the cache.
+    for (int k = 0; k < 2; k++) if (read.error[k]) read.data[k] = {8{32'($urandom)}};
     read.due = cycle + $urandom_range(host_latency_max, host_latency_min);
     pending.push_back(read);
   endfunction
