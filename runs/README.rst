@@ -171,3 +171,39 @@ timing. Areas include the SRAM macros.
      - 0
      - 0 judged
      - die 146 x 146 um
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - cmt_top (a35643f), clock tree
+     - clock tree
+     - +2.0
+     - 0
+     - +5.5
+     - not routed
+     - not routed
+     - 144,293 cells placed
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - cmt_top (a35643f), 20 iterations
+     - detailed route
+     - -55.2
+     - -15.9
+     - +2.8
+     - 120 tracks at global route
+     - 18
+     - die 414 x 632 um
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - cmt_top (a35643f), routing ECO
+     - detailed route
+     - -56.8
+     - -17.6
+     - +2.8
+     - 0
+     - 0
+     - die 414 x 632 um
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - both levels flat (a35643f)
+     - flat timing
+     - -76.6 (slow)
+     - -20.0
+     - -3.9 (fast)
+     - 0
+     - 0
+     - all 8 banks
