@@ -74,7 +74,7 @@ bank clock gate enable meets setup by 203 ps or more. No net lacked parasitics.
 
 The scan shift check flushed a pattern through every chain of the routed
 netlists: the bank's four chains of 1,958 flops, and the top's 58, which
-include the banks' 32 and the top's own 25 core chains of up to 2,100 flops
+include the banks' 32 and the top's own 25 core chains of up to 2,101 flops
 and its 76-flop ``clk_cfg`` chain.
 
 Bench survivors
@@ -128,10 +128,15 @@ flight for a first line. The fetch succeeds, the first line's read fails, and
 the second read is answered poisoned with data 0, though its own line was
 never read. The specification has such a request wait for the table fetch and
 look up again, and poisons it only if that fetch fails. In the RTL it waits on
-the whole miss entry and takes the entry's poison at its release. Seven of the
-eight banks showed it, each where the translation was not cached. The fix (a
-wait for the entry's table fetch alone, which wakes at its install and takes
-poison only from a failed table fetch) is not made yet, and the case stays in
-the directed run as a listed miss.
+the whole miss entry and took the entry's poison at its release. Seven of the
+eight banks showed it, each where the translation was not cached.
+
+The replay queue now marks such a wait as a wait for the entry's table fetch.
+It still wakes at the entry's release, and then looks up again, but it takes
+poison only from a release that ends a failed table fetch, which the miss unit
+now signals apart from a failed line read. A request that joins behind it
+inherits the mark. All twelve runs pass with the same figures, and the
+four-state reset check passes. The layouts and flat timing above are of the
+RTL before this change (a35643f).
 
 Not run: sign-off's own checks on the routed top.

@@ -53,6 +53,7 @@ module cmt_bank_miss
   output logic                    release_valid,
   output logic [2:0]              release_index,
   output logic                    release_poison,
+  output logic                    release_table_failed,  // the release ends a failed table fetch
 
   input  logic                    table_invalidate,
   output logic                    stale_any,
@@ -183,6 +184,7 @@ module cmt_bank_miss
     release_valid = 1'b0;
     release_index = rdata_index;
     release_poison = 1'b0;
+    release_table_failed = 1'b0;
     if (line_last) begin
       release_valid = 1'b1;
       release_poison = beat_error_q[rdata_index] || rdata_error;
@@ -191,6 +193,7 @@ module cmt_bank_miss
       release_valid = 1'b1;
       release_index = failed_index_q;
       release_poison = 1'b1;
+      release_table_failed = 1'b1;
     end
   end
 

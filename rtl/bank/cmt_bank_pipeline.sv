@@ -157,6 +157,7 @@ module cmt_bank_pipeline
   logic [R-1:0]                        replay_match;
   logic                                replay_follow;
   logic [2:0]                          replay_follow_miss;
+  logic                                replay_follow_page;
   logic                                victim_available;
   logic [1:0]                          victim_way;
 
@@ -189,6 +190,7 @@ module cmt_bank_pipeline
   logic [R-1:0]                        s6_replay_match;
   logic                                s6_replay_follow;
   logic [2:0]                          s6_replay_follow_miss;
+  logic                                s6_replay_follow_page;
   logic                                s6_victim_available;
   logic [1:0]                          s6_victim_way;
   logic                                s6_set_poison;
@@ -221,6 +223,7 @@ module cmt_bank_pipeline
   logic [2:0]                          wait_miss;
   logic [R-1:0]                        wait_depend;
   logic                                wait_follow;
+  logic                                wait_page;   // for the table fetch of another line's miss
   logic                                allocate_miss;
   logic                                allocate_victim;
   logic                                issue_now;
@@ -336,6 +339,7 @@ module cmt_bank_pipeline
   logic                                release_valid;
   logic [2:0]                          release_index;
   logic                                release_poison;
+  logic                                release_table_failed;
   logic                                miss_stale;
   logic [MISS_ENTRIES-1:0]             miss_busy;
 
@@ -746,6 +750,7 @@ module cmt_bank_pipeline
     s6_replay_match <= replay_match;
     s6_replay_follow <= replay_follow;
     s6_replay_follow_miss <= replay_follow_miss;
+    s6_replay_follow_page <= replay_follow_page;
     s6_victim_available <= victim_available;
     s6_victim_way <= victim_way;
     s6_set_poison <= set_poison_q[s5_request.set];
@@ -807,6 +812,7 @@ module cmt_bank_pipeline
     wait_miss = '0;
     wait_depend = '0;
     wait_follow = 1'b0;
+    wait_page = 1'b0;
     allocate_miss = 1'b0;
     allocate_victim = 1'b0;
     issue_now = 1'b0;
@@ -833,6 +839,7 @@ module cmt_bank_pipeline
             wait_depend = s6_replay_match;
             wait_follow = s6_replay_follow;
             wait_miss = s6_replay_follow_miss;
+            wait_page = s6_replay_follow_page;
           end else if (|tag_fault) begin
             // correction pass: rewrite the set's tags, then replay
             waits = 1'b1;
@@ -856,6 +863,7 @@ module cmt_bank_pipeline
             waits = 1'b1;
             wait_kind = WAIT_MISS;
             wait_miss = s6_miss_page_index;
+            wait_page = 1'b1;
           end else if (victim_line || !s6_victim_available || !miss_free_valid
                        || (victim_dirty && !victim_free_valid)) begin
             waits = 1'b1;
@@ -1120,12 +1128,14 @@ module cmt_bank_pipeline
     .compare_match(replay_match),
     .compare_follow(replay_follow),
     .compare_follow_miss(replay_follow_miss),
+    .compare_follow_page(replay_follow_page),
     .allocate(waits && s6_new),
     .allocate_request(s6_request),
     .allocate_data(write_data_q),
     .allocate_kind(wait_kind),
     .allocate_miss(wait_miss),
     .allocate_follow(wait_follow),
+    .allocate_page(wait_page),
     .allocate_depend(wait_depend),
     .resolve(s6_valid && s6_op == OP_REQUEST && s6_replay),
     .resolve_index(s6_replay_index),
@@ -1133,11 +1143,13 @@ module cmt_bank_pipeline
     .resolve_kind(wait_kind),
     .resolve_miss(wait_miss),
     .resolve_follow(wait_follow),
+    .resolve_page(wait_page),
     .resolve_depend(wait_depend),
     .miss_busy(replay_miss_busy),
     .release_valid(release_valid),
     .release_index(release_index),
     .release_poison(release_poison),
+    .release_table_failed(release_table_failed),
     .resource_event(resource_event),
     .block_valid(block_valid),
     .block_set(block_set),
@@ -1195,6 +1207,7 @@ module cmt_bank_pipeline
     .release_valid(release_valid),
     .release_index(release_index),
     .release_poison(release_poison),
+    .release_table_failed(release_table_failed),
     .table_invalidate(cmd_table_inval),
     .stale_any(miss_stale),
     .busy(miss_busy)

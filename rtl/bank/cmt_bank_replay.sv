@@ -14,6 +14,7 @@ module cmt_bank_replay
   output logic [REPLAY_ENTRIES-1:0] compare_match,
   output logic                      compare_follow,
   output logic [2:0]                compare_follow_miss,
+  output logic                      compare_follow_page,
 
   // Cycle 6 outcome of a new request
   input  logic                      allocate,
@@ -22,6 +23,7 @@ module cmt_bank_replay
   input  wait_t                     allocate_kind,
   input  logic [2:0]                allocate_miss,
   input  logic                      allocate_follow,
+  input  logic                      allocate_page,
   input  logic [REPLAY_ENTRIES-1:0] allocate_depend,
 
   // Cycle 6 outcome of a replayed request
@@ -31,6 +33,7 @@ module cmt_bank_replay
   input  wait_t                     resolve_kind,
   input  logic [2:0]                resolve_miss,
   input  logic                      resolve_follow,
+  input  logic                      resolve_page,
   input  logic [REPLAY_ENTRIES-1:0] resolve_depend,
 
   // Wake-up events
@@ -38,6 +41,7 @@ module cmt_bank_replay
   input  logic                      release_valid,
   input  logic [2:0]                release_index,
   input  logic                      release_poison,
+  input  logic                      release_table_failed,
   input  logic                      resource_event,
 
   // Selection for the next lookup slot
@@ -67,6 +71,7 @@ module cmt_bank_replay
   logic [N-1:0]        ready_q;
   logic [N-1:0]        poison_q;
   logic [N-1:0]        follow_q;
+  logic [N-1:0]        page_q;      // waits for the entry's table fetch, not its line
   wait_t               kind_q [N];
   logic [2:0]          miss_q [N];
   logic [N-1:0][N-1:0] depend_q;
@@ -103,14 +108,18 @@ module cmt_bank_replay
   end
 
   // A request that joins behind one waiting for a fetch also waits for that fetch,
-  // so a failed fetch answers both poisoned.
+  // so a failed fetch answers both poisoned. A request that waits only for the
+  // table fetch of another line's miss takes poison from a failed table fetch
+  // alone, not from that line's read, and so do the requests behind it.
   always_comb begin
     compare_follow = 1'b0;
     compare_follow_miss = '0;
+    compare_follow_page = 1'b0;
     for (int j = 0; j < N; j++) begin
       if (compare_match[j] && (kind_q[j] == WAIT_MISS || follow_q[j])) begin
         compare_follow = 1'b1;
         compare_follow_miss = compare_follow_miss | miss_q[j];
+        compare_follow_page = compare_follow_page | page_q[j];
       end
     end
   end
@@ -208,6 +217,7 @@ module cmt_bank_replay
       ready_q <= '0;
       poison_q <= '0;
       follow_q <= '0;
+      page_q <= '0;
       depend_q <= '0;
       for (int j = 0; j < N; j++) begin
         kind_q[j] <= WAIT_NONE;
@@ -218,11 +228,11 @@ module cmt_bank_replay
       for (int j = 0; j < N; j++) begin
         if (kind_q[j] == WAIT_MISS && release_valid && miss_q[j] == release_index) begin
           ready_q[j] <= 1'b1;
-          poison_q[j] <= poison_q[j] | release_poison;
+          poison_q[j] <= poison_q[j] | release_poisons(page_q[j]);
         end
         if (follow_q[j] && release_valid && miss_q[j] == release_index) begin
           follow_q[j] <= 1'b0;
-          poison_q[j] <= poison_q[j] | release_poison;
+          poison_q[j] <= poison_q[j] | release_poisons(page_q[j]);
         end
         if (kind_q[j] == WAIT_RESOURCE && resource_event) begin
           ready_q[j] <= 1'b1;
@@ -247,9 +257,10 @@ module cmt_bank_replay
           kind_q[resolve_index] <= resolve_kind;
           miss_q[resolve_index] <= resolve_miss;
           follow_q[resolve_index] <= follow_now(resolve_follow, resolve_miss);
+          page_q[resolve_index] <= resolve_page;
           depend_q[resolve_index] <= resolve_depend & valid_q & ~leaving;
           ready_q[resolve_index] <= wake_now(resolve_kind, resolve_miss);
-          poison_q[resolve_index] <= poison_now(resolve_kind == WAIT_MISS || resolve_follow, resolve_miss);
+          poison_q[resolve_index] <= poison_now(resolve_kind == WAIT_MISS || resolve_follow, resolve_page, resolve_miss);
         end
       end
 
@@ -260,9 +271,10 @@ module cmt_bank_replay
         kind_q[free_index] <= allocate_kind;
         miss_q[free_index] <= allocate_miss;
         follow_q[free_index] <= follow_now(allocate_follow, allocate_miss);
+        page_q[free_index] <= allocate_page;
         depend_q[free_index] <= allocate_depend & valid_q & ~leaving;
         ready_q[free_index] <= wake_now(allocate_kind, allocate_miss);
-        poison_q[free_index] <= poison_now(allocate_kind == WAIT_MISS || allocate_follow, allocate_miss);
+        poison_q[free_index] <= poison_now(allocate_kind == WAIT_MISS || allocate_follow, allocate_page, allocate_miss);
         if (allocate_request.write) begin
           slot_used_q[free_slot] <= 1'b1;
         end
@@ -293,8 +305,12 @@ module cmt_bank_replay
     return result;
   endfunction
 
-  function automatic logic poison_now(input logic waits_for_fetch, input logic [2:0] miss);
-    return waits_for_fetch && release_valid && release_index == miss && release_poison;
+  function automatic logic poison_now(input logic waits_for_fetch, input logic page, input logic [2:0] miss);
+    return waits_for_fetch && release_valid && release_index == miss && release_poisons(page);
+  endfunction
+
+  function automatic logic release_poisons(input logic page);
+    return page ? release_table_failed : release_poison;
   endfunction
 
   // A fetch that has already ended is not followed.
