@@ -207,3 +207,21 @@ timing. Areas include the SRAM macros.
      - 0
      - 0
      - all 8 banks
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - cmt_bank (87a1d67, page-wait fix)
+     - detailed route
+     - +3.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 32,893 cells placed
+   * - `010 <010-top-route-and-bench-survivors.rst>`_
+     - cmt_top (87a1d67)
+     - placement
+     - -37.2
+     - -0.9
+     - not timed
+     - not routed
+     - not routed
+     - 143,050 cells

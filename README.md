@@ -30,7 +30,7 @@ derate, so every slack here is an estimate until sign-off.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 714 ps | bank: sign-off slack met in every corner and mode (run 009); top: placed +12.8 ps, after its clock tree +2.0 ps, routed -56.8 ps setup and +2.8 ps hold (router's timing) | 299f8f8 (bank, top placed), a35643f (top routed), runs/007 to 010 |
+| core clock at SS, 0.63 V, 100 C | 714 ps | bank: sign-off slack met in every corner and mode (299f8f8, run 009); placed -33.4 ps and routed +3.2 ps setup, +9.0 ps hold (87a1d67, router's timing). Top: placed -37.2 ps, TNS -0.9 ns (87a1d67; +12.8 ps at 299f8f8), after its clock tree +2.0 ps, routed -56.8 ps setup and +2.8 ps hold (a35643f, router's timing) | runs/007 to 010 |
 | flat timing across both levels, extracted | no negative slack | slow corner setup -76.6 ps (response outputs), fast corner hold -3.9 ps (one ingress input); shift mode met | a35643f, `make flat-timing`, run 010 |
 | hit latency, first beat | at most 12 cycles | 11 | 87a1d67, `test=latency` |
 | hit latency spread over banks and ports | 0 | 0 | 87a1d67, `test=latency` |
