@@ -641,11 +641,24 @@ terms) need most of a cycle; the ICG enable check then has the cycle less the
 bank's insertion delay (205 ps at the slow corner), which it meets with margin
 (run 008). Wide spine registers (station
 queues, response buffers, bus registers, write-back chain and read data rows)
-use clock gates inferred from their load enables. The registers that take the
-DMA read data pins and the DMA skid output registers load every cycle instead,
-because an enable that comes from a port (``dma_rdata_valid``,
-``dma_rd_ready``, ``dma_wr_ready``) would reach its clock gate too late once the
-clock tree is built.
+use clock gates inferred from their load enables, which are low at idle. The
+enables come from registers, because an enable that comes from a port
+(``dma_rdata_valid``, ``dma_rd_ready``, ``dma_wr_ready``) would reach its clock
+gate too late once the clock tree is built. Some of them are not obvious:
+
+* The registers that take the DMA read data pins load while a read request is
+  outstanding, by a count of accepted requests less the last beats returned.
+* The DMA skid output registers load while they hold a beat or one arrives,
+  with the port's ready left as the last data select. While the output is
+  empty, its data pins keep their last value.
+* The copies of the address registers in each ingress and of the table base in
+  the host arbiter load while they differ from their source.
+* The response buffers' arrival data registers load with the bank's registered
+  response valid.
+
+The ingress skid entries load while ``req_valid`` is high, the only port that
+reaches a clock gate enable. That path has 218 ps of slack at placement at the
+slow corner, and the bank's response valid 180 ps.
 
 
 Registers

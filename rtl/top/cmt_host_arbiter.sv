@@ -225,10 +225,17 @@ module cmt_host_arbiter
   logic [SPLIT_W:0]            frame_low;
   logic [FRAME_W-1:0]          table_frame;
 
+  // The near copies load only while they differ from the far one, and throughout reset, since
+  // they have no reset of their own.
   always_ff @(posedge clk) begin
     base_far <= table_base;
-    base_near <= base_far;
-    base_high_carry <= base_far[FRAME_W-1:SPLIT_W] + (FRAME_W-SPLIT_W)'(1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (base_far != base_near)) begin
+      base_near <= base_far;
+      base_high_carry <= base_far[FRAME_W-1:SPLIT_W] + (FRAME_W-SPLIT_W)'(1);
+    end
   end
 
   assign chosen_page = PAGE_W'(chosen_addr[KEY_W-1:0] * PAGE_W'(NUM_BANKS)) + PAGE_W'(chosen_bank);
@@ -286,12 +293,43 @@ module cmt_host_arbiter
     end
   end
 
-  // The pins are captured every cycle, and rdata_valid qualifies them, so no clock gate with a port
-  // in its enable is formed on this register.
+  // The pins are captured only while a read is outstanding, and rdata_valid qualifies them. The
+  // enable is a register, because dma_rdata_valid would reach the clock gate too late once the
+  // clock tree is built. Every accepted read request ends with exactly one last beat, and the
+  // count never exceeds the number of DMA tags.
+  logic [DMA_TAG_W:0] reads_outstanding;
+  logic [DMA_TAG_W:0] reads_outstanding_next;
+  logic               reads_pending;
+  logic               read_issued;
+  logic               read_finished;
+
+  assign read_issued = dma_rd_valid && dma_rd_ready;
+  assign read_finished = dma_rdata_valid && dma_rdata_ready && dma_rdata_last;
+
+  always_comb begin
+    case ({read_issued, read_finished})
+      2'b10: reads_outstanding_next = reads_outstanding + (DMA_TAG_W+1)'(1);
+      2'b01: reads_outstanding_next = reads_outstanding - (DMA_TAG_W+1)'(1);
+      default: reads_outstanding_next = reads_outstanding;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    rdata_tag <= dma_rdata_tag;
-    rdata_data <= dma_rdata;
-    rdata_last <= dma_rdata_last;
+    if (!rst_n) begin
+      reads_outstanding <= '0;
+      reads_pending <= 1'b0;
+    end else begin
+      reads_outstanding <= reads_outstanding_next;
+      reads_pending <= (reads_outstanding_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reads_pending) begin
+      rdata_tag <= dma_rdata_tag;
+      rdata_data <= dma_rdata;
+      rdata_last <= dma_rdata_last;
+    end
   end
 
   // WRITE-BACK COLUMN BUFFERS

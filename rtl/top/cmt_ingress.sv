@@ -41,23 +41,35 @@ module cmt_ingress
 
   // ADDRESS REGISTER COPIES
   // Each port keeps its own copy of the bases and the decoded strides. A register write reaches
-  // them a cycle later, long before its acknowledgment.
+  // them a cycle later, long before its acknowledgment. A type's copy loads only while it differs
+  // from its source, and throughout reset, since the copies have no reset of their own.
   logic [3:0][27:0] base_copy;
   logic [3:0][4:0]  shift_select;  // one-hot stride_log2 - 6 per type
+  logic [3:0][4:0]  shift_decoded;
+  logic [3:0]       copy_load;
 
-  always_ff @(posedge clk) begin
-    base_copy <= base;
+  always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int k = 0; k < 5; k++) begin
-        shift_select[t][k] <= (stride[t] == 4'(6 + k));
+        shift_decoded[t][k] = (stride[t] == 4'(6 + k));
+      end
+      copy_load[t] = !rst_n || (base[t] != base_copy[t]) || (shift_decoded[t] != shift_select[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (copy_load[t]) begin
+        base_copy[t] <= base[t];
+        shift_select[t] <= shift_decoded[t];
       end
     end
   end
 
   // SKID QUEUE
-  // A free entry loads the port pins every cycle, and the handshake only marks the entry at the
-  // write pointer valid. The type is resolved as the entry loads: the entry holds its type's base
-  // and decoded shift, so that the adders start from registers.
+  // A free entry loads the port pins whenever req_valid is high, and the handshake only marks the
+  // entry at the write pointer valid. The type is resolved as the entry loads: the entry holds its
+  // type's base and decoded shift, so that the adders start from registers.
   logic [ENTRY_W-1:0] entry [2];
   logic [1:0]         entry_valid;
   logic [ENTRY_W-1:0] incoming;
@@ -76,7 +88,7 @@ module cmt_ingress
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (!entry_valid[e]) begin
+      if (!entry_valid[e] && req_valid) begin
         entry[e] <= incoming;
       end
     end

@@ -77,9 +77,16 @@ module cmt_response_buffer
   always_ff @(posedge clk) begin
     arrival_second <= second_beat;
     arrival_entry <= second_beat ? open_entry : allocate;
-    arrival_data <= in_data;
-    arrival_read_data <= in_data;
     arrival_poison <= in_poison;
+  end
+
+  // The data registers load only with a beat on the bus, and throughout reset. The bus valid
+  // leaves a register in the bank, so it reaches the clock gate in time despite the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n || in_valid) begin
+      arrival_data <= in_data;
+      arrival_read_data <= in_data;
+    end
   end
 
   // READ PORT
@@ -344,10 +351,19 @@ module cmt_response_buffer
 
   // The slice copies take no reset, to keep the reset tree small. They load zero in the first
   // cycle of reset, since every offer and the bus are idle then, and only gate data until then.
+  // A select can be set only with a held entry, an offer or a beat on the bus, and the copies load
+  // only then or while a select is still set, so they hold zero while the buffer is idle.
+  logic slice_load;
+
+  assign slice_load = !rst_n || (valid != '0) || (offer_port != '0) || in_valid
+                      || (pick_first != '0) || (pick_second != '0) || pick_arrival;
+
   always_ff @(posedge clk) begin
-    slice_pick_first <= {SLICES{pick_first_next}};
-    slice_pick_second <= {SLICES{pick_second_next}};
-    slice_pick_arrival <= {SLICES{pick_arrival_next}};
+    if (slice_load) begin
+      slice_pick_first <= {SLICES{pick_first_next}};
+      slice_pick_second <= {SLICES{pick_second_next}};
+      slice_pick_arrival <= {SLICES{pick_arrival_next}};
+    end
   end
 
   // A new entry is younger than every entry already held.

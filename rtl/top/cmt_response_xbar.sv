@@ -166,9 +166,12 @@ module cmt_response_xbar
       assign merge_data[s*SLICE_W +: SLICE_W] = slice_data;
     end
 
-    // The slice copies take no reset, like the buffers' read selects.
+    // The slice copies take no reset, like the buffers' read selects. A port picks only among its
+    // offers, so the copies load only with an offer or while the port is locked.
     always_ff @(posedge clk) begin
-      slice_locked_bank <= {SLICES{port_line_pick[p]}};
+      if (!rst_n || (port_offered[p] != '0) || port_locked[p]) begin
+        slice_locked_bank <= {SLICES{port_line_pick[p]}};
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -39,19 +39,23 @@ module cmt_skid #(
   end
 
   // OUTPUT REGISTER
-  // The port's ready reaches the output register only as the last data select: the register loads
-  // every cycle and reloads from a shadow copy while the port stalls. An enable would place the
-  // port in a clock gate's enable, which the gate's early clock cannot meet. The kept nets hold
-  // the stalled case apart, so that synthesis leaves the ready as the select of the last
+  // The port's ready reaches the output register only as the last data select: the register
+  // reloads from a shadow copy while the port stalls. Its enable is formed from the output state
+  // and the input side alone, because the port's ready would reach a clock gate too late. The kept
+  // nets hold the stalled case apart, so that synthesis leaves the ready as the select of the last
   // multiplexer instead of merging it with out_full.
   // The output register holds the complement of the port, because the library's flip-flops have
   // only an inverted output. The port is then driven from it without an inverter.
+  // While the output is empty and nothing arrives, the register holds, so the data pins keep their
+  // last value and the control bits stay at 0.
   logic [WIDTH-1:0] out_next;
   logic [WIDTH-1:0] out_inverted;  // complement of out_data
   logic [WIDTH-1:0] out_shadow;    // equal to out_data
+  logic             out_load;
   (* keep *) logic [WIDTH-1:0] out_keep;
   (* keep *) logic [WIDTH-1:0] shadow_keep;
 
+  assign out_load = out_full || out_fill;
   assign out_next[WIDTH-1:CONTROL_W] = skid_valid ? skid_data[WIDTH-1:CONTROL_W] : in_data[WIDTH-1:CONTROL_W];
   assign out_next[CONTROL_W-1:0] = !out_fill ? '0 : skid_valid ? skid_data[CONTROL_W-1:0] : in_data[CONTROL_W-1:0];
   assign out_keep = out_full ? out_shadow : out_next;
@@ -59,24 +63,27 @@ module cmt_skid #(
   assign out_data = ~out_inverted;
 
   always_ff @(posedge clk) begin
-    out_inverted[WIDTH-1:CONTROL_W] <= ~(out_ready ? out_next[WIDTH-1:CONTROL_W] : out_keep[WIDTH-1:CONTROL_W]);
-    out_shadow[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : shadow_keep[WIDTH-1:CONTROL_W];
+    if (!rst_n || out_load) begin
+      out_inverted[WIDTH-1:CONTROL_W] <= ~(out_ready ? out_next[WIDTH-1:CONTROL_W] : out_keep[WIDTH-1:CONTROL_W]);
+      out_shadow[WIDTH-1:CONTROL_W] <= out_ready ? out_next[WIDTH-1:CONTROL_W] : shadow_keep[WIDTH-1:CONTROL_W];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_inverted[CONTROL_W-1:0] <= '1;
       out_shadow[CONTROL_W-1:0] <= '0;
-    end else begin
+    end else if (out_load) begin
       out_inverted[CONTROL_W-1:0] <= ~(out_ready ? out_next[CONTROL_W-1:0] : out_keep[CONTROL_W-1:0]);
       out_shadow[CONTROL_W-1:0] <= out_ready ? out_next[CONTROL_W-1:0] : shadow_keep[CONTROL_W-1:0];
     end
   end
 
   // SKID REGISTER
-  // It loads whenever it is empty, since the data is used only once skid_valid is set.
+  // It loads whenever it is empty and a beat arrives, since the data is used only once skid_valid
+  // is set.
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
+    if (!skid_valid && in_valid) begin
       skid_data <= in_data;
     end
   end
