@@ -358,9 +358,14 @@ module cmt_response_buffer
   assign slice_load = !rst_n || (valid != '0) || (offer_port != '0) || in_valid
                       || (pick_first != '0) || (pick_second != '0) || pick_arrival;
 
+  // The first-beat copies load every cycle, since their select is the crossbar's longest path
+  // and a load enable would lengthen it.
+  always_ff @(posedge clk) begin
+    slice_pick_first <= {SLICES{pick_first_next}};
+  end
+
   always_ff @(posedge clk) begin
     if (slice_load) begin
-      slice_pick_first <= {SLICES{pick_first_next}};
       slice_pick_second <= {SLICES{pick_second_next}};
       slice_pick_arrival <= {SLICES{pick_arrival_next}};
     end
