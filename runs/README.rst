@@ -225,3 +225,21 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 143,050 cells
+   * - `011 <011-idle-power.rst>`_
+     - cmt_top (895eced), select copies gated
+     - placement
+     - -78.8
+     - -1.3
+     - not timed
+     - not routed
+     - not routed
+     - 147,181 cells
+   * - `011 <011-idle-power.rst>`_
+     - cmt_top (462bc0a)
+     - placement
+     - +19.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 145,116 cells

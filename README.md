@@ -30,7 +30,7 @@ derate, so every slack here is an estimate until sign-off.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 714 ps | bank: sign-off slack met in every corner and mode (299f8f8, run 009); placed -33.4 ps and routed +3.2 ps setup, +9.0 ps hold (87a1d67, router's timing). Top: placed -37.2 ps, TNS -0.9 ns (87a1d67; +12.8 ps at 299f8f8), after its clock tree +2.0 ps, routed -56.8 ps setup and +2.8 ps hold (a35643f, router's timing) | runs/007 to 010 |
+| core clock at SS, 0.63 V, 100 C | 714 ps | bank: sign-off slack met in every corner and mode (299f8f8, run 009); placed -33.4 ps and routed +3.2 ps setup, +9.0 ps hold (87a1d67, router's timing). Top: placed +19.1 ps, TNS 0 (462bc0a; -37.2 ps at 87a1d67, +12.8 ps at 299f8f8), after its clock tree +2.0 ps, routed -56.8 ps setup and +2.8 ps hold (a35643f, router's timing) | runs/007 to 010 |
 | flat timing across both levels, extracted | no negative slack | slow corner setup -76.6 ps (response outputs), fast corner hold -3.9 ps (one ingress input); shift mode met | a35643f, `make flat-timing`, run 010 |
 | hit latency, first beat | at most 12 cycles | 11 | 87a1d67, `test=latency` |
 | hit latency spread over banks and ports | 0 | 0 | 87a1d67, `test=latency` |
@@ -41,7 +41,7 @@ derate, so every slack here is an estimate until sign-off.
 | top outline | about 1.6:1, channels at most 10 um | 414.1 x 632.3 um (1.53:1), channels 9.83 um | 299f8f8, runs/003 |
 | routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed on the bank | runs/009 |
 | static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed (run 009); top: 1.24% and 1.36% with the router's default activity, without the banks' own current (estimate) | 299f8f8, a35643f |
-| idle standard-cell power | at most 15% of full load | 21.05%: missed (bank routed, top after its clock tree, typical corner, no wire parasitics) | 6a484d5, `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 11.54% (bank final, top after its clock tree, typical corner, no wire parasitics); 8.97% with both levels placed | 9e1f26a and 462bc0a, `make idle-power`, run 011 |
 | scan chains | about 2,000 flops each, per clock domain | bank 4 x 1,958; top 25 core chains of up to 2,101 and a 76-flop `clk_cfg` chain; every chain shifts in the routed netlists | a35643f, `make scan-shift`, run 010 |
 | mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 27 and 17; top 25 and 16 (page-wait case set aside) | run 010 |
 | cells | about 300,000 placed (estimate) | bank 32,373 placed; top 144,293 placed; 403,277 in all | 299f8f8, runs/002 and runs/007 |
