@@ -43,7 +43,7 @@ derate, so every slack here is an estimate until sign-off.
 | static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed (run 009); top: 1.24% and 1.36% with the router's default activity, without the banks' own current (estimate) | 299f8f8, a35643f |
 | idle standard-cell power | at most 15% of full load | 11.54% (bank final, top after its clock tree, typical corner, no wire parasitics); 8.97% with both levels placed | 9e1f26a and 462bc0a, `make idle-power`, run 011 |
 | scan chains | about 2,000 flops each, per clock domain | bank 4 x 1,958; top 25 core chains of up to 2,101 and a 76-flop `clk_cfg` chain; every chain shifts in the routed netlists | a35643f, `make scan-shift`, run 010 |
-| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 27 and 17; top 25 and 16 (page-wait case set aside) | run 010 |
+| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 27 and 17; top 27 and 15 | 462bc0a, CI's mutant check |
 | cells | about 300,000 placed (estimate) | bank 32,373 placed; top 144,293 placed; 403,277 in all | 299f8f8, runs/002 and runs/007 |
 
 ## Building
