@@ -3,6 +3,8 @@ SYNTH := gatesyn
 SIMULATOR := poppy
 EQUIV := eqcheck
 ROUTER := laypnr
+# Steps that need the router's own commands
+LAYOUT_HOOKS := tools/hooks
 LAYOUT_VIEWER := openroad
 GDS_STREAM := klayout
 SYNTH_THREADS ?= 4
