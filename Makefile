@@ -11,8 +11,8 @@ BANK := $(BUILD)/cmt_bank
 TOP := $(BUILD)/cmt_top
 
 # Stage of each level whose netlist the equivalence check proves (synth,
-# 3_place, 4_cts, 5_route): the last one that CI builds.
-BANK_LAST_STAGE ?= 5_route
+# 3_place, 4_cts, 5_route, 5_1_eco): the last one that CI builds.
+BANK_LAST_STAGE ?= 5_1_eco
 TOP_LAST_STAGE ?= 3_place
 
 
@@ -98,7 +98,7 @@ bench:
 # cycle 1,200 is steady. The conversion refuses one under 1.99 lines per cycle.
 POWER_OUT ?= $(BUILD)/power
 POWER_STAGE ?=
-POWER_STAGES := 6_final 5_route 4_cts 3_place
+POWER_STAGES := 6_final 5_1_eco 5_route 4_cts 3_place
 latest_netlist = $(firstword $(foreach stage,$(POWER_STAGES),$(wildcard $(1)/$(stage).v)))
 POWER_BANK_NETLIST ?= $(if $(POWER_STAGE),$(BANK)/$(POWER_STAGE).v,$(call latest_netlist,$(BANK)))
 POWER_TOP_NETLIST ?= $(if $(POWER_STAGE),$(TOP)/$(POWER_STAGE).v,$(call latest_netlist,$(TOP)))
@@ -205,7 +205,7 @@ ci-equiv-bank: ci-route-bank
 ci-route-bank: ci-place-bank
 	$(call ci_step,route-bank,place-bank,$(MAKE) check-route-bank)
 ci-scan-bank: ci-route-bank
-	$(call ci_step,scan-bank,route-bank,$(MAKE) scan-shift SCAN_LEVEL=cmt_bank SCAN_STAGE=5_route SCAN_BANK_LOG=$(BANK)/logs/3_place.log && $(MAKE) scan-shift-fails SCAN_STAGE=5_route SCAN_BANK_LOG=$(BANK)/logs/3_place.log)
+	$(call ci_step,scan-bank,route-bank,$(MAKE) scan-shift SCAN_LEVEL=cmt_bank SCAN_STAGE=5_1_eco SCAN_BANK_LOG=$(BANK)/logs/3_place.log && $(MAKE) scan-shift-fails SCAN_STAGE=5_1_eco SCAN_BANK_LOG=$(BANK)/logs/3_place.log)
 ci-views: ci-route-bank
 	$(call ci_step,views,route-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
 ci-place-top: ci-views

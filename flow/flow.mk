@@ -2,7 +2,7 @@
 # Every stage is one router session on a script of flow/, run from the root.
 LAYOUT_THREADS ?= 4
 layout_run = mkdir -p $(dir $(2))logs && $(3) THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(patsubst %/,%,$(dir $(2))) \
-  BANK_VIEWS=$(BANK)/views $(ROUTER) -exit $(1) 2>&1 | tee $(dir $(2))logs/$(notdir $(2)).log
+  BANK_VIEWS=$(BANK)/views LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(ROUTER) -exit $(1) 2>&1 | tee $(dir $(2))logs/$(notdir $(2)).log
 picture_run = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" \
   PICTURE_VIEW=$(if $(findstring floorplan,$(2)),grid,cells) PICTURE_RESOLUTION=$(4) \
   $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(basename $(2)).log 2>&1
@@ -35,16 +35,21 @@ $(eval $(call stamp,$(BANK)/5_route.sha256,$(BANK)/4_cts.odb $(FLOW_BANK) flow/r
 $(BANK)/5_route.odb $(BANK)/5_route.def $(BANK)/5_route.v &: $(BANK)/5_route.sha256
 	$(call layout_run,flow/bank/route.tcl,$(BANK)/5_route)
 
+# Timing repair on the routed bank, and its last router violations.
+$(eval $(call stamp,$(BANK)/5_1_eco.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/hooks.tcl flow/eco.tcl flow/bank/eco.tcl $(LAYOUT_HOOKS)/routed_repair.tcl flow/summary.tcl constraints/cmt_bank.sdc))
+$(BANK)/5_1_eco.odb $(BANK)/5_1_eco.def $(BANK)/5_1_eco.v &: $(BANK)/5_1_eco.sha256
+	$(call layout_run,flow/bank/eco.tcl,$(BANK)/5_1_eco)
+
 # Each corner's timing view comes from a session with that corner alone.
-$(eval $(call stamp,$(BANK)/views/cmt_bank_slow.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_slow.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK_VIEWS) &: $(BANK)/views/cmt_bank_slow.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_slow,CORNER=slow)
 
-$(eval $(call stamp,$(BANK)/views/cmt_bank_typical.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_typical.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK)/views/cmt_bank_typical.lib: $(BANK)/views/cmt_bank_typical.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_typical,CORNER=typical)
 
-$(eval $(call stamp,$(BANK)/views/cmt_bank_fast.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_fast.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK)/views/cmt_bank_fast.lib: $(BANK)/views/cmt_bank_fast.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_fast,CORNER=fast)
 
@@ -65,8 +70,8 @@ $(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(BANK_
 $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha256
 	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
 
-# The top's last router violations are taken up and routed again.
-$(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/eco.tcl flow/summary.tcl constraints/cmt_top.sdc))
+# Timing repair on the routed top, and its last router violations.
+$(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/hooks.tcl flow/eco.tcl flow/top/eco.tcl $(LAYOUT_HOOKS)/routed_repair.tcl flow/summary.tcl constraints/cmt_top.sdc))
 $(TOP)/5_1_eco.odb $(TOP)/5_1_eco.def $(TOP)/5_1_eco.v &: $(TOP)/5_1_eco.sha256
 	$(call layout_run,flow/top/eco.tcl,$(TOP)/5_1_eco)
 
@@ -79,7 +84,7 @@ gds_run = $(GDS_STREAM) -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt
   -rd gds="$(KIT_GDS)" -rd blocks="$(3)" -rd def_file=$(1) -rd out=$(4) > $(basename $(4)).gds.log 2>&1 \
   || { tail -5 $(basename $(4)).gds.log; exit 1; }
 
-$(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_route.odb flow/final.tcl flow/bank/final.tcl))
+$(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_1_eco.odb flow/final.tcl flow/bank/final.tcl))
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
@@ -138,8 +143,8 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 # A routed level passes with no router DRC violation, no net without wire, and
 # slack met or listed open.
 .PHONY: check-route-bank check-route-top check-route-fails
-check-route-bank: $(BANK)/5_route.odb
-	python3 scripts/check_route.py $(BANK)/reports/route_summary.txt --level cmt_bank
+check-route-bank: $(BANK)/5_1_eco.odb
+	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
 check-route-top: $(TOP)/5_1_eco.odb
 	python3 scripts/check_route.py $(TOP)/reports/eco_summary.txt --level cmt_top
 

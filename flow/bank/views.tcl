@@ -10,7 +10,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_1_eco.odb
 read_timing {} $corner
 set ::clock_tree_built 1
 read_sdc $sdc_file
