@@ -6,11 +6,15 @@ foreach {layers adjustment} $routing_adjustments {
 }
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+# The incremental session spans the repair and the legalizer, so that every net
+# they add or move is routed again. The repair's buffers can leave a few gcells
+# over capacity; the detailed router takes those, so the update may end with
+# overflow.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# The repair's buffers can leave a few gcells over capacity; the detailed router
-# takes those, so the update may end with overflow.
-global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
 
