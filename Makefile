@@ -159,13 +159,21 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-# Whole runs, the bank first, since the top takes its views.
-.PHONY: signoff signoff-bank signoff-top
-signoff: signoff-top
+# Whole runs, the bank first, since the top takes its views, then the project's
+# own checks of the targets that the command does not measure.
+SCAN_FINAL := SCAN_STAGE=6_final SCAN_BANK_LOG=$(BANK)/logs/3_place.log SCAN_TOP_LOG=$(TOP)/logs/3_place.log
+.PHONY: signoff signoff-bank signoff-top signoff-checks
+signoff: signoff-top signoff-checks
 signoff-bank: $(LAYOUT_RESULTS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml
 signoff-top: signoff-bank
 	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml
+signoff-checks: $(LAYOUT_RESULTS)
+	$(MAKE) check-route-bank check-route-top check-layout slvt-share xcheck
+	$(MAKE) scan-shift SCAN_LEVEL=cmt_bank $(SCAN_FINAL)
+	$(MAKE) scan-shift SCAN_LEVEL=cmt_top $(SCAN_FINAL)
+	$(MAKE) flat-timing
+	$(MAKE) idle-power POWER_STAGE=6_final
 
 # CI
 # Each step writes its verdict to build/ci/STEP.status and its output to
@@ -189,9 +197,9 @@ CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank ro
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
-	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/bank)
+	$(call ci_step,bench-bank,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/bank)
 ci-bench-top:
-	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/top)
+	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/top)
 ci-unit:
 	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh && $(MAKE) check-route-fails)
 ci-xcheck:

@@ -1342,3 +1342,13 @@ Each counterexample is written as a directed case in ``tests/cases/``
 (``model_*.txt``), but the testbench does not run them yet. The contention run
 repeats the write-back release case and the commands run the stale table case
 with sequences of their own. No run repeats the pipeline traces of P1 and P2.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 462bc0a. Both levels were synthesized, placed,
+routed and streamed to GDS from it, and the runs after it changed only the
+layout scripts. A later RTL change needs a reason from a sign-off or layout
+report, a review case or a failing test, and its commit names that reason.
+From the freeze on, CI also runs the coverage check on both levels.

@@ -68,7 +68,7 @@ holds their command lines.
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make model` | the two Murphi protocol models (needs `rumur`) |
 | `make ci` | the test command: everything CI runs, ending in a line `N passed, N failed`; it carries the bank through detailed routing and the top through placement, since the top's clock tree, routing and ECO take about an hour |
-| `make signoff` | whole sign-off runs of the bank, then the top |
+| `make signoff` | whole sign-off runs of the bank, then the top, and the project's own checks on the final databases |
 
 The project needs the sign-off command `signoff`, which judges every level.
 Only its `SIGNOFF PASS` counts as signed off; this design has not reached it.
