@@ -4,6 +4,7 @@ set lib_dir $platform_dir/lib/NLDM
 set flow_dir [file normalize [file dirname [info script]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
+source $flow_dir/hooks.tcl
 
 # BUILD FOLDERS
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
@@ -102,4 +103,15 @@ proc open_stage {stage blocks corners {tree_built 0}} {
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Extracts the routed wires for the timer. Without the router's own hand-over
+# the parasitics pass through a SPEF file.
+proc extract_for_timing {spef_file} {
+  global platform_dir
+  if {![run_hook timing_extraction "parasitics read back from $spef_file"]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+  }
 }

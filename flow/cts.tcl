@@ -1,8 +1,10 @@
 # CLOCK TREE
 # The platform's clock wire estimate is far above M5's, where the trunks run.
 set_wire_rc -clock -layer M5
+set tree_options {}
+run_hook clock_tree_skew "tree built without a skew limit"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size 20 \
-  -max_skew $clock_skew_limit
+  {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival at the registers, so the

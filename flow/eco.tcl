@@ -59,7 +59,7 @@ if {[violation_count $route_report] != 0} {
 # Setup and hold are repaired on the extracted routes, and each round's changes
 # are routed again. The hook writes its last route's violations to the same
 # report, and any that are left are taken up once more.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $build_dir/5_1_eco_start.spef
 puts "eco: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 if {[run_hook routed_repair] && [violation_count $route_report] != 0} {
   reroute_violations $route_report
@@ -72,7 +72,7 @@ write_verilog $build_dir/5_1_eco.v
 write_def $build_dir/5_1_eco.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $build_dir/5_1_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -7,7 +7,9 @@ picture_run = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTUR
   PICTURE_VIEW=$(if $(findstring floorplan,$(2)),grid,cells) PICTURE_RESOLUTION=$(4) \
   $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(basename $(2)).log 2>&1
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_COMMON := flow/common.tcl flow/hooks.tcl flow/scan.tcl
+# $(call hooks,NAMES): the hook files of a stage, none when LAYOUT_HOOKS is empty
+hooks = $(if $(LAYOUT_HOOKS),$(patsubst %,$(LAYOUT_HOOKS)/%.tcl,$(1)))
 FLOW_BANK := $(FLOW_COMMON) flow/bank/settings.tcl
 FLOW_TOP := $(FLOW_COMMON) flow/top/settings.tcl
 BANK_VIEWS := $(BANK)/views/cmt_bank.lef $(BANK)/views/cmt_bank_slow.lib
@@ -23,33 +25,33 @@ $(eval $(call stamp,$(BANK)/2_floorplan.sha256,$(BANK)/synth/cmt_bank.v $(FLOW_B
 $(BANK)/2_floorplan.odb $(BANK)/2_floorplan.def &: $(BANK)/2_floorplan.sha256
 	$(call layout_run,flow/bank/floorplan.tcl,$(BANK)/2_floorplan)
 
-$(eval $(call stamp,$(BANK)/3_place.sha256,$(BANK)/2_floorplan.odb $(FLOW_BANK) flow/place.tcl flow/bank/place.tcl constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/3_place.sha256,$(BANK)/2_floorplan.odb $(FLOW_BANK) flow/place.tcl flow/bank/place.tcl $(call hooks,placement_repair) constraints/cmt_bank.sdc))
 $(BANK)/3_place.odb $(BANK)/3_place.def $(BANK)/3_place.v &: $(BANK)/3_place.sha256
 	$(call layout_run,flow/bank/place.tcl,$(BANK)/3_place)
 
-$(eval $(call stamp,$(BANK)/4_cts.sha256,$(BANK)/3_place.odb $(FLOW_BANK) flow/cts.tcl flow/bank/cts.tcl constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/4_cts.sha256,$(BANK)/3_place.odb $(FLOW_BANK) flow/cts.tcl flow/bank/cts.tcl $(call hooks,clock_tree_skew) constraints/cmt_bank.sdc))
 $(BANK)/4_cts.odb $(BANK)/4_cts.def $(BANK)/4_cts.v &: $(BANK)/4_cts.sha256
 	$(call layout_run,flow/bank/cts.tcl,$(BANK)/4_cts)
 
-$(eval $(call stamp,$(BANK)/5_route.sha256,$(BANK)/4_cts.odb $(FLOW_BANK) flow/route.tcl flow/bank/route.tcl constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/5_route.sha256,$(BANK)/4_cts.odb $(FLOW_BANK) flow/route.tcl flow/bank/route.tcl $(call hooks,timing_extraction) constraints/cmt_bank.sdc))
 $(BANK)/5_route.odb $(BANK)/5_route.def $(BANK)/5_route.v &: $(BANK)/5_route.sha256
 	$(call layout_run,flow/bank/route.tcl,$(BANK)/5_route)
 
 # Timing repair on the routed bank, and its last router violations.
-$(eval $(call stamp,$(BANK)/5_1_eco.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/hooks.tcl flow/eco.tcl flow/bank/eco.tcl $(LAYOUT_HOOKS)/routed_repair.tcl flow/summary.tcl constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/5_1_eco.sha256,$(BANK)/5_route.odb $(FLOW_BANK) flow/eco.tcl flow/bank/eco.tcl $(call hooks,timing_extraction routed_repair) flow/summary.tcl constraints/cmt_bank.sdc))
 $(BANK)/5_1_eco.odb $(BANK)/5_1_eco.def $(BANK)/5_1_eco.v &: $(BANK)/5_1_eco.sha256
 	$(call layout_run,flow/bank/eco.tcl,$(BANK)/5_1_eco)
 
 # Each corner's timing view comes from a session with that corner alone.
-$(eval $(call stamp,$(BANK)/views/cmt_bank_slow.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_slow.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl $(call hooks,timing_extraction) constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK_VIEWS) &: $(BANK)/views/cmt_bank_slow.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_slow,CORNER=slow)
 
-$(eval $(call stamp,$(BANK)/views/cmt_bank_typical.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_typical.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl $(call hooks,timing_extraction) constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK)/views/cmt_bank_typical.lib: $(BANK)/views/cmt_bank_typical.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_typical,CORNER=typical)
 
-$(eval $(call stamp,$(BANK)/views/cmt_bank_fast.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
+$(eval $(call stamp,$(BANK)/views/cmt_bank_fast.sha256,$(BANK)/5_1_eco.odb $(FLOW_BANK) flow/bank/views.tcl $(call hooks,timing_extraction) constraints/cmt_bank_views.sdc constraints/cmt_bank.sdc))
 $(BANK)/views/cmt_bank_fast.lib: $(BANK)/views/cmt_bank_fast.sha256
 	$(call layout_run,flow/bank/views.tcl,$(BANK)/views_fast,CORNER=fast)
 
@@ -58,20 +60,20 @@ $(eval $(call stamp,$(TOP)/2_floorplan.sha256,$(TOP)/synth/cmt_top.v $(BANK)/vie
 $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def $(TOP)/power_sources.toml $(TOP)/bumps_VDD.vsrc $(TOP)/bumps_VSS.vsrc &: $(TOP)/2_floorplan.sha256
 	$(call layout_run,flow/top/floorplan.tcl,$(TOP)/2_floorplan)
 
-$(eval $(call stamp,$(TOP)/3_place.sha256,$(TOP)/2_floorplan.odb $(BANK_VIEWS) $(FLOW_TOP) flow/place.tcl flow/top/place.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/3_place.sha256,$(TOP)/2_floorplan.odb $(BANK_VIEWS) $(FLOW_TOP) flow/place.tcl flow/top/place.tcl $(call hooks,placement_repair) constraints/cmt_top.sdc))
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/3_place.sha256
 	$(call layout_run,flow/top/place.tcl,$(TOP)/3_place)
 
-$(eval $(call stamp,$(TOP)/4_cts.sha256,$(TOP)/3_place.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/cts.tcl flow/top/cts.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/4_cts.sha256,$(TOP)/3_place.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/cts.tcl flow/top/cts.tcl $(call hooks,clock_tree_skew) constraints/cmt_top.sdc))
 $(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.sha256
 	$(call layout_run,flow/top/cts.tcl,$(TOP)/4_cts)
 
-$(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/route.tcl flow/top/route.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/5_route.sha256,$(TOP)/4_cts.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/route.tcl flow/top/route.tcl $(call hooks,timing_extraction) constraints/cmt_top.sdc))
 $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.v &: $(TOP)/5_route.sha256
 	$(call layout_run,flow/top/route.tcl,$(TOP)/5_route)
 
 # Timing repair on the routed top, and its last router violations.
-$(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/hooks.tcl flow/eco.tcl flow/top/eco.tcl $(LAYOUT_HOOKS)/routed_repair.tcl flow/summary.tcl constraints/cmt_top.sdc))
+$(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/eco.tcl flow/top/eco.tcl $(call hooks,timing_extraction routed_repair) flow/summary.tcl constraints/cmt_top.sdc))
 $(TOP)/5_1_eco.odb $(TOP)/5_1_eco.def $(TOP)/5_1_eco.v &: $(TOP)/5_1_eco.sha256
 	$(call layout_run,flow/top/eco.tcl,$(TOP)/5_1_eco)
 

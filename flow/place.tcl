@@ -24,9 +24,7 @@ if {[info procs release_regions] ne ""} {
 buffer_ports
 estimate_parasitics -placement
 repair_design
-# Repair every end within reach, not only the worst, so that a few far misses
-# do not leave near ones unrepaired.
-set_opt_config -close_reachable 1
+run_hook placement_repair
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 optimize_mirroring

@@ -36,7 +36,7 @@ write_verilog $build_dir/5_route.v
 write_def $build_dir/5_route.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $build_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

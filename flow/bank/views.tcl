@@ -15,7 +15,7 @@ read_timing {} $corner
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $views_dir/${design}_$corner.spef
 
 # ABSTRACT
 if {$corner eq "slow"} {
