@@ -69,7 +69,7 @@ Timing
 ------
 
 Synthesis estimates the bank at 49 ps short of 714 ps. It reaches no period
-below 882 ps at the top (FLOW-042), so the top misses by 151 ps. These are the
+below 882 ps at the top, so the top misses by 151 ps. These are the
 paths that set the figures:
 
 .. list-table::

@@ -85,17 +85,11 @@ decoded for both outcomes of a late signal, selects copied per slice, the DMA
 ready as the last select of its skid.
 
 The last step was the repair itself. Its log said that it had stopped at the
-worst end:
-
-::
-
-  [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the
-    first steps over 10 % of the period would stay missed. Fewer steps were taken
-  [INFO RSZ-9945] The repair goes by the worst end, so some of the 1164 ends that
-    miss may be within reach. set_opt_config -close_reachable 1 ... closes those
-
-Several remaining paths had a weak cell driving a wire (an ``FAx1`` at 194 ps).
-With ``-close_reachable`` the repair sized those too.
+worst end, which it took to be out of reach, and that some of the 1,164 ends
+that missed might be within reach (the messages are quoted in the tools'
+notes). Several remaining paths had a weak cell driving a wire (an ``FAx1`` at
+194 ps). With the repair set to close every end within reach, it sized those
+too.
 
 .. list-table::
    :header-rows: 1

@@ -13,16 +13,12 @@ After the LVT clock tree of run 008 the top met 714 ps before routing (+2.0 ps
 setup, +5.5 ps hold, TNS 0). Global routing converged to 120 tracks of overflow.
 Detailed routing stood at about 190 violations from its 8th to its 16th
 iteration, and stopping at the 20th left 18 on 8 nets after the router's
-clean-up:
-
-::
-
-  Violations left: 9 DeadEnd, 3 Short on M6, 2 Lef58EolKeepOut on M4,
-    1 Lef58SpacingEndOfLine on M4, 1 Open, 1 Short on M4, 1 Short on M5.
-  5 at ( 133.93 163.79 ) - ( 134.03 163.86 ): more nets than tracks
+clean-up: 9 dead ends, 5 shorts on M4 to M6, 3 end-of-line spacing faults on
+M4 and 1 open, five of them at (133.9, 163.8) um, where more nets met than the
+gcell had tracks.
 
 One of them was an open net, which stopped the extraction of the final stage
-(``RCX-0577 1 faults of the layout``). The new ECO stage takes up the wires of
+with one fault of the layout. The new ECO stage takes up the wires of
 every net in the router's report and routes them again with all other wires in
 place. It took 90 s and left no violation and no unrouted net.
 
