@@ -6,6 +6,10 @@ slow corner unless the stage says otherwise. Synthesis rows give the synthesis
 estimate of the layout (wires, clock tree and port buffers), not a placed
 timing. Areas include the SRAM macros.
 
+``signoff.csv`` is generated: the sign-off command writes each level's figures
+there when a whole run is made with ``--record``, and later runs compare with
+them.
+
 .. list-table::
    :header-rows: 1
 
@@ -243,3 +247,48 @@ timing. Areas include the SRAM macros.
      - not routed
      - not routed
      - 145,116 cells
+   * - `012 <012-timing-eco-bank-signoff.rst>`_
+     - cmt_bank (c2d2fdc), ECO stage
+     - sign-off, PASS
+     - +2.6
+     - 0
+     - +13.4
+     - not read
+     - 0
+     - cells 6,088.9 um2
+   * - `012 <012-timing-eco-bank-signoff.rst>`_
+     - cmt_top (2d31cd5), ECO stage trial
+     - detailed route
+     - -43.6
+     - -3.99
+     - +5.2
+     - 0
+     - 0
+     - die 414 x 632 um
+   * - `012 <012-timing-eco-bank-signoff.rst>`_
+     - cmt_top (c2d2fdc), bank's new views
+     - placement
+     - -90.4
+     - -2.39
+     - not timed
+     - not routed
+     - not routed
+     - 144,390 cells
+   * - `012 <012-timing-eco-bank-signoff.rst>`_
+     - cmt_top (c2d2fdc), ECO stage
+     - detailed route
+     - -463.5
+     - -146.1
+     - -50.0
+     - 344 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `012 <012-timing-eco-bank-signoff.rst>`_
+     - both levels flat (c2d2fdc)
+     - flat timing
+     - -463.5 (slow)
+     - -263.2
+     - -46.9 (fast)
+     - 0
+     - 0
+     - all 8 banks

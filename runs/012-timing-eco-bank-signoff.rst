@@ -1,0 +1,169 @@
+012 Timing ECO, the bank signed off, and the top's fragile placement
+====================================================================
+
+The RTL of commit 462bc0a (the frozen RTL) went through both levels with a new
+ECO stage, ``5_1_eco``, that repairs setup and hold on the extracted routes of
+each routed level. The bank then passed its whole sign-off run. The top, placed
+again on the bank's new views, came out far worse than before from a small
+change in its inputs.
+
+Bank: the last femtoseconds
+---------------------------
+
+The first whole sign-off run of the session, on the bank routed with the flow
+of 2d31cd5, passed 26 checks and failed one slack item:
+
+::
+
+  fail setup/func/SS: -3.8e-05 ns (at least 0), inj_double to u_inject.double_q$_DFF_P_/D;
+       1 of 17045 endpoints miss, by 3.8e-05 ns in all
+
+The path is an input with its 480 ps budget, three hold buffers and a flop
+whose clock arrives 32 ps before the reference register of the input budget.
+The router's timing had it at +3.2 ps. The ECO stage's routed repair (commit
+98d3d48) took that end to +11.0 ps, the bank's worst to +4.8 ps and its hold
+from +9.0 to +11.9 ps, with no router violations, in about 5 minutes. The bench,
+coverage, mutant, gate-level, DRC, LVS and IR checks passed in that run on the
+committed bench.
+
+The second whole run, on the bank's ECO database and with ``--record``, gave
+``SIGNOFF PASS cmt_bank: 27 passed`` in 62 minutes with four jobs. It wrote the
+bank's figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - setup (ps)
+     - hold (ps)
+     - cell area (um2)
+     - sign-off
+   * - routed (router's timing)
+     - +3.2
+     - +9.0
+     - 6,008.6
+     - slack missed by 0.04 fs
+   * - after the ECO stage (router's timing)
+     - +4.8
+     - +11.9
+     - 6,088.9
+     - not run
+   * - after the ECO stage (sign-off)
+     - +2.6
+     - +13.4
+     - 6,088.9
+     - PASS
+
+The mutant check lists six survivors at the bank (three of all mutants, three
+of the control mutants) although its bars are met. They are open for better
+tests.
+
+Top on the old views
+--------------------
+
+Before the bank changed, the top of 462bc0a went through its clock tree
+(-15.2 ps setup, +4.0 ps hold) and routing (-59.9 ps, TNS -4.30 ns, hold
+-0.8 ps, 2 router violations). A trial of the ECO stage on that database, in a
+scratch folder, moved 32 late nets to faster layers and tried two rounds of
+buffering, which it took back because the wires were crowded. It ended at
+-43.6 ps, TNS -3.99 ns, hold +5.2 ps, with no violations. The worst ends were
+the response crossbar's port data registers, whose launching select registers
+sit behind a clock gate 94 ps later in the tree than the capturing registers.
+
+Top on the new views
+--------------------
+
+The bank's ECO changed its timing views, so the top was synthesized again
+(111,042 cells) and placed again. The same flow and settings then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - TNS (ns)
+     - hold (ps)
+     - router violations
+   * - placement (old views)
+     - +19.1
+     - 0
+     - not timed
+     - not routed
+   * - placement
+     - -90.4
+     - -2.39
+     - not timed
+     - not routed
+   * - clock tree
+     - -121.5
+     - -1.26
+     - +5.9
+     - not routed
+   * - detailed route
+     - -529.5
+     - -154.8
+     - -50.7
+     - 0
+   * - ECO stage
+     - -463.5
+     - -146.1
+     - -50.0
+     - 0
+
+The run is reproducible: the same placement made at four threads in another
+build folder, with the flow of the next section, was identical byte for byte.
+So the top's result moves by over 100 ps on a change of a few picoseconds in
+the bank's views, and the +19.1 ps of run 011 was not margin. Three causes can
+be read from the reports:
+
+- The worst placed path runs from ``u_host_arbiter.wb_credit_return[1]`` at
+  (230.6, 554.6) um through a chain of 11 repeaters that goes south to
+  y = 81 um and back north to station 3 at y = 503 um, about 400 ps of wire.
+  The credit return feeds all four stations, and the repair strung its
+  buffers in one chain down the spine.
+- Global routing was tightest at (150, 7) um, 128 to 134% of what the detailed
+  router can fill, where cells stand in the narrow strip below bank 0 beside
+  the spine's south end. 6% of the die asked for more than the router could
+  fill.
+- The routed worst paths (ingress dispatch payload, -529.5 ps) carry nets of
+  64 to 76 fF driven by BUFx2 and BUFx3 repeaters, with input slews of 0.5 to
+  1.2 ns: the detailed router went far round the crowded area.
+
+These need work in the top's placement (copies of the credit return per row,
+a keep-out in the strip below the bank columns) before the top can close,
+and the response crossbar's select registers need their clock gate balanced
+against the port data registers. They are the next work.
+
+Flat timing, scan and idle power on the final databases
+-------------------------------------------------------
+
+``make flat-timing`` (3.2 minutes, four sessions at eight threads) on the final
+netlists and SPEF of both levels:
+
+::
+
+  slow_func  setup WNS -463.5 ps, TNS -263214.9 ps    hold WNS -12.7 ps
+  slow_shift setup WNS 5644.4 ps                      hold WNS -12.7 ps
+  fast_func  setup WNS -179.3 ps, TNS -1032.2 ps      hold WNS -46.9 ps
+  fast_shift setup WNS 6203.0 ps                      hold WNS -46.9 ps
+
+``make scan-shift`` passed on both final netlists, every chain shifting 2,615
+bits. ``make idle-power POWER_STAGE=6_final`` gave 11.79% of full load
+(20.656 mW of 175.238 mW standard-cell power), against 15%.
+
+Flow changes
+------------
+
+- The ECO stage (98d3d48) runs at both levels. The bank's final stage and views
+  read it.
+- The global route's incremental session now spans the repair at global route
+  (2955f39). The bank's routed database was identical before and after.
+- The router's own commands and options are hooks in the tool folder (merge
+  61095c6): the clock tree's skew limit, the placement repair's setting, the
+  extraction handed to the timer, and the routed repair. Without the hooks the
+  flow runs on OpenROAD's commands and says what it leaves out. The bank's
+  databases through the ECO stage and its views, and the top's placement,
+  came out identical with the hooks.
+
+Not run: the top's whole sign-off run on the database of the next section
+was still to finish when this record was written.
