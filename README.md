@@ -57,7 +57,7 @@ holds their command lines.
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make build/cmt_top/3_place.def` | floorplan, scan, placement of the bank, its clock tree, routing and views, then the top's floorplan and placement |
-| `make build/cmt_top/6_final.gds` | both levels to GDS: the top's clock tree, routing, routing ECO and final stage, with the bank's |
+| `make build/cmt_top/6_final.gds` | both levels to GDS: each level's clock tree, routing, ECO stage (timing repair on the extracted routes) and final stage |
 | `make scan-shift SCAN_LEVEL=cmt_top SCAN_STAGE=6_final` | a pattern flushed through every scan chain of a netlist |
 | `make bench` | every testbench run in the simulator |
 | `make xcheck` | four-state reset simulation of `cmt_top` |
@@ -67,7 +67,7 @@ holds their command lines.
 | `make check-layout` | floorplan, pin, layer and scan-chain targets on the placed designs |
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make model` | the two Murphi protocol models (needs `rumur`) |
-| `make ci` | the test command: everything CI runs, ending in a line `N passed, N failed`; it carries the bank through detailed routing and the top through placement, since the top's clock tree, routing and ECO take about an hour |
+| `make ci` | the test command: everything CI runs, ending in a line `N passed, N failed`; it carries the bank through detailed routing and its ECO stage, and the top through placement, since the top's clock tree, routing and ECO stage take about an hour |
 | `make signoff` | whole sign-off runs of the bank, then the top, and the project's own checks on the final databases |
 
 The project needs the sign-off command `signoff`, which judges every level.
