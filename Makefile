@@ -166,8 +166,14 @@ SCAN_FINAL := SCAN_STAGE=6_final SCAN_BANK_LOG=$(BANK)/logs/3_place.log SCAN_TOP
 signoff: signoff-top signoff-checks
 signoff-bank: $(LAYOUT_RESULTS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_bank.toml
-signoff-top: signoff-bank
+signoff-top: signoff-bank signoff/cmt_top.power.toml
 	signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml
+
+# The top's sign-off takes the bump sources that its floorplan writes, from a
+# committed copy, so that the configuration reads before the floorplan exists.
+signoff/cmt_top.power.toml: $(TOP)/power_sources.toml
+	{ echo "# Generated from the top's floorplan by flow/top/pdn.tcl (make signoff/cmt_top.power.toml):"; \
+	  echo "# the bumps on M9, each rail's sources at its bump pads."; cat $<; } > $@
 signoff-checks: $(LAYOUT_RESULTS)
 	$(MAKE) check-route-bank check-route-top check-layout slvt-share xcheck
 	$(MAKE) scan-shift SCAN_LEVEL=cmt_bank $(SCAN_FINAL)

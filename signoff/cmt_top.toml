@@ -1,4 +1,4 @@
-include = "signoff/cmt_top.limits.toml"
+include = ["signoff/cmt_top.limits.toml", "signoff/cmt_top.power.toml"]
 design = "designs/cmt_top.json"
 
 [files]
@@ -59,11 +59,13 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
 
 # CROSSINGS
+# The shift mode is not searched for crossings, since it only shifts the chains.
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "scan_mode holds both synchronized resets inactive in shift, so the raw resets reach only the synchronizers' first stages, which are off the chains"
+from = ["scan_in"]
+to = ["g_row_*.u_bank_*.scan_in", "u_bank_*.scan_in"]
+modes = ["func"]
+reason = "the first 32 scan inputs run straight to the banks' chain inputs, which feed only the scan data pins of the banks' flops; scan_en is held at 0 in functional mode, so no flop loads them there"
 
 [[crossing]]
 scheme = "reset"
