@@ -1194,6 +1194,45 @@ module cmt_tb;
     counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error with three requests waiting");
     read_now(3, line_addr);
 
+    // A failed line fetch answers every request queued behind its miss poisoned, in every bank. The
+    // read is held at the host until a write and a read of other ports have joined the first request.
+    begin
+      bit [27:0] failed[NUM_BANKS];
+      int counts[NUM_BANKS];
+      int waiting[$];
+      int waited;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        failed[b] = line_of(page_for(b, 30), 31);
+        address = host_address(failed[b]);
+        host_hold[address] = 1;
+        host_error_beats[address] = 2'b01;
+        counts[b] = line_reads_of(host_line_of(failed[b]));
+        waiting.push_back(send(b % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+      end
+      waited = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        while (line_reads_of(host_line_of(failed[b])) == counts[b]) begin
+          idle(1);
+          if (++waited > 2000) begin
+            fail($sformatf("line %h: line read not seen", failed[b]));
+            break;
+          end
+        end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        waiting.push_back(send((b + 1) % NUM_PORTS, write_request(failed[b], 2, random_data(), 16'hFFFF,
+                                                                  CHECK_POISON_ZERO)));
+        waiting.push_back(send((b + 2) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+      end
+      idle(40);
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(host_address(failed[b]));
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (line_reads_of(host_line_of(failed[b])) != counts[b] + 1)
+          fail($sformatf("line %h: %0d line reads for three requests waiting on one", failed[b],
+                         line_reads_of(host_line_of(failed[b])) - counts[b]));
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors with requests queued behind");
+
     // a single error in every bit of every data code word, two words per row, spread over the banks
     begin
       bit [27:0] rows[$];
