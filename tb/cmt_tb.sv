@@ -1233,6 +1233,90 @@ module cmt_tb;
     end
     counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors with requests queued behind");
 
+    // A request to another line of a page whose table fetch is not yet issued waits for that fetch,
+    // whichever miss entry holds it. Lines held at the host take entries 0 to 7 one at a time, every
+    // entry but j and j + 1 is let go and taken again by reads that fill the read lane while
+    // dma_rd_ready is low, so rd_allow falls. Entry j is then let go for the page's fetch, and entry
+    // j + 1 for the second request, which would need a miss entry of its own.
+    for (int round = 0; round < 16; round++) begin
+      int entry;
+      int spare;
+      int banks[$];
+      bit [21:0] filler[NUM_BANKS];
+      bit [21:0] target[NUM_BANKS];
+      int held[NUM_BANKS][8];
+      int counts[NUM_BANKS];
+      int first[NUM_BANKS];
+      int waiting[$];
+      int waited;
+      entry = round % 8;
+      spare = (entry + 1) % 8;
+      banks.delete();
+      for (int b = 4 * (round / 8); b < 4 * (round / 8) + 4; b++) banks.push_back(b);
+      foreach (banks[i]) begin
+        filler[banks[i]] = page_for(banks[i], 32 + round);
+        target[banks[i]] = page_for(banks[i], 48 + round);
+        waiting.push_back(send(i, read_request(line_of(filler[banks[i]], 63))));
+      end
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      waiting.delete();
+
+      for (int k = 0; k < 8; k++) begin
+        foreach (banks[i]) begin
+          bit [27:0] line_addr;
+          line_addr = line_of(filler[banks[i]], k);
+          host_hold[host_address(line_addr)] = 1;
+          held[banks[i]][k] = send((i + k) % NUM_PORTS, read_request(line_addr));
+        end
+        waited = 0;
+        foreach (banks[i])
+          while (line_reads_of(host_line_of(line_of(filler[banks[i]], k))) == 0) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("bank %0d: held line read %0d not seen", banks[i], k));
+              break;
+            end
+          end
+      end
+      for (int k = 0; k < 8; k++)
+        if (k != entry && k != spare)
+          foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], k)));
+      for (int k = 0; k < 8; k++)
+        if (k != entry && k != spare)
+          foreach (banks[i]) wait_ticket(held[banks[i]][k]);
+
+      host_rd_ready_percent = 0;
+      idle(4);
+      for (int k = 0; k < 6; k++)
+        foreach (banks[i]) waiting.push_back(send((i + k) % NUM_PORTS, read_request(line_of(filler[banks[i]], 8 + k))));
+      idle(30);
+
+      foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], entry)));
+      foreach (banks[i]) wait_ticket(held[banks[i]][entry]);
+      foreach (banks[i]) begin
+        address = entry_address(target[banks[i]]);
+        host_error_beats[address] = 2'b01;
+        counts[banks[i]] = table_reads_of(target[banks[i]]);
+        first[banks[i]] = send(i, read_request(line_of(target[banks[i]], 20), CHECK_POISON_ZERO));
+        waiting.push_back(first[banks[i]]);
+      end
+      foreach (banks[i]) while (!results[first[banks[i]]].accepted) idle(1);
+      idle(20);
+
+      foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], spare)));
+      foreach (banks[i]) wait_ticket(held[banks[i]][spare]);
+      foreach (banks[i]) waiting.push_back(send((i + 1) % NUM_PORTS, read_request(line_of(target[banks[i]], 21),
+                                                                                 CHECK_POISON_ZERO)));
+      idle(40);
+      host_rd_ready_percent = 100;
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      foreach (banks[i])
+        if (table_reads_of(target[banks[i]]) != counts[banks[i]] + 1)
+          fail($sformatf("page %h: %0d table fetches for two requests waiting on one in entry %0d", target[banks[i]],
+                         table_reads_of(target[banks[i]]) - counts[banks[i]], entry));
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, 64, 64, "table fetch errors issued late");
+
     // a single error in every bit of every data code word, two words per row, spread over the banks
     begin
       bit [27:0] rows[$];
