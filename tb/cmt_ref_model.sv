@@ -88,6 +88,7 @@ package cmt_tb_pkg;
   int host_rd_ready_percent = 100;
   int host_wr_ready_percent = 100;
   bit host_wr_stall = 0;
+  int host_wr_lines_left = -1;               // write-back lines taken before dma_wr_ready stays low, -1 for no limit
   bit host_error_on_poison = 1;
   bit [1:0] host_error_beats [bit [51:0]];   // one-shot read errors by address
   bit host_hold [bit [51:0]];                // reads of these addresses wait for release

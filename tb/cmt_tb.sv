@@ -1724,6 +1724,59 @@ module cmt_tb;
     host_wr_stall = 0;
     wait_ticket(ticket);
 
+    // Two write-backs of one bank wait together at dma_wr_ready, and the host then takes only the
+    // first. A miss to the second line must still wait for that line's own write-back. The buffer that
+    // starts first is the same in both rounds, so the answer of the older one is tested from either
+    // state left by earlier traffic.
+    begin
+      bit [27:0] dirty[2];
+      int taken;
+      for (int step = 0; step < 4; step++) begin
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int set = 52; set < 56; set++)
+            if (step == 0) void'(send((b + set) % NUM_PORTS, write_request(line_of(page_for(b, 20), set), set % 4,
+                                                                           random_data(), 16'hFFFF)));
+            else void'(send((b + set) % NUM_PORTS, read_request(line_of(page_for(b, 20 + step), set))));
+        wait_idle();
+      end
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int round = 0; round < 2; round++) begin
+          for (int k = 0; k < 2; k++) dirty[k] = line_of(page_for(b, 20), 52 + 2 * round + k);
+          host_wr_stall = 1;
+          for (int k = 0; k < 2; k++) begin
+            read_now(k, line_of(page_for(b, 24), 52 + 2 * round + k));
+            address = host_address(dirty[k]);
+            waited = 0;
+            while (k == 0 && !host_wr_first_valid.exists(address[51:6])) begin
+              idle(1);
+              if (++waited > 1000) begin
+                fail($sformatf("bank %0d: write-back of the evicted dirty line not seen", b));
+                break;
+              end
+            end
+          end
+          idle(40);
+          taken = host_wr_count;
+          host_wr_lines_left = 1;
+          host_wr_stall = 0;
+          waited = 0;
+          while (host_wr_count == taken) begin
+            idle(1);
+            if (++waited > 1000) begin
+              fail($sformatf("bank %0d: first write-back not taken", b));
+              break;
+            end
+          end
+          idle(20);
+          ticket = send(2, read_request(dirty[1]));
+          idle(150);
+          if (results[ticket].done)
+            fail($sformatf("bank %0d: a miss to line %h was answered before its write-back was taken", b, dirty[1]));
+          host_wr_lines_left = -1;
+          wait_ticket(ticket);
+        end
+    end
+
     // dirty misses whose victims need table fetches while fills return
     lines.delete();
     working_set(lines, '{2}, '{0, 128, 256, 384}, '{40, 41, 42, 43});

@@ -169,6 +169,7 @@ module cmt_tb_host
           model.host_write(wr_address[51:6], line, dma_wr_poison);
           if (dma_wr_poison) host_wr_poison_seen[wr_address[51:6]] = 1;
           host_wr_count++;
+          if (host_wr_lines_left > 0) host_wr_lines_left--;
         end
       end
 
@@ -220,7 +221,7 @@ module cmt_tb_host
 
       // BACK-PRESSURE
       dma_rd_ready <= $urandom_range(99) < host_rd_ready_percent;
-      dma_wr_ready <= !host_wr_stall && $urandom_range(99) < host_wr_ready_percent;
+      dma_wr_ready <= !host_wr_stall && host_wr_lines_left != 0 && $urandom_range(99) < host_wr_ready_percent;
     end
   end
 
