@@ -2474,6 +2474,59 @@ module cmt_tb;
       fail($sformatf("%s: the second line was never read from the host", case_name));
   endtask
 
+  // A victim's table fetch made stale by a table invalidate serves its write-back and is not
+  // installed. The page is moved to a new frame before the fetch returns, so a later miss to the page
+  // must read its line from the new frame. The fetch is held until the invalidate has swept the table,
+  // which would otherwise clear a wrong install. Every bank at once.
+  task automatic case_stale_victim_fetch();
+    bit [21:0] page[NUM_BANKS];
+    bit [39:0] frame[NUM_BANKS];
+    int fetches[NUM_BANKS];
+    int tickets[$];
+    int waited;
+    case_start("stale table fetch of a victim translation");
+    reg_write(REG_STRIDE0, 6);
+    for (int step = 0; step < 4; step++) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (step == 0) void'(send(b % NUM_PORTS, write_request(line_of(page_for(b, 40), 9), 1, random_data(), 16'hFFFF)));
+        else void'(send(b % NUM_PORTS, read_request(line_of(page_for(b, 40 + step), 9))));
+      wait_idle();
+    end
+    table_invalidate();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      page[b] = page_for(b, 40);
+      frame[b] = NEW_FRAME + 40'(64 * b);
+      host_hold[entry_address(page[b])] = 1;
+      fetches[b] = table_reads_of(page[b]);
+      tickets.push_back(send(b % NUM_PORTS, read_request(line_of(page_for(b, 44), 9))));
+    end
+    waited = 0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      while (table_reads_of(page[b]) == fetches[b]) begin
+        idle(1);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: table fetch of the victim in bank %0d not seen", case_name, b));
+          break;
+        end
+      end
+    reg_write(REG_COMMAND, 32'h2);
+    for (int b = 0; b < NUM_BANKS; b++) move_page(page[b], frame[b]);
+    idle(300);
+    expect_status(2, 1);
+    for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(entry_address(page[b]));
+    wait_status_clear(2);
+    foreach (tickets[k]) wait_ticket(tickets[k]);
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) void'(send(b % NUM_PORTS, read_request(line_of(page[b], 10))));
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (line_reads_of({frame[b], 6'd10}) == 0 || line_reads_of({model.default_frame(page[b]), 6'd10}) != 0)
+        fail($sformatf("%s: bank %0d read line 10 of page %h through the stale translation", case_name, b, page[b]));
+      model.set_entry(page[b], model.default_frame(page[b]), 1);
+    end
+    table_invalidate();
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -2490,6 +2543,7 @@ module cmt_tb;
     case_victim_translation();
     case_invalidate_sweep();
     case_page_follower();
+    case_stale_victim_fetch();
     case_name = "";
   endtask
 
