@@ -2527,6 +2527,27 @@ module cmt_tb;
     table_invalidate();
   endtask
 
+  // Lines for one port pile up in the buffers of two banks of different rows, which send faster than
+  // the port takes them, so each buffer offers the oldest of several lines for the port.
+  task automatic case_response_pileup();
+    bit [27:0] lines[NUM_BANKS][2];
+    case_start("response buffers holding several lines for one port");
+    reg_write(REG_STRIDE0, 6);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int k = 0; k < 2; k++) begin
+        lines[b][k] = line_of(page_for(b, 50), 20 + k);
+        void'(send(k, read_request(lines[b][k])));
+      end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(send(b % NUM_PORTS, read_request(lines[b][i % 2])));
+        void'(send(b % NUM_PORTS, read_request(lines[(b + 3) % NUM_BANKS][i % 2])));
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -2544,6 +2565,7 @@ module cmt_tb;
     case_invalidate_sweep();
     case_page_follower();
     case_stale_victim_fetch();
+    case_response_pileup();
     case_name = "";
   endtask
 
