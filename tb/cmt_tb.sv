@@ -1233,6 +1233,39 @@ module cmt_tb;
     end
     counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors with requests queued behind");
 
+    // A failed line fetch poisons only the requests that wait for it. In every bank a read waits in
+    // the replay queue for a line held at the host while the read of another line fails.
+    begin
+      bit [27:0] held[NUM_BANKS];
+      bit [27:0] failed[NUM_BANKS];
+      int clean[NUM_BANKS];
+      int poisoned[NUM_BANKS];
+      int waited;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        held[b] = line_of(page_for(b, 30), 32);
+        failed[b] = line_of(page_for(b, 30), 33);
+        host_hold[host_address(held[b])] = 1;
+        clean[b] = send(b % NUM_PORTS, read_request(held[b]));
+      end
+      waited = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        while (line_reads_of(host_line_of(held[b])) == 0) begin
+          idle(1);
+          if (++waited > 2000) begin
+            fail($sformatf("line %h: line read not seen", held[b]));
+            break;
+          end
+        end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        host_error_beats[host_address(failed[b])] = 2'b01;
+        poisoned[b] = send((b + 1) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO));
+      end
+      for (int b = 0; b < NUM_BANKS; b++) wait_ticket(poisoned[b]);
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(host_address(held[b]));
+      for (int b = 0; b < NUM_BANKS; b++) wait_ticket(clean[b]);
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors beside a held read");
+
     // A request to another line of a page whose table fetch is not yet issued waits for that fetch,
     // whichever miss entry holds it. Lines held at the host take entries 0 to 7 one at a time, every
     // entry but j and j + 1 is let go and taken again by reads that fill the read lane while
