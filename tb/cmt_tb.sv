@@ -1233,6 +1233,73 @@ module cmt_tb;
     end
     counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors with requests queued behind");
 
+    // The same with a follower in every replay queue entry. In round 0 the first request takes entry 0
+    // and seven followers entries 1 to 7. In round 1 a held read takes entry 0 and the first request
+    // entry 1, six followers take entries 2 to 7, and once the held read has left one more takes entry 0.
+    for (int group = 0; group < 2; group++)
+      for (int round = 0; round < 2; round++) begin
+        bit [27:0] failed[NUM_BANKS];
+        bit [27:0] other[NUM_BANKS];
+        int counts[NUM_BANKS];
+        int early[NUM_BANKS];
+        int waiting[$];
+        int waited;
+        for (int b = 4 * group; b < 4 * group + 4; b++) begin
+          failed[b] = line_of(page_for(b, 31), 34 + round);
+          other[b] = line_of(page_for(b, 31), 40 + round);
+          counts[b] = line_reads_of(host_line_of(failed[b]));
+          address = host_address(failed[b]);
+          host_hold[address] = 1;
+          host_error_beats[address] = 2'b01;
+          if (round == 1) begin
+            host_hold[host_address(other[b])] = 1;
+            early[b] = send(b % NUM_PORTS, read_request(other[b]));
+          end
+        end
+        waited = 0;
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          while (round == 1 && line_reads_of(host_line_of(other[b])) == 0) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("line %h: line read not seen", other[b]));
+              break;
+            end
+          end
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          waiting.push_back(send(b % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+        waited = 0;
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          while (line_reads_of(host_line_of(failed[b])) == counts[b]) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("line %h: line read not seen", failed[b]));
+              break;
+            end
+          end
+        for (int k = 0; k < 7 - round; k++)
+          for (int b = 4 * group; b < 4 * group + 4; b++)
+            waiting.push_back(send((b + k + 1) % NUM_PORTS, k % 3 == 1
+                                   ? write_request(failed[b], k % 4, random_data(), 16'hFFFF, CHECK_POISON_ZERO)
+                                   : read_request(failed[b], CHECK_POISON_ZERO)));
+        foreach (waiting[k]) while (!results[waiting[k]].accepted) idle(1);
+        idle(60);
+        if (round == 1) begin
+          for (int b = 4 * group; b < 4 * group + 4; b++) host_hold.delete(host_address(other[b]));
+          for (int b = 4 * group; b < 4 * group + 4; b++) wait_ticket(early[b]);
+          for (int b = 4 * group; b < 4 * group + 4; b++)
+            waiting.push_back(send((b + 3) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+          foreach (waiting[k]) while (!results[waiting[k]].accepted) idle(1);
+          idle(40);
+        end
+        for (int b = 4 * group; b < 4 * group + 4; b++) host_hold.delete(host_address(failed[b]));
+        foreach (waiting[k]) wait_ticket(waiting[k]);
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          if (line_reads_of(host_line_of(failed[b])) != counts[b] + 1)
+            fail($sformatf("line %h: %0d line reads for eight requests waiting on one", failed[b],
+                           line_reads_of(host_line_of(failed[b])) - counts[b]));
+      end
+    counter_delta(REG_ERR_DMA, dma_errors, 16, 16, "line fetch errors with a follower in every replay entry");
+
     // A failed line fetch poisons only the requests that wait for it. In every bank a read waits in
     // the replay queue for a line held at the host while the read of another line fails.
     begin
