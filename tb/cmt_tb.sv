@@ -1194,6 +1194,229 @@ module cmt_tb;
     counter_delta(REG_ERR_DMA, dma_errors, 1, 1, "line fetch error with three requests waiting");
     read_now(3, line_addr);
 
+    // A failed line fetch answers every request queued behind its miss poisoned, in every bank. The
+    // read is held at the host until a write and a read of other ports have joined the first request.
+    begin
+      bit [27:0] failed[NUM_BANKS];
+      int counts[NUM_BANKS];
+      int waiting[$];
+      int waited;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        failed[b] = line_of(page_for(b, 30), 31);
+        address = host_address(failed[b]);
+        host_hold[address] = 1;
+        host_error_beats[address] = 2'b01;
+        counts[b] = line_reads_of(host_line_of(failed[b]));
+        waiting.push_back(send(b % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+      end
+      waited = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        while (line_reads_of(host_line_of(failed[b])) == counts[b]) begin
+          idle(1);
+          if (++waited > 2000) begin
+            fail($sformatf("line %h: line read not seen", failed[b]));
+            break;
+          end
+        end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        waiting.push_back(send((b + 1) % NUM_PORTS, write_request(failed[b], 2, random_data(), 16'hFFFF,
+                                                                  CHECK_POISON_ZERO)));
+        waiting.push_back(send((b + 2) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+      end
+      idle(40);
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(host_address(failed[b]));
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (line_reads_of(host_line_of(failed[b])) != counts[b] + 1)
+          fail($sformatf("line %h: %0d line reads for three requests waiting on one", failed[b],
+                         line_reads_of(host_line_of(failed[b])) - counts[b]));
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors with requests queued behind");
+
+    // The same with a follower in every replay queue entry. In round 0 the first request takes entry 0
+    // and seven followers entries 1 to 7. In round 1 a held read takes entry 0 and the first request
+    // entry 1, six followers take entries 2 to 7, and once the held read has left one more takes entry 0.
+    for (int group = 0; group < 2; group++)
+      for (int round = 0; round < 2; round++) begin
+        bit [27:0] failed[NUM_BANKS];
+        bit [27:0] other[NUM_BANKS];
+        int counts[NUM_BANKS];
+        int early[NUM_BANKS];
+        int waiting[$];
+        int waited;
+        for (int b = 4 * group; b < 4 * group + 4; b++) begin
+          failed[b] = line_of(page_for(b, 31), 34 + round);
+          other[b] = line_of(page_for(b, 31), 40 + round);
+          counts[b] = line_reads_of(host_line_of(failed[b]));
+          address = host_address(failed[b]);
+          host_hold[address] = 1;
+          host_error_beats[address] = 2'b01;
+          if (round == 1) begin
+            host_hold[host_address(other[b])] = 1;
+            early[b] = send(b % NUM_PORTS, read_request(other[b]));
+          end
+        end
+        waited = 0;
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          while (round == 1 && line_reads_of(host_line_of(other[b])) == 0) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("line %h: line read not seen", other[b]));
+              break;
+            end
+          end
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          waiting.push_back(send(b % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+        waited = 0;
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          while (line_reads_of(host_line_of(failed[b])) == counts[b]) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("line %h: line read not seen", failed[b]));
+              break;
+            end
+          end
+        for (int k = 0; k < 7 - round; k++)
+          for (int b = 4 * group; b < 4 * group + 4; b++)
+            waiting.push_back(send((b + k + 1) % NUM_PORTS, k % 3 == 1
+                                   ? write_request(failed[b], k % 4, random_data(), 16'hFFFF, CHECK_POISON_ZERO)
+                                   : read_request(failed[b], CHECK_POISON_ZERO)));
+        foreach (waiting[k]) while (!results[waiting[k]].accepted) idle(1);
+        idle(60);
+        if (round == 1) begin
+          for (int b = 4 * group; b < 4 * group + 4; b++) host_hold.delete(host_address(other[b]));
+          for (int b = 4 * group; b < 4 * group + 4; b++) wait_ticket(early[b]);
+          for (int b = 4 * group; b < 4 * group + 4; b++)
+            waiting.push_back(send((b + 3) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO)));
+          foreach (waiting[k]) while (!results[waiting[k]].accepted) idle(1);
+          idle(40);
+        end
+        for (int b = 4 * group; b < 4 * group + 4; b++) host_hold.delete(host_address(failed[b]));
+        foreach (waiting[k]) wait_ticket(waiting[k]);
+        for (int b = 4 * group; b < 4 * group + 4; b++)
+          if (line_reads_of(host_line_of(failed[b])) != counts[b] + 1)
+            fail($sformatf("line %h: %0d line reads for eight requests waiting on one", failed[b],
+                           line_reads_of(host_line_of(failed[b])) - counts[b]));
+      end
+    counter_delta(REG_ERR_DMA, dma_errors, 16, 16, "line fetch errors with a follower in every replay entry");
+
+    // A failed line fetch poisons only the requests that wait for it. In every bank a read waits in
+    // the replay queue for a line held at the host while the read of another line fails.
+    begin
+      bit [27:0] held[NUM_BANKS];
+      bit [27:0] failed[NUM_BANKS];
+      int clean[NUM_BANKS];
+      int poisoned[NUM_BANKS];
+      int waited;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        held[b] = line_of(page_for(b, 30), 32);
+        failed[b] = line_of(page_for(b, 30), 33);
+        host_hold[host_address(held[b])] = 1;
+        clean[b] = send(b % NUM_PORTS, read_request(held[b]));
+      end
+      waited = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        while (line_reads_of(host_line_of(held[b])) == 0) begin
+          idle(1);
+          if (++waited > 2000) begin
+            fail($sformatf("line %h: line read not seen", held[b]));
+            break;
+          end
+        end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        host_error_beats[host_address(failed[b])] = 2'b01;
+        poisoned[b] = send((b + 1) % NUM_PORTS, read_request(failed[b], CHECK_POISON_ZERO));
+      end
+      for (int b = 0; b < NUM_BANKS; b++) wait_ticket(poisoned[b]);
+      for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(host_address(held[b]));
+      for (int b = 0; b < NUM_BANKS; b++) wait_ticket(clean[b]);
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, NUM_BANKS, NUM_BANKS, "line fetch errors beside a held read");
+
+    // A request to another line of a page whose table fetch is not yet issued waits for that fetch,
+    // whichever miss entry holds it. Lines held at the host take entries 0 to 7 one at a time, every
+    // entry but j and j + 1 is let go and taken again by reads that fill the read lane while
+    // dma_rd_ready is low, so rd_allow falls. Entry j is then let go for the page's fetch, and entry
+    // j + 1 for the second request, which would need a miss entry of its own.
+    for (int round = 0; round < 16; round++) begin
+      int entry;
+      int spare;
+      int banks[$];
+      bit [21:0] filler[NUM_BANKS];
+      bit [21:0] target[NUM_BANKS];
+      int held[NUM_BANKS][8];
+      int counts[NUM_BANKS];
+      int first[NUM_BANKS];
+      int waiting[$];
+      int waited;
+      entry = round % 8;
+      spare = (entry + 1) % 8;
+      banks.delete();
+      for (int b = 4 * (round / 8); b < 4 * (round / 8) + 4; b++) banks.push_back(b);
+      foreach (banks[i]) begin
+        filler[banks[i]] = page_for(banks[i], 32 + round);
+        target[banks[i]] = page_for(banks[i], 48 + round);
+        waiting.push_back(send(i, read_request(line_of(filler[banks[i]], 63))));
+      end
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      waiting.delete();
+
+      for (int k = 0; k < 8; k++) begin
+        foreach (banks[i]) begin
+          bit [27:0] line_addr;
+          line_addr = line_of(filler[banks[i]], k);
+          host_hold[host_address(line_addr)] = 1;
+          held[banks[i]][k] = send((i + k) % NUM_PORTS, read_request(line_addr));
+        end
+        waited = 0;
+        foreach (banks[i])
+          while (line_reads_of(host_line_of(line_of(filler[banks[i]], k))) == 0) begin
+            idle(1);
+            if (++waited > 2000) begin
+              fail($sformatf("bank %0d: held line read %0d not seen", banks[i], k));
+              break;
+            end
+          end
+      end
+      for (int k = 0; k < 8; k++)
+        if (k != entry && k != spare)
+          foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], k)));
+      for (int k = 0; k < 8; k++)
+        if (k != entry && k != spare)
+          foreach (banks[i]) wait_ticket(held[banks[i]][k]);
+
+      host_rd_ready_percent = 0;
+      idle(4);
+      for (int k = 0; k < 6; k++)
+        foreach (banks[i]) waiting.push_back(send((i + k) % NUM_PORTS, read_request(line_of(filler[banks[i]], 8 + k))));
+      idle(30);
+
+      foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], entry)));
+      foreach (banks[i]) wait_ticket(held[banks[i]][entry]);
+      foreach (banks[i]) begin
+        address = entry_address(target[banks[i]]);
+        host_error_beats[address] = 2'b01;
+        counts[banks[i]] = table_reads_of(target[banks[i]]);
+        first[banks[i]] = send(i, read_request(line_of(target[banks[i]], 20), CHECK_POISON_ZERO));
+        waiting.push_back(first[banks[i]]);
+      end
+      foreach (banks[i]) while (!results[first[banks[i]]].accepted) idle(1);
+      idle(20);
+
+      foreach (banks[i]) host_hold.delete(host_address(line_of(filler[banks[i]], spare)));
+      foreach (banks[i]) wait_ticket(held[banks[i]][spare]);
+      foreach (banks[i]) waiting.push_back(send((i + 1) % NUM_PORTS, read_request(line_of(target[banks[i]], 21),
+                                                                                 CHECK_POISON_ZERO)));
+      idle(40);
+      host_rd_ready_percent = 100;
+      foreach (waiting[k]) wait_ticket(waiting[k]);
+      foreach (banks[i])
+        if (table_reads_of(target[banks[i]]) != counts[banks[i]] + 1)
+          fail($sformatf("page %h: %0d table fetches for two requests waiting on one in entry %0d", target[banks[i]],
+                         table_reads_of(target[banks[i]]) - counts[banks[i]], entry));
+    end
+    counter_delta(REG_ERR_DMA, dma_errors, 64, 64, "table fetch errors issued late");
+
     // a single error in every bit of every data code word, two words per row, spread over the banks
     begin
       bit [27:0] rows[$];
@@ -1600,6 +1823,59 @@ module cmt_tb;
     idle(200);
     host_wr_stall = 0;
     wait_ticket(ticket);
+
+    // Two write-backs of one bank wait together at dma_wr_ready, and the host then takes only the
+    // first. A miss to the second line must still wait for that line's own write-back. The buffer that
+    // starts first is the same in both rounds, so the answer of the older one is tested from either
+    // state left by earlier traffic.
+    begin
+      bit [27:0] dirty[2];
+      int taken;
+      for (int step = 0; step < 4; step++) begin
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int set = 52; set < 56; set++)
+            if (step == 0) void'(send((b + set) % NUM_PORTS, write_request(line_of(page_for(b, 20), set), set % 4,
+                                                                           random_data(), 16'hFFFF)));
+            else void'(send((b + set) % NUM_PORTS, read_request(line_of(page_for(b, 20 + step), set))));
+        wait_idle();
+      end
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int round = 0; round < 2; round++) begin
+          for (int k = 0; k < 2; k++) dirty[k] = line_of(page_for(b, 20), 52 + 2 * round + k);
+          host_wr_stall = 1;
+          for (int k = 0; k < 2; k++) begin
+            read_now(k, line_of(page_for(b, 24), 52 + 2 * round + k));
+            address = host_address(dirty[k]);
+            waited = 0;
+            while (k == 0 && !host_wr_first_valid.exists(address[51:6])) begin
+              idle(1);
+              if (++waited > 1000) begin
+                fail($sformatf("bank %0d: write-back of the evicted dirty line not seen", b));
+                break;
+              end
+            end
+          end
+          idle(40);
+          taken = host_wr_count;
+          host_wr_lines_left = 1;
+          host_wr_stall = 0;
+          waited = 0;
+          while (host_wr_count == taken) begin
+            idle(1);
+            if (++waited > 1000) begin
+              fail($sformatf("bank %0d: first write-back not taken", b));
+              break;
+            end
+          end
+          idle(20);
+          ticket = send(2, read_request(dirty[1]));
+          idle(150);
+          if (results[ticket].done)
+            fail($sformatf("bank %0d: a miss to line %h was answered before its write-back was taken", b, dirty[1]));
+          host_wr_lines_left = -1;
+          wait_ticket(ticket);
+        end
+    end
 
     // dirty misses whose victims need table fetches while fills return
     lines.delete();
@@ -2298,6 +2574,80 @@ module cmt_tb;
       fail($sformatf("%s: the second line was never read from the host", case_name));
   endtask
 
+  // A victim's table fetch made stale by a table invalidate serves its write-back and is not
+  // installed. The page is moved to a new frame before the fetch returns, so a later miss to the page
+  // must read its line from the new frame. The fetch is held until the invalidate has swept the table,
+  // which would otherwise clear a wrong install. Every bank at once.
+  task automatic case_stale_victim_fetch();
+    bit [21:0] page[NUM_BANKS];
+    bit [39:0] frame[NUM_BANKS];
+    int fetches[NUM_BANKS];
+    int tickets[$];
+    int waited;
+    case_start("stale table fetch of a victim translation");
+    reg_write(REG_STRIDE0, 6);
+    for (int step = 0; step < 4; step++) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (step == 0) void'(send(b % NUM_PORTS, write_request(line_of(page_for(b, 40), 9), 1, random_data(), 16'hFFFF)));
+        else void'(send(b % NUM_PORTS, read_request(line_of(page_for(b, 40 + step), 9))));
+      wait_idle();
+    end
+    table_invalidate();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      page[b] = page_for(b, 40);
+      frame[b] = NEW_FRAME + 40'(64 * b);
+      host_hold[entry_address(page[b])] = 1;
+      fetches[b] = table_reads_of(page[b]);
+      tickets.push_back(send(b % NUM_PORTS, read_request(line_of(page_for(b, 44), 9))));
+    end
+    waited = 0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      while (table_reads_of(page[b]) == fetches[b]) begin
+        idle(1);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: table fetch of the victim in bank %0d not seen", case_name, b));
+          break;
+        end
+      end
+    reg_write(REG_COMMAND, 32'h2);
+    for (int b = 0; b < NUM_BANKS; b++) move_page(page[b], frame[b]);
+    idle(300);
+    expect_status(2, 1);
+    for (int b = 0; b < NUM_BANKS; b++) host_hold.delete(entry_address(page[b]));
+    wait_status_clear(2);
+    foreach (tickets[k]) wait_ticket(tickets[k]);
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) void'(send(b % NUM_PORTS, read_request(line_of(page[b], 10))));
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (line_reads_of({frame[b], 6'd10}) == 0 || line_reads_of({model.default_frame(page[b]), 6'd10}) != 0)
+        fail($sformatf("%s: bank %0d read line 10 of page %h through the stale translation", case_name, b, page[b]));
+      model.set_entry(page[b], model.default_frame(page[b]), 1);
+    end
+    table_invalidate();
+  endtask
+
+  // Lines for one port pile up in the buffers of two banks of different rows, which send faster than
+  // the port takes them, so each buffer offers the oldest of several lines for the port.
+  task automatic case_response_pileup();
+    bit [27:0] lines[NUM_BANKS][2];
+    case_start("response buffers holding several lines for one port");
+    reg_write(REG_STRIDE0, 6);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int k = 0; k < 2; k++) begin
+        lines[b][k] = line_of(page_for(b, 50), 20 + k);
+        void'(send(k, read_request(lines[b][k])));
+      end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(send(b % NUM_PORTS, read_request(lines[b][i % 2])));
+        void'(send(b % NUM_PORTS, read_request(lines[(b + 3) % NUM_BANKS][i % 2])));
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -2314,6 +2664,8 @@ module cmt_tb;
     case_victim_translation();
     case_invalidate_sweep();
     case_page_follower();
+    case_stale_victim_fetch();
+    case_response_pileup();
     case_name = "";
   endtask
 
