@@ -111,7 +111,7 @@ The bank's ECO changed its timing views, so the top was synthesized again
      - 0
 
 The run is reproducible: the same placement made at four threads in another
-build folder, with the flow of the next section, was identical byte for byte.
+build folder, with the flow of the last section, was identical byte for byte.
 So the top's result moves by over 100 ps on a change of a few picoseconds in
 the bank's views, and the +19.1 ps of run 011 was not margin. Three causes can
 be read from the reports:
@@ -150,6 +150,78 @@ netlists and SPEF of both levels:
 ``make scan-shift`` passed on both final netlists, every chain shifting 2,615
 bits. ``make idle-power POWER_STAGE=6_final`` gave 11.79% of full load
 (20.656 mW of 175.238 mW standard-cell power), against 15%.
+
+Surviving mutants
+-----------------
+
+The mutant bars were met at both levels, but survivors were left: six at the
+bank (0, 30, 32 of all mutants, 96, 98, 106 of the control mutants) and eight
+at the top (4, 20, 24 and 90, 92, 93, 94, 102). New bench cases (merge
+d45caf7) kill four of them. Each kill was also seen by hand, with the mutation
+applied to a scratch copy of the RTL and the one run failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - status
+     - case or reason
+   * - bank 0
+     - killed
+     - a second request to a page whose table fetch is not yet issued waits for
+       it, for each of the 8 miss entries in every bank (``test=errors``)
+   * - bank 32
+     - killed
+     - two write-backs of one bank sent together, the host taking only the
+       first; a miss to the second line waits for its own write-back
+       (``test=contention``)
+   * - bank 106
+     - killed
+     - a poisoned follower in every replay entry, and a clean request beside a
+       failed fetch (``test=errors``)
+   * - top 93
+     - killed
+     - a victim's table fetch made stale by a table invalidate is never
+       installed (``test=directed``)
+   * - top 92
+     - survives, listed miss
+     - the directed case with several lines for one port in two response
+       buffers fails on a hand-made version that breaks entry 0 against entry
+       2, but not on the sign-off's mutant, which breaks entry 0 against one of
+       entries 1, 3 or 4; a deeper pile-up is still to be written
+   * - bank 30, 96
+     - not told apart
+     - ``kind_q`` and the miss ``state_q`` are read only behind ``valid_q`` or
+       into fields of a free entry that allocation overwrites
+   * - bank 98
+     - not told apart
+     - the lock term of ``eligible`` is ``rmw_q``, and while it is high no
+       replay is taken
+   * - top 24
+     - not told apart
+     - bit 0 of ``~x + 1`` equals ``x[0]``, so the grant is unchanged
+   * - top 90, 94
+     - not told apart
+     - the LRU tree is read only when every way of the set has been allocated
+       since reset, which writes all three tree bits
+   * - top 102
+     - not told apart
+     - ``arrival_data`` is used only in the cycle after its load, through
+       ``arrival_read_data``
+   * - top 4
+     - not told apart by the specification
+     - extra zero tag writes late in the reset sweep, which the specification
+       allows anywhere in its 128 cycles
+   * - top 20
+     - not told apart at the specified clocks
+     - the core copies the held write data about 2.1 ns after the request, and
+       the mutant clears a bit only at the next ``clk_cfg`` edge (4 ns)
+
+With the new cases, ``--only lock,design,bench,mutants,coverage`` passed at
+both levels: the bank catches 29 of 30 and 18 of 20, the top 27 of 30 and 16
+of 20. The whole bench takes about 6 s more CPU (124 s). The bank's whole
+sign-off run above used the bench before these cases; its gate-level check
+has not run with them.
 
 Flow changes
 ------------

@@ -43,7 +43,7 @@ estimate.
 | static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: 1.24% and 1.36% with the router's default activity, without the banks' own current (estimate, a35643f) | c2d2fdc, run 012; run 010 |
 | idle standard-cell power | at most 15% of full load | 11.79% (final netlists of both levels, typical corner, no wire parasitics) | c2d2fdc, `make idle-power POWER_STAGE=6_final`, run 012 |
 | scan chains | about 2,000 flops each, per clock domain | bank 3 x 1,961 and 1,958; top 25 core chains of up to 2,102 and a 76-flop `clk_cfg` chain; every chain shifts in the final netlists | c2d2fdc, `make scan-shift`, run 012 |
-| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 27 and 17 (bank's sign-off run); top 27 and 15 (CI's mutant check, 462bc0a) | c2d2fdc, run 012 |
+| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 29 and 18; top 27 and 16 (one survivor still open, the others argued in run 012) | d45caf7, `--only bench,mutants,coverage`, run 012 |
 | cells | about 300,000 placed (estimate) | bank 32,893 placed; top 144,390 placed; 407,534 in all | c2d2fdc, run 012 |
 
 ## Building
