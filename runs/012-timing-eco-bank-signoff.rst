@@ -237,5 +237,34 @@ Flow changes
   databases through the ECO stage and its views, and the top's placement,
   came out identical with the hooks.
 
-Not run: the top's whole sign-off run on the database of the next section
-was still to finish when this record was written.
+Top: first whole sign-off run
+-----------------------------
+
+The top's whole sign-off run, on the final database above with four jobs and
+``--record``, was started once. These checks had ended when this record was
+written, about 2.5 hours in:
+
+::
+
+  PASS  design 14/14, size 2/2, structure 6/6, placement 4/4, bench 16/16,
+        equiv 6/6, rtl 6/6, coverage 3/3, macros 7/7, power 4/4,
+        parasitics 3/3, corners 11/11
+  FAIL  grid 5/7         fed/VDD, fed/VSS: no block pin and no power.sources
+  FAIL  crossings 6/8    32 scan inputs into the banks' chain inputs unlisted;
+                         the reset entry for the shift mode matched nothing
+  ERROR ir 0/2           drop/VDD, drop/VSS: no power.sources
+  FAIL  electrical 7/13  slew over 0.32 ns at 49 pins (slow), worst 1.255 ns
+  OPEN  slack 32/39      setup -472.9 ps slow (4,248 ends), -301.9 ps typical,
+                         -197.8 ps fast; hold -20.7 ps typical, -34.3 ps fast
+
+The grid, crossing and IR faults were in the configuration, not the design:
+the bump sources that the floorplan writes were never given to the command,
+the top's first 32 scan inputs run into the banks' chain inputs, which the
+crossing check takes as clocked bank pins, and the shift mode is not searched
+for crossings, so its reset entry matched nothing. Commit 1bf1672 gives the
+sources as ``signoff/cmt_top.power.toml``, lists the scan inputs for the
+functional mode with their reason, and drops the shift entry. The slack and
+slew misses are those of the layout above, and stand in ``signoff/pending``.
+DRC, LVS, routing, the gate-level bench, the mutants and the record were
+still running; their results and the top's figures in ``runs/signoff.csv``
+are missing.

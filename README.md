@@ -17,7 +17,9 @@ placed DEF.
 **Status: not signed off.** The bank `cmt_bank` is signed off: its whole
 sign-off run gave SIGNOFF PASS on the database of commit c2d2fdc (run 012). The
 top `cmt_top` is placed, routed and streamed to GDS at full size, but misses
-setup and hold, and its open items are listed in `signoff/pending`. The RTL is
+setup, hold and slew limits, and its open items are listed in `signoff/pending`.
+Its first whole sign-off run (run 012) had not finished its DRC, LVS, routing,
+gate-level and mutant checks at hand-in. The RTL is
 frozen at commit 462bc0a (see the specification, section "RTL freeze"), and
 `runs/` has the record of each run.
 
