@@ -248,7 +248,7 @@ written, about 2.5 hours in:
 
   PASS  design 14/14, size 2/2, structure 6/6, placement 4/4, bench 16/16,
         equiv 6/6, rtl 6/6, coverage 3/3, macros 7/7, power 4/4,
-        parasitics 3/3, corners 11/11
+        parasitics 3/3, corners 11/11, gatesim 24/24
   FAIL  grid 5/7         fed/VDD, fed/VSS: no block pin and no power.sources
   FAIL  crossings 6/8    32 scan inputs into the banks' chain inputs unlisted;
                          the reset entry for the shift mode matched nothing
@@ -263,8 +263,9 @@ the top's first 32 scan inputs run into the banks' chain inputs, which the
 crossing check takes as clocked bank pins, and the shift mode is not searched
 for crossings, so its reset entry matched nothing. Commit 1bf1672 gives the
 sources as ``signoff/cmt_top.power.toml``, lists the scan inputs for the
-functional mode with their reason, and drops the shift entry. The slack and
+functional mode with their reason, and drops the shift entry. A run of
+``--only grid,crossings,ir`` on the same database then passed grid (7 of 7)
+and crossings (8 of 8); its IR check had not ended at hand-in. The slack and
 slew misses are those of the layout above, and stand in ``signoff/pending``.
-DRC, LVS, routing, the gate-level bench, the mutants and the record were
-still running; their results and the top's figures in ``runs/signoff.csv``
+DRC, LVS, routing, the mutants and the record were still running; their results and the top's figures in ``runs/signoff.csv``
 are missing.

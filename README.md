@@ -18,8 +18,8 @@ placed DEF (commit c2d2fdc, run 012).
 sign-off run gave SIGNOFF PASS on the database of commit c2d2fdc (run 012). The
 top `cmt_top` is placed, routed and streamed to GDS at full size, but misses
 setup, hold and slew limits, and its open items are listed in `signoff/pending`.
-Its first whole sign-off run (run 012) had not finished its DRC, LVS, routing,
-gate-level and mutant checks at hand-in. The RTL is
+Its first whole sign-off run (run 012) had not finished its DRC, LVS, routing
+and mutant checks at hand-in. The RTL is
 frozen at commit 462bc0a (see the specification, section "RTL freeze"), and
 `runs/` has the record of each run.
 
