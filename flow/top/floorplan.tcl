@@ -63,6 +63,15 @@ foreach inst $banks {
     [expr {min($die_height, [ord::dbu_to_microns [$box yMax]] + $halo_y)}]]
 }
 
+# Cells stay within the spine. No net crosses a bank column, and cells left in
+# the strips below, above and between the banks drew the spine's nets into the
+# few tracks there, where the router took them far round. The blockages are
+# soft, since the taps and row ends in those strips stay.
+set spine_west [expr {$edge_x + $bank_width + $halo_x}]
+set spine_east [expr {$east_x - $halo_x}]
+create_blockage -soft -region [list 0 0 $spine_west $die_height]
+create_blockage -soft -region [list $spine_east 0 $die_width $die_height]
+
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
