@@ -1352,3 +1352,17 @@ routed and streamed to GDS from it, and the runs after it changed only the
 layout scripts. A later RTL change needs a reason from a sign-off or layout
 report, a review case or a failing test, and its commit names that reason.
 From the freeze on, CI also runs the coverage check on both levels.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the host arbiter drives one registered copy of the write-back credit
+       return to each row's station, in place of one pair of bits for all four
+     - the top's placement report (run 013): the worst path ran from the single
+       credit register through a chain of 18 repeaters that served station 0
+       before station 3, 72.9 ps late, although station 3 sits beside the host
+       arbiter

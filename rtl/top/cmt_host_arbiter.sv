@@ -21,7 +21,7 @@ module cmt_host_arbiter
   // WRITE-BACK CHAINS
   input  logic [1:0]                            chain_valid,
   input  logic [1:0][WB_W-1:0]                  chain_beat,
-  output logic [1:0]                            wb_credit_return,
+  output logic [NUM_BANKS/2-1:0][1:0]            wb_credit_return,  // one copy per row
   output logic [NUM_BANKS-1:0]                  bank_wb_done,
 
   // READ DATA BROADCAST
@@ -399,14 +399,14 @@ module cmt_host_arbiter
     if (!rst_n) begin
       wr_locked <= 1'b0;
       wr_locked_column <= 2'b00;
-      wb_credit_return <= 2'b00;
+      wb_credit_return <= '0;
       column_mask <= '1;
       column_select <= 2'b00;
       slice_select <= '0;
     end else begin
       wr_locked <= wr_locked_next;
       wr_locked_column <= wr_locked_column_next;
-      wb_credit_return <= column_pop;
+      wb_credit_return <= {(NUM_BANKS/2){column_pop}};
       column_mask <= column_mask_next;
       column_select <= column_select_next;
       slice_select <= {BEAT_SLICES{column_select_next}};

@@ -383,7 +383,7 @@ module cmt_top
   logic [BEAT_W-1:0]                       north_rdata_data;
   logic                                    north_rdata_last;
   logic                                    north_rdata_error;
-  logic [1:0]                              wb_credit_return;
+  logic [NUM_ROWS-1:0][1:0]                wb_credit_return;
   logic [1:0]                              token_wrap;
 
   // The token returns from the north row to row 0 through a register of its own, since that hop
@@ -472,7 +472,7 @@ module cmt_top
       .chain_in_beat(chain_in_beat),
       .chain_out_valid(row_chain_valid[r]),
       .chain_out_beat(row_chain_beat[r]),
-      .wb_credit_return(wb_credit_return),
+      .wb_credit_return(wb_credit_return[r]),
       .token_in(token_in),
       .token_out(row_token[r])
     );
