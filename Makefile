@@ -199,7 +199,7 @@ else echo fail > $(CI_OUT)/$(1).status; fi
 @echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
 endef
 
-CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank scan-bank views place-top early-top check-layout slvt equiv-top
+CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank scan-bank views place-top early-top check-layout slvt route-top equiv-top
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
@@ -230,8 +230,13 @@ ci-check-layout: ci-place-top
 	$(call ci_step,check-layout,place-bank place-top,$(MAKE) check-layout)
 ci-slvt: ci-place-top
 	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
-ci-equiv-top: ci-place-top
-	$(call ci_step,equiv-top,place-top,$(MAKE) equiv-top)
+# The top's route is the longest step and runs alone at its end, so it takes
+# twice the threads.
+ci-route-top: ci-place-top
+	$(call ci_step,route-top,place-top,$(MAKE) LAYOUT_THREADS=8 $(TOP)/5_route.odb && \
+	  python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top)
+ci-equiv-top: ci-route-top
+	$(call ci_step,equiv-top,route-top,$(MAKE) equiv-top TOP_LAST_STAGE=5_route)
 ci-steps: $(CI_STEPS:%=ci-%)
 
 ci:
