@@ -1,6 +1,6 @@
 set design cmt_top
 source [file dirname [info script]]/../common.tcl
 
-# The top's last stage before the final one is its routing ECO.
-set final_source 5_1_eco
+# The top's last stage before the final one repairs its last timing misses.
+set final_source 5_2_close
 source $flow_dir/final.tcl

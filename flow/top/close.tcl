@@ -1,0 +1,44 @@
+set design cmt_top
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/top/settings.tcl
+
+set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/cmt_bank/views"}]
+set blocks [list $bank_views/cmt_bank]
+open_stage 5_1_eco $blocks {slow fast} 1
+set route_report $reports_dir/close_drc.rpt
+
+# LAST TIMING MISSES
+# In the ECO stage the repair of slew limits buffered over 2,000 nets into the
+# banks, and each round that did so lost more slack than it won and was taken
+# back. This round repairs setup and hold alone, on the extracted routes, with
+# a few picoseconds in hand for the sign-off's own extraction.
+set close_setup_margin 5
+extract_for_timing $build_dir/5_2_close_start.spef
+puts "close: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin $close_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+}
+global_connect
+check_placement -verbose
+
+write_db $build_dir/5_2_close.odb
+write_verilog $build_dir/5_2_close.v
+write_def $build_dir/5_2_close.def
+
+# REPORTS
+extract_for_timing $build_dir/5_2_close.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/close_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/close_hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/close_setup_paths.rpt
+set summary_file $reports_dir/close_summary.txt
+source $flow_dir/summary.tcl
