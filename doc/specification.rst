@@ -1128,8 +1128,13 @@ straps, pin access and the spine's own cell wiring, 48 tracks per um are
 usable, so the cut alone needs 3,516 / 48 = 73 um. We make the spine **90 um**
 wide (5,781 tracks before adjustment, about 4,300 usable, 82% used at the cut).
 M7 over the bank columns is open to the top as well (2 x 140 / 0.064 = 4,375
-more tracks before straps), with repeaters in the inter-bank channels, and
-takes any overflow.
+more tracks before straps) and takes any overflow. Soft placement blockages
+cover both bank columns from the die edge to the banks' halos, channels and
+edge strips included, so the placer keeps the top's cells inside the spine.
+Cells that it had put in those strips drew spine nets into their few tracks,
+where the router took them far round (run 013). Being soft, the blockages
+still take repair cells (413 cells of the final top, nine in ten of them small
+buffers and inverters).
 
 * Width: 2 x 140 (banks) + 90 (spine) + 2 x 5 (edge) = **380 um**.
 * Height: 4 x 140 (banks) + 3 x 10 (channels) + 2 x 10 (pin and edge margin at
