@@ -77,10 +77,19 @@ $(eval $(call stamp,$(TOP)/5_1_eco.sha256,$(TOP)/5_route.odb $(BANK_VIEWS) $(BAN
 $(TOP)/5_1_eco.odb $(TOP)/5_1_eco.def $(TOP)/5_1_eco.v &: $(TOP)/5_1_eco.sha256
 	$(call layout_run,flow/top/eco.tcl,$(TOP)/5_1_eco)
 
-# The top's last timing misses, repaired without the repair of limits.
+# The top's last timing misses: repair without the repair of limits, useful
+# skew on the two ends that it leaves, and the same repair again.
 $(eval $(call stamp,$(TOP)/5_2_close.sha256,$(TOP)/5_1_eco.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/close.tcl $(call hooks,timing_extraction routed_timing_repair) flow/summary.tcl constraints/cmt_top.sdc))
 $(TOP)/5_2_close.odb $(TOP)/5_2_close.def $(TOP)/5_2_close.v &: $(TOP)/5_2_close.sha256
 	$(call layout_run,flow/top/close.tcl,$(TOP)/5_2_close)
+
+$(eval $(call stamp,$(TOP)/5_3_skew.sha256,$(TOP)/5_2_close.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/skew.tcl $(call hooks,timing_extraction) constraints/cmt_top.sdc))
+$(TOP)/5_3_skew.odb $(TOP)/5_3_skew.def $(TOP)/5_3_skew.v &: $(TOP)/5_3_skew.sha256
+	$(call layout_run,flow/top/skew.tcl,$(TOP)/5_3_skew)
+
+$(eval $(call stamp,$(TOP)/5_4_close.sha256,$(TOP)/5_3_skew.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/close.tcl $(call hooks,timing_extraction routed_timing_repair) flow/summary.tcl constraints/cmt_top.sdc))
+$(TOP)/5_4_close.odb $(TOP)/5_4_close.def $(TOP)/5_4_close.v &: $(TOP)/5_4_close.sha256
+	$(call layout_run,flow/top/close.tcl,$(TOP)/5_4_close,CLOSE_FROM=5_3_skew CLOSE_STAGE=5_4_close)
 
 # FINAL AND GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -95,7 +104,7 @@ $(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_1_eco.odb flow/final.tcl fl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
-$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_2_close.odb flow/final.tcl flow/top/final.tcl))
+$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_4_close.odb flow/final.tcl flow/top/final.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
@@ -152,8 +161,8 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 .PHONY: check-route-bank check-route-top check-route-fails
 check-route-bank: $(BANK)/5_1_eco.odb
 	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
-check-route-top: $(TOP)/5_2_close.odb
-	python3 scripts/check_route.py $(TOP)/reports/close_summary.txt --level cmt_top
+check-route-top: $(TOP)/5_4_close.odb
+	python3 scripts/check_route.py $(TOP)/reports/5_4_close_summary.txt --level cmt_top
 
 # The check must refuse a route with DRC violations and an unlisted setup miss.
 check-route-fails:

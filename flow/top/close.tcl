@@ -4,8 +4,14 @@ source $flow_dir/top/settings.tcl
 
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/cmt_bank/views"}]
 set blocks [list $bank_views/cmt_bank]
-open_stage 5_1_eco $blocks {slow fast} 1
-set route_report $reports_dir/close_drc.rpt
+
+# STAGES
+# The closing repair runs twice: on the ECO stage's routes (5_2_close), and
+# again after the useful skew of 5_3_skew (5_4_close).
+set close_from [expr {[info exists ::env(CLOSE_FROM)] ? $::env(CLOSE_FROM) : "5_1_eco"}]
+set close_stage [expr {[info exists ::env(CLOSE_STAGE)] ? $::env(CLOSE_STAGE) : "5_2_close"}]
+open_stage $close_from $blocks {slow fast} 1
+set route_report $reports_dir/${close_stage}_drc.rpt
 
 # LAST TIMING MISSES
 # In the ECO stage the repair of slew limits buffered over 2,000 nets into the
@@ -13,8 +19,8 @@ set route_report $reports_dir/close_drc.rpt
 # back. This round repairs setup and hold alone, on the extracted routes, with
 # a few picoseconds in hand for the sign-off's own extraction.
 set close_setup_margin 5
-extract_for_timing $build_dir/5_2_close_start.spef
-puts "close: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+extract_for_timing $build_dir/${close_stage}_start.spef
+puts "$close_stage: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
   global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $close_setup_margin
@@ -27,18 +33,18 @@ if {![run_hook routed_timing_repair "setup and hold repaired on the routes as es
 global_connect
 check_placement -verbose
 
-write_db $build_dir/5_2_close.odb
-write_verilog $build_dir/5_2_close.v
-write_def $build_dir/5_2_close.def
+write_db $build_dir/$close_stage.odb
+write_verilog $build_dir/$close_stage.v
+write_def $build_dir/$close_stage.def
 
 # REPORTS
-extract_for_timing $build_dir/5_2_close.spef
+extract_for_timing $build_dir/$close_stage.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/close_setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/close_hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/${close_stage}_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/${close_stage}_hold_endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/close_setup_paths.rpt
-set summary_file $reports_dir/close_summary.txt
+  -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/${close_stage}_setup_paths.rpt
+set summary_file $reports_dir/${close_stage}_summary.txt
 source $flow_dir/summary.tcl
