@@ -11,9 +11,11 @@ BANK := $(BUILD)/cmt_bank
 TOP := $(BUILD)/cmt_top
 
 # Stage of each level whose netlist the equivalence check proves (synth,
-# 3_place, 4_cts, 5_route, 5_1_eco): the last one that CI builds.
+# 3_place, 4_cts, 5_route, 5_1_eco, and the top's 5_4_close): by default the
+# last before the final stage. CI proves the top's 5_route, the last that it
+# builds.
 BANK_LAST_STAGE ?= 5_1_eco
-TOP_LAST_STAGE ?= 3_place
+TOP_LAST_STAGE ?= 5_4_close
 
 
 # SOURCES
