@@ -10,8 +10,8 @@ extract_for_timing $build_dir/5_3_skew_start.spef
 puts "skew: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # USEFUL SKEW
-# The two worst ends left by the closing stage are mended by moving clocks, and
-# the closing repair then runs again on the routes (5_4_close).
+# The three worst ends left by the closing stage are mended by moving clocks,
+# and the closing repair then runs again on the routes (5_4_close).
 remove_fillers
 global_route -start_incremental -allow_congestion
 set touched {}
@@ -39,6 +39,27 @@ set trunk_net [[$leaf_buffer findITerm A] getNet]
 lappend touched [$leaf_net getName] [$trunk_net getName]
 $clock_pin disconnect
 $clock_pin connect $trunk_net
+
+# The path from inj_bank[0] to inj_armed runs from the error-injection
+# registers to the south end and back. inj_bank[0] sits behind a clock gate of
+# six such registers, whose enable and the paths into them have over 150 ps of
+# slack, so the gate takes its clock from ahead of its leaf buffer. The closing
+# repair then pads the hold paths that these registers launch.
+set register [$block findInst {u_registers.inj_bank[0]$_DFFE_PP_}]
+set gate [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+if {![string match ICG* [[$gate getMaster] getName]]} {
+  error "skew: [$register getName] is clocked by [$gate getName], not a clock gate"
+}
+set gate_clock [$gate findITerm CLK]
+set leaf_net [$gate_clock getNet]
+set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  error "skew: [$gate getName] is clocked by [$leaf_buffer getName], not a buffer"
+}
+set trunk_net [[$leaf_buffer findITerm A] getNet]
+lappend touched [$leaf_net getName] [$trunk_net getName]
+$gate_clock disconnect
+$gate_clock connect $trunk_net
 
 # Every clock net that changed is routed again.
 foreach name $touched {
