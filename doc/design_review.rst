@@ -109,8 +109,10 @@ or a run record in ``runs/``.
        bank of the column drives at a time, and reads keep narrow lanes. The busiest cut is now 3,516 wires above row
        0 (82% of the usable spine tracks), with M7 over the bank columns in
        reserve (specification, "Top outline").
-     - top global route (overflow and congestion map). Not covered yet, since
-       no run record gives them.
+     - top global route (run 013): 52 tracks over capacity after global
+       routing of the 112 um spine, the tightest place 119% of what the
+       detailed router can fill, and no router violation after detailed
+       routing.
    * - DR-9
      - The data macros face east in a row, and each one's 266 signals leave on
        M6 over its neighbours, about 800 wires on about 855 usable M6 tracks
