@@ -43,13 +43,17 @@ foreach net_name {VDD VSS} {
 
 # BUMPS
 # Each rail has a bump every 50 um on its own M9 straps, staggered against the other rail.
-# A bump is given as points along the strap under its pad.
+# A bump is given as points along the strap under its pad, and a pad that
+# overhangs the strap's end keeps only its points on the strap.
 set strap_x {VDD {} VSS {}}
+set strap_ends {}
 foreach net_name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        dict lappend strap_x $net_name [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        dict lappend strap_x $net_name $x
+        dict set strap_ends $net_name $x [list [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
       }
     }
   }
@@ -60,14 +64,18 @@ set die_top [lindex $die_size 1]
 foreach net_name {VDD VSS} first_y [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
   set points {}
   foreach x [lsort -real -unique [dict get $strap_x $net_name]] {
+    lassign [dict get $strap_ends $net_name $x] strap_bottom strap_top
     for {set y $first_y} {$y + $bump_pad / 2.0 <= $die_top} {set y [expr {$y + $bump_pitch}]} {
       for {set offset [expr {-$bump_pad / 2.0}]} {$offset <= $bump_pad / 2.0} {set offset [expr {$offset + 4.0}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        set point_y [expr {$y + $offset}]
+        if {$point_y >= $strap_bottom && $point_y <= $strap_top} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        }
       }
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
-  puts "power: [expr {[llength $points] / 5}] $net_name bumps"
+  puts "power: [llength $points] source points on $net_name"
   set volts [expr {$net_name eq "VDD" ? 0.63 : 0.0}]
   set vsrc [open $build_dir/bumps_$net_name.vsrc w]
   foreach point $points {
