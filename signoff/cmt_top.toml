@@ -1,5 +1,8 @@
 include = ["signoff/cmt_top.limits.toml", "signoff/cmt_top.power.toml"]
 design = "designs/cmt_top.json"
+# The constraint audit of the routed top ran past an hour, the time-out that
+# the default patience gives it.
+patience = 8
 
 [files]
 synth = "build/cmt_top/synth/cmt_top.v"
