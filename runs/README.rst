@@ -292,3 +292,93 @@ them.
      - 0
      - 0
      - all 8 banks
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (8d696ca), spine blockages only, trial
+     - placement
+     - -72.9
+     - -0.16
+     - not timed
+     - not routed
+     - not routed
+     - 144,250 cells
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (dafd309), credit copy per row
+     - placement
+     - -32.3
+     - -0.67
+     - not timed
+     - not routed
+     - not routed
+     - 146,842 cells
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (dafd309)
+     - clock tree
+     - -27.2
+     - -0.05
+     - +5.5
+     - not routed
+     - not routed
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (dafd309)
+     - detailed route
+     - -34.4
+     - -0.29
+     - +5.0
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (dafd309)
+     - ECO stage
+     - -32.6
+     - -0.29
+     - +5.4
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (b740e0c)
+     - closing stage
+     - -32.5
+     - -0.10
+     - +5.4
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (250abb3)
+     - useful skew
+     - -20.5
+     - -0.06
+     - -3.6
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (250abb3)
+     - second closing stage
+     - +1.3
+     - 0
+     - +5.1
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (e6eb2f7)
+     - useful skew on three ends
+     - -2.7
+     - not read
+     - -3.6
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (e6eb2f7)
+     - second closing stage
+     - +1.0
+     - 0
+     - +5.1
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
