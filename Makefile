@@ -236,7 +236,7 @@ ci-slvt: ci-place-top
 # twice the threads.
 ci-route-top: ci-place-top
 	$(call ci_step,route-top,place-top,$(MAKE) LAYOUT_THREADS=8 $(TOP)/5_route.odb && \
-	  python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top)
+	  python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top --open-key top_route_slack)
 ci-equiv-top: ci-route-top
 	$(call ci_step,equiv-top,route-top,$(MAKE) equiv-top TOP_LAST_STAGE=5_route)
 ci-steps: $(CI_STEPS:%=ci-%)

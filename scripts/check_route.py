@@ -35,6 +35,8 @@ def main():
     parser.add_argument("summary")
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    # A stage ahead of the level's last lists its own misses under a key of its own.
+    parser.add_argument("--open-key")
     args = parser.parse_args()
 
     try:
@@ -49,13 +51,14 @@ def main():
         failures.append(f"router DRC count is {figures['drc_violations']:.0f} (negative: no report)")
     if figures["unrouted_nets"] != 0:
         failures.append(f"{figures['unrouted_nets']:.0f} nets have no wire")
-    timing_listed = f"{args.level}:slack" in listed
+    open_key = args.open_key or f"{args.level}:slack"
+    timing_listed = open_key in listed
     for key in ("setup_wns_ps", "hold_wns_ps"):
         if figures[key] < 0:
             if timing_listed:
-                print(f"open: {key} {figures[key]:.1f} ps, listed as {args.level}:slack")
+                print(f"open: {key} {figures[key]:.1f} ps, listed as {open_key}")
             else:
-                failures.append(f"{key} is {figures[key]:.1f} ps and {args.level}:slack is not listed")
+                failures.append(f"{key} is {figures[key]:.1f} ps and {open_key} is not listed")
 
     for failure in failures:
         print(f"FAIL: {args.level} {failure}")
