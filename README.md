@@ -50,7 +50,7 @@ estimate.
 | bank outline and utilization | near square, 63% | 146.1 x 146.1 um, 62% placed | 299f8f8, runs/003 |
 | top outline | about 1.6:1, channels at most 10 um | 414.1 x 632.3 um (1.53:1), channels 9.83 um | 299f8f8, runs/003 |
 | routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed on the bank; the top's had not ended at hand-in (router: 0 violations, no net without wire) | c2d2fdc, run 012; 250abb3, run 013 |
-| static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: VSS 1.48% in the whole run, VDD 1.19% in a run of the IR check alone after the bump sources were mended (its log; the run had not printed its verdict at hand-in) | c2d2fdc, run 012; 250abb3, run 013 |
+| static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: sign-off IR check passed (VDD 1.19%, VSS 1.48%) in a run of the IR check alone after the bump sources were mended | c2d2fdc, run 012; 250abb3, run 013 |
 | idle standard-cell power | at most 15% of full load | 11.91% (20.590 of 172.861 mW; final netlists of both levels, typical corner, no wire parasitics) | e6eb2f7, `make idle-power POWER_STAGE=6_final`, run 013 |
 | scan chains | about 2,000 flops each, per clock domain | bank 3 x 1,961 and 1,958; top 25 core chains of up to 2,102 and a 76-flop `clk_cfg` chain; every chain shifts in the final netlists | e6eb2f7, `make scan-shift`, run 013 |
 | mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 29 and 18; top 27 and 16 (one survivor still open, the others argued in run 012) | bank d45caf7, run 012; top dafd309, run 013 |
