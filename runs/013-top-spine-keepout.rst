@@ -222,6 +222,7 @@ hours. Its checks so far:
         error drop/VDD: power.sources: ['M9', 38.58, 633.0] lies on no wire of VDD
   ERROR sdc, exceptions, constrained, clocks
         error run: openroad had not finished after 60 minutes (patience = 3 ...)
+  PASS  lvs          7 of 7 items passed, 7284 s
 
 VSS dropped 1.48% in that run, against the top's share of 2%. The VDD error
 came from the top row of bumps, whose pads overhang the end of the M9 straps:
@@ -230,7 +231,7 @@ database unchanged, and a run of the IR check alone (``--only ir``) then passed,
 constraint audit timed out on the routed top. The same audit passed on the
 placed top in CI's early run (``sdc`` 21 of 21, ``constrained`` 19 of 19,
 ``exceptions`` 3 of 3), and the configuration now gives the top a patience of
-8. The routing, LVS, levels, goals and record checks had not ended, so
+8. The routing, levels, goals and record checks had not ended, so
 ``runs/signoff.csv`` has no top rows yet.
 
 The DRC check was left out of every run of the top. In run 012 it checked the

@@ -22,8 +22,8 @@ final database of commit e6eb2f7 (run 013) the slack check passed in both modes
 at all three corners, and so did the electrical, equivalence, bench,
 coverage, mutant and gate-level checks. Its IR drop met the top's share on both rails, once a fault of the
 bump sources was mended. Its constraint audit (the sdc, constrained, exceptions
-and clocks checks) ran past its time-out of an hour, and its routing, LVS and
-record checks had not ended at hand-in. The sign-off DRC of the
+and clocks checks) ran past its time-out of an hour, its LVS check passed, and
+its routing and record checks had not ended at hand-in. The sign-off DRC of the
 top's GDS cannot be run to its end on this machine (about 21 hours, window by
 window); it stands open with its reason in `signoff/pending`, and the router's
 violation count (0) and the bank's DRC pass stand in. Flat timing across both
