@@ -217,7 +217,8 @@ hours. Its checks so far:
   PASS  lock, size, structure, design, placement, bench (16 of 16), coverage,
         crossings (8 of 8), grid (7 of 7), equiv, rtl, macros, electrical (13 of 13),
         parasitics, corners, gatesim (24 of 24), mutants, power
-  PASS  slack        39 of 39 items passed
+  PASS  slack        39 of 39 items passed (worst setup +1.7 ps, slow corner;
+                     worst hold +4.0 ps, fast corner; from its reports)
   ERROR ir           1 of 2 items passed
         error drop/VDD: power.sources: ['M9', 38.58, 633.0] lies on no wire of VDD
   ERROR sdc, exceptions, constrained, clocks

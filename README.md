@@ -40,7 +40,7 @@ estimate.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 714 ps | bank: SIGNOFF PASS, sign-off setup +2.6 ps and hold +13.4 ps after its ECO stage (c2d2fdc). Top: sign-off setup -2.8 ps at one end, hold +4.0 ps, all other corners and modes met; router's timing +1.3 ps setup, +5.1 ps hold after the closing stages | bank c2d2fdc, run 012; top 250abb3, run 013 |
+| core clock at SS, 0.63 V, 100 C | 714 ps | bank: SIGNOFF PASS, sign-off setup +2.6 ps and hold +13.4 ps after its ECO stage (c2d2fdc). Top: sign-off slack check passed, worst setup +1.7 ps (slow corner) and hold +4.0 ps (fast corner), both modes; router's timing +1.0 ps setup, +5.1 ps hold after the closing stages | bank c2d2fdc, run 012; top e6eb2f7, run 013 |
 | flat timing across both levels, extracted | no negative slack | slow corner setup -8.6 ps (requester response outputs) and hold +21.1 ps; fast corner setup +133.1 ps and hold +5.1 ps | e6eb2f7, `make flat-timing`, run 013 |
 | hit latency, first beat | at most 12 cycles | 11 | c2d2fdc, `test=latency` in the bank's sign-off run, `runs/signoff.csv` |
 | hit latency spread over banks and ports | 0 | 0 | same run |
