@@ -382,3 +382,21 @@ them.
      - 52 tracks at global route
      - 0
      - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - cmt_top (e6eb2f7), sign-off run not ended at hand-in
+     - sign-off slack check
+     - +1.7 (slow)
+     - 0
+     - +4.0 (fast)
+     - 52 tracks at global route
+     - 0 (router); sign-off DRC not run
+     - die 414 x 632 um
+   * - `013 <013-top-spine-keepout.rst>`_
+     - both levels flat (e6eb2f7)
+     - flat timing
+     - -8.6 (slow)
+     - -0.18
+     - +5.1 (fast)
+     - 0
+     - 0
+     - all 8 banks
