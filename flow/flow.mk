@@ -91,6 +91,12 @@ $(eval $(call stamp,$(TOP)/5_4_close.sha256,$(TOP)/5_3_skew.odb $(BANK_VIEWS) $(
 $(TOP)/5_4_close.odb $(TOP)/5_4_close.def $(TOP)/5_4_close.v &: $(TOP)/5_4_close.sha256
 	$(call layout_run,flow/top/close.tcl,$(TOP)/5_4_close,CLOSE_FROM=5_3_skew CLOSE_STAGE=5_4_close)
 
+# Flat timing gave the response outputs less slack than the top's own sessions:
+# the same repair against output budgets with a margin for that.
+$(eval $(call stamp,$(TOP)/5_5_ports.sha256,$(TOP)/5_4_close.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/ports.tcl $(call hooks,timing_extraction routed_timing_repair) flow/summary.tcl constraints/cmt_top.sdc))
+$(TOP)/5_5_ports.odb $(TOP)/5_5_ports.def $(TOP)/5_5_ports.v &: $(TOP)/5_5_ports.sha256
+	$(call layout_run,flow/top/ports.tcl,$(TOP)/5_5_ports)
+
 # FINAL AND GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -104,7 +110,7 @@ $(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_1_eco.odb flow/final.tcl fl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
-$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_4_close.odb flow/final.tcl flow/top/final.tcl))
+$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_5_ports.odb flow/final.tcl flow/top/final.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
@@ -161,8 +167,8 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 .PHONY: check-route-bank check-route-top check-route-fails
 check-route-bank: $(BANK)/5_1_eco.odb
 	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
-check-route-top: $(TOP)/5_4_close.odb
-	python3 scripts/check_route.py $(TOP)/reports/5_4_close_summary.txt --level cmt_top
+check-route-top: $(TOP)/5_5_ports.odb
+	python3 scripts/check_route.py $(TOP)/reports/5_5_ports_summary.txt --level cmt_top
 
 # The check must refuse a route with DRC violations and an unlisted setup miss.
 check-route-fails:

@@ -1,0 +1,69 @@
+set design cmt_top
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/top/settings.tcl
+
+set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/cmt_bank/views"}]
+set blocks [list $bank_views/cmt_bank]
+set stage 5_5_ports
+open_stage 5_4_close $blocks {slow fast} 1
+set route_report $reports_dir/${stage}_drc.rpt
+
+# OUTPUT MARGIN
+# Port budgets count from the clock arrival at one reference register near the
+# mean, and each port path gets credit for the clock path that its register
+# shares with that reference. Which register is picked, and so the credit,
+# changes from session to session: flat timing across both levels picked one
+# that gave every response output 14 ps less than this layout's sessions did
+# (run 014). The outputs are therefore repaired against budgets tighter by
+# output_margin than the specification's (290 ps requester, 360 ps DMA), and
+# the constraints are read again, as they are, before the reports.
+set output_margin 20
+set close_setup_margin 5
+set outside [at_mean_arrival clk_core]
+set requester_outputs [get_ports -filter "direction == output" rq_*]
+set dma_outputs [get_ports -filter "direction == output" dma_*]
+set_output_delay {*}$outside -max [expr {290 + $output_margin}] $requester_outputs
+set_output_delay {*}$outside -max [expr {360 + $output_margin}] $dma_outputs
+extract_for_timing $build_dir/${stage}_start.spef
+proc worst_output_slack {} {
+  set worst 1e9
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -unique_paths_to_endpoint] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  format %.1f $worst
+}
+puts "$stage: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+  [format %.1f [sta::worst_slack -min]] ps, outputs with margin [worst_output_slack] ps"
+if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin $close_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+}
+global_connect
+check_placement -verbose
+extract_for_timing $build_dir/${stage}_margin.spef
+puts "$stage: after repair, outputs with margin [worst_output_slack] ps"
+set_output_delay {*}$outside -max 290 $requester_outputs
+set_output_delay {*}$outside -max 360 $dma_outputs
+
+write_db $build_dir/$stage.odb
+write_verilog $build_dir/$stage.v
+write_def $build_dir/$stage.def
+
+# REPORTS
+extract_for_timing $build_dir/$stage.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports_dir/${stage}_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports_dir/${stage}_hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $reports_dir/${stage}_setup_paths.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 20 -sort_by_slack -format end \
+  > $reports_dir/${stage}_output_endpoints.rpt
+set summary_file $reports_dir/${stage}_summary.txt
+source $flow_dir/summary.tcl
