@@ -272,6 +272,10 @@ since it takes the mean clock arrival that the port budgets count from over
 every register, those inside the banks included: its reference for these
 outputs is ``u_bank_7/u_row.syndrome_q[27]``.
 
+Run 014 found that explanation wrong: the top's and the banks' registers
+arrive at the same mean, and the gap comes from the reference register that
+each session picks and the clock path that it shares with the port registers.
+
 Next
 ----
 
