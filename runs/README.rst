@@ -400,3 +400,21 @@ them.
      - 0
      - 0
      - all 8 banks
+   * - `014 <014-top-output-margin.rst>`_
+     - cmt_top (a491e5c)
+     - output-margin repair (5_5_ports)
+     - +1.3
+     - 0
+     - +5.1
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `014 <014-top-output-margin.rst>`_
+     - both levels flat (a491e5c)
+     - flat timing
+     - +4.6 (slow)
+     - 0
+     - +5.1 (fast)
+     - 0
+     - 0
+     - all 8 banks
