@@ -44,6 +44,12 @@ clock tree is built they are plain ``-clock`` delays; after it,
 ``at_mean_arrival`` adds a reference pin at each corner. Synthesis therefore
 takes clocks to reach ports and registers at the same time.
 
+The reference pin is the register nearest the mean in that session, and the
+credit for the clock path that it shares with a port register changes with
+it. The top's last layout stage, ``5_5_ports``, repairs the ``rq_*`` and
+``dma_*`` outputs against budgets 20 ps tighter, in the stage alone; the
+constraints keep the budgets below (run 014).
+
 Top ports
 ---------
 
