@@ -2648,6 +2648,59 @@ module cmt_tb;
     end
   endtask
 
+  // A response buffer fills with lines for three ports. Three ports read one bank in turn, a line
+  // every 2 cycles, and take each line as it arrives, until filler reads of the other rows' banks
+  // reach the three ports, each port 2 cycles after the one before it. The bank's lines then wait in
+  // its buffer in an entry order set by the cycle the ports fill up in, so the start of the filler
+  // reads is swept for every bank, at two spacings. Every line in a port's run is a different one, so
+  // that two entries read out together cannot give the data of either.
+  task automatic case_response_depth();
+    bit [27:0] lines[NUM_BANKS][8];
+    int start[4] = '{11, 12, 13, 8};  // first filler read, in cycles after the bank's first line
+    int spacing[4] = '{2, 2, 2, 4};   // cycles between the ports' first filler reads
+    int port[3];
+    int others[$];
+    longint first;
+    case_start("response buffers filled with lines for three ports");
+    reg_write(REG_STRIDE0, 6);
+    set_traffic_style(0, 0, 0);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int k = 0; k < 8; k++) begin
+        lines[b][k] = line_of(page_for(b, 60), 24 + k);
+        void'(send(k % NUM_PORTS, read_request(lines[b][k])));
+      end
+    wait_idle();
+
+    for (int pass = 0; pass < 4; pass++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int shift = 0; shift < 6; shift++) begin
+          for (int k = 0; k < 3; k++) port[k] = (b + shift + k) % NUM_PORTS;
+          others.delete();
+          for (int c = 0; c < NUM_BANKS; c++) if (c / 2 != b / 2) others.push_back(c);
+          first = cycle + 4;
+
+          // Requests go into each port's queue in time order, a line of the bank ahead of a filler
+          // read due in the same cycle.
+          for (int t = 0; t < 48; t++)
+            for (int j = 0; j < 3; j++) begin
+              request_t request;
+              int k;
+              if (t % 2 == 0 && t / 2 < 24 && (t / 2) % 3 == j) begin
+                request = read_request(lines[b][(t / 2) % 8]);
+                request.not_before = first + t;
+                void'(send(port[j], request));
+              end
+              k = t - start[pass] - shift - spacing[pass] * j;
+              if (k >= 0 && k < 16) begin
+                request = read_request(lines[others[(k + 2 * j) % 6]][(3 * j + k / 6) % 8]);
+                request.not_before = first + t;
+                void'(send(port[j], request));
+              end
+            end
+          wait_idle();
+        end
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -2666,6 +2719,7 @@ module cmt_tb;
     case_page_follower();
     case_stale_victim_fetch();
     case_response_pileup();
+    case_response_depth();
     case_name = "";
   endtask
 
