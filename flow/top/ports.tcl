@@ -8,32 +8,37 @@ set stage 5_5_ports
 open_stage 5_4_close $blocks {slow fast} 1
 set route_report $reports_dir/${stage}_drc.rpt
 
-# OUTPUT MARGIN
+# PORT MARGIN
 # Port budgets count from the clock arrival at one reference register near the
 # mean, and each port path gets credit for the clock path that its register
 # shares with that reference. Which register is picked, and so the credit,
 # changes from session to session: flat timing across both levels picked one
-# that gave every response output 14 ps less than this layout's sessions did
-# (run 014). The outputs are therefore repaired against budgets tighter by
-# output_margin than the specification's (290 ps requester, 360 ps DMA), and
-# the constraints are read again, as they are, before the reports.
-set output_margin 20
+# that gave every response output 14 ps less than this layout's sessions did,
+# and the sign-off's slow corner one that left dma_wr_ready 0.04 ps short
+# (run 014). The core ports are therefore repaired against budgets tighter by
+# port_margin than the specification's (290 ps requester, 360 ps DMA), and the
+# constraints are read again, as they are, before the reports.
+set port_margin 20
 set close_setup_margin 5
 set outside [at_mean_arrival clk_core]
-set requester_outputs [get_ports -filter "direction == output" rq_*]
-set dma_outputs [get_ports -filter "direction == output" dma_*]
-set_output_delay {*}$outside -max [expr {290 + $output_margin}] $requester_outputs
-set_output_delay {*}$outside -max [expr {360 + $output_margin}] $dma_outputs
+set budgets {rq_* 290 dma_* 360}
+foreach {pattern budget} $budgets {
+  set_input_delay {*}$outside -max [expr {$budget + $port_margin}] [get_ports -filter "direction == input" $pattern]
+  set_output_delay {*}$outside -max [expr {$budget + $port_margin}] [get_ports -filter "direction == output" $pattern]
+}
 extract_for_timing $build_dir/${stage}_start.spef
-proc worst_output_slack {} {
+proc worst_port_slack {} {
   set worst 1e9
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -unique_paths_to_endpoint] {
-    set worst [expr {min($worst, [get_property $path slack])}]
+  foreach {side direction} {-from input -to output} {
+    set ports [get_ports -filter "direction == $direction" {rq_* dma_*}]
+    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -unique_paths_to_endpoint] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
   }
   format %.1f $worst
 }
 puts "$stage: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
-  [format %.1f [sta::worst_slack -min]] ps, outputs with margin [worst_output_slack] ps"
+  [format %.1f [sta::worst_slack -min]] ps, ports with margin [worst_port_slack] ps"
 if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
   global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $close_setup_margin
@@ -46,9 +51,11 @@ if {![run_hook routed_timing_repair "setup and hold repaired on the routes as es
 global_connect
 check_placement -verbose
 extract_for_timing $build_dir/${stage}_margin.spef
-puts "$stage: after repair, outputs with margin [worst_output_slack] ps"
-set_output_delay {*}$outside -max 290 $requester_outputs
-set_output_delay {*}$outside -max 360 $dma_outputs
+puts "$stage: after repair, ports with margin [worst_port_slack] ps"
+foreach {pattern budget} $budgets {
+  set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" $pattern]
+  set_output_delay {*}$outside -max $budget [get_ports -filter "direction == output" $pattern]
+}
 
 write_db $build_dir/$stage.odb
 write_verilog $build_dir/$stage.v
