@@ -79,11 +79,45 @@ changes, and sign-off reads the committed constraints as they are.
 
 The stage took about six minutes at eight threads.
 
+First sign-off run and the input margin
+---------------------------------------
+
+The top's whole sign-off run on the final database of a491e5c (every check
+but DRC, six jobs, started at 05:52) passed lock, size, structure, design,
+placement, bench (16 of 16), coverage, equiv, crossings, rtl, grid, macros,
+gatesim (24 of 24), mutants, power, electrical (13 of 13), parasitics and
+corners, and failed one timing item:
+
+::
+
+  FAIL  slack        38 of 39 items passed
+        fail setup/func/SS: -3.6e-05 ns (at least 0), dma_wr_ready to
+             u_host_arbiter.bank_wb_done[1]$_SDFF_PP0_/D; 1 of 112597 endpoints miss
+
+The input budget counted from ``g_station[0].u_station.bank_req_payload[236]``,
+clocked at 601 ps, while the capturing register's clock arrived at 526 ps
+early with no shared-path credit. It is the same effect on an input. The run
+was stopped there, and commit 4fa95e8 gives the ``rq_*`` and ``dma_*`` inputs
+the same 20 ps in ``5_5_ports``:
+
+::
+
+  5_5_ports: before repair, setup -19.0 ps, hold 5.1 ps, ports with margin -19.0 ps
+  5_5_ports: after repair, ports with margin -12.7 ps
+  router's timing: setup +6.3 ps, TNS 0, hold +5.1 ps; 0 violations, no net without wire
+
+The repair did not reach the whole margin on inputs. A slow-corner session of
+the top alone with the layout's parasitics read +9.3 ps on the worst input
+port and +20.4 ps on the worst output. Flat timing on these databases passed:
+slow corner setup +6.3 ps and hold +19.4 ps, fast corner setup +137.6 ps and
+hold +5.1 ps, shift mode met.
+
 Project checks on the final databases
 -------------------------------------
 
-On the final databases of a491e5c (``make signoff-checks``, then
-``make equiv-top``):
+On the final databases of 4fa95e8, with both port margins (``make
+signoff-checks``, then ``make equiv-top``). The same checks had passed on
+those of a491e5c, with flat timing at +4.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -91,22 +125,22 @@ On the final databases of a491e5c (``make signoff-checks``, then
    * - check
      - result
    * - ``make flat-timing``
-     - slow corner setup +4.6 ps, hold +22.1 ps; fast corner setup +134.0 ps,
+     - slow corner setup +6.3 ps, hold +19.4 ps; fast corner setup +137.6 ps,
        hold +5.1 ps; shift mode met at both corners; no net without
        parasitics
    * - ``make scan-shift`` (bank and top, 6_final)
      - every chain shifts (top: 58 chains, 2,615 bits through each)
    * - ``make idle-power POWER_STAGE=6_final``
-     - 11.91% (20.594 mW idle)
+     - 11.91% (20.601 of 173.025 mW)
    * - ``scripts/slvt_share.py``
-     - top 10.89% placed, 12.43% final; bank 11.61% placed, 17.48% final
+     - top 10.89% placed, 12.55% final; bank 11.61% placed, 17.48% final
    * - ``make check-route-bank check-route-top check-layout xcheck``
-     - pass (top: setup +1.3 ps, hold +5.1 ps, 0 violations)
+     - pass (top: setup +6.3 ps, hold +5.1 ps, 0 violations)
    * - ``make equiv-top`` (5_5_ports netlist)
      - equivalent to the RTL
 
 Sign-off of the top
 -------------------
 
-The top's whole sign-off run on the final database of a491e5c (every check
-but DRC, ``--only`` with ``--record``, six jobs) started at 05:52.
+The whole run on the final database of 4fa95e8 (every check but DRC,
+``--only`` with ``--record``, six jobs) started at 07:07.
