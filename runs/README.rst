@@ -410,9 +410,18 @@ them.
      - 0
      - die 414 x 632 um
    * - `014 <014-top-output-margin.rst>`_
-     - both levels flat (a491e5c)
+     - cmt_top (4fa95e8)
+     - port-margin repair (5_5_ports, inputs too)
+     - +6.3
+     - 0
+     - +5.1
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `014 <014-top-output-margin.rst>`_
+     - both levels flat (4fa95e8)
      - flat timing
-     - +4.6 (slow)
+     - +6.3 (slow)
      - 0
      - +5.1 (fast)
      - 0
