@@ -990,8 +990,9 @@ Each budget counts from one reference register near the mean clock arrival,
 and a port path gets credit for the clock path that its register shares with
 that reference. Which register a timing session picks, and so the credit,
 changes between sessions: flat timing across both levels read the response
-outputs 10 to 20 ps worse than the layout's own sessions (run 014). The routed
-top's last stage (``5_5_ports``) therefore repairs the requester and DMA
+outputs 10 to 20 ps worse than the layout's own sessions, and the sign-off's
+slow corner read one DMA input 5 ps worse (run 014). The routed top's last
+stage (``5_5_ports``) therefore repairs the requester and DMA inputs and
 outputs against budgets 20 ps tighter than these. The constraints themselves
 keep the budgets above.
 

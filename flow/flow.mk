@@ -91,8 +91,8 @@ $(eval $(call stamp,$(TOP)/5_4_close.sha256,$(TOP)/5_3_skew.odb $(BANK_VIEWS) $(
 $(TOP)/5_4_close.odb $(TOP)/5_4_close.def $(TOP)/5_4_close.v &: $(TOP)/5_4_close.sha256
 	$(call layout_run,flow/top/close.tcl,$(TOP)/5_4_close,CLOSE_FROM=5_3_skew CLOSE_STAGE=5_4_close)
 
-# Flat timing gave the response outputs less slack than the top's own sessions:
-# the same repair against output budgets with a margin for that.
+# Other timing sessions pick another reference register for the port budgets:
+# the same repair against core port budgets with a margin for that.
 $(eval $(call stamp,$(TOP)/5_5_ports.sha256,$(TOP)/5_4_close.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/ports.tcl $(call hooks,timing_extraction routed_timing_repair) flow/summary.tcl constraints/cmt_top.sdc))
 $(TOP)/5_5_ports.odb $(TOP)/5_5_ports.def $(TOP)/5_5_ports.v &: $(TOP)/5_5_ports.sha256
 	$(call layout_run,flow/top/ports.tcl,$(TOP)/5_5_ports)
