@@ -139,6 +139,23 @@ those of a491e5c, with flat timing at +4.6 ps.
    * - ``make equiv-top`` (5_5_ports netlist)
      - equivalent to the RTL
 
+Mutant 92
+---------
+
+Control mutant 92 of the top survived runs 012 and 013. It makes entry 0 of
+response buffer 1 stop counting as older than one other entry, so that two
+lines for one port can look oldest at once. A new step of the directed run
+(merge e7d5e0d) fills each response buffer to its fifth entry with lines for
+three ports, the bank's lines held back by other banks' lines for the same
+ports, and sweeps the timing for all eight banks. Every line in a port's run
+is different, so two entries read out together give wrong data or a wrong id.
+It fails on hand-made versions of the mutant for every entry from 1 to 4,
+in buffer 1 alone and in every buffer, and the directed run grew from 39,814
+to 65,517 cycles. The case reaches the fifth entry only through exact timing,
+and the bench does not check that it got there, so a later change to the
+crossbar or bank timing could lose it. In the sign-off run below mutant 92 is
+caught.
+
 Sign-off of the top
 -------------------
 
