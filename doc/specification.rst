@@ -1200,7 +1200,9 @@ Power
 The standard cells use M1 and M2 rails. The bank has M5 and M6 straps (the M6
 straps are its supply pins), the top has M7 straps over the whole die, and M8
 and M9 carry power only. Supply is modelled as bumps on M9 at a 50 um pitch per
-rail.
+rail. Under each column of a rail's bumps the M9 strap is a bundle of four
+1.8 um straps, 13.8 um across, because the kit's rules allow M9 no wider than
+2 um. The 16 um bump pad covers the bundle.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 1% inside the bank (from its M6 supply pins down to the rails)

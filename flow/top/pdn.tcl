@@ -17,8 +17,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing [expr {$bump_pitch / 2.0 - 8.0}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 4.0}]
+# The deck allows M9 no wider than 2 um, so each rail's strap under a bump
+# column is a bundle of four 1.8 um straps, 13.8 um across, which the 16 um
+# pad covers. The router's grid builder drops a strap closer than about its
+# own width plus 0.2 um to the next, so they stand 2.2 um apart.
+set m9_width 1.8
+set m9_step 4.0
+foreach net_name {VDD VSS} bundle_x [list [expr {$bump_pitch * 3.0 / 4.0}] [expr {$bump_pitch / 4.0}]] {
+  foreach strap {-1.5 -0.5 0.5 1.5} {
+    add_pdn_stripe -grid core -layer M9 -nets $net_name -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$bundle_x + $strap * $m9_step}]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
