@@ -11,19 +11,74 @@ puts "skew: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format
 
 # USEFUL SKEW
 # The three worst ends left by the closing stage are mended by moving clocks,
-# and the closing repair then runs again on the routes (5_4_close).
+# one input pin and one register, and the closing repair then runs again on
+# the routes (5_4_close).
 remove_fillers
 global_route -start_incremental -allow_congestion
 set touched {}
 
-# reads_pending captures the DMA port's dma_rdata_valid, whose 360 ps budget
-# counts from the mean clock arrival, and its register is clocked early. Paths
-# that it launches have over 250 ps of slack, so two buffers delay its clock.
+# dma_rd_ready reaches reads_pending, a port register, through its port
+# buffer and a tree of repair buffers. The first gate on that path takes the
+# port buffer's output instead, which saves about 50 ps. The register's clock
+# is left alone, since a port register must stay near the mean arrival.
 set capture {u_host_arbiter.reads_pending$_DFF_P_}
-set pin [get_pins "$capture/CLK"]
-lappend touched [[[[$block findInst $capture] findITerm CLK] getNet] getName]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name skew_delay -net_name skew_net
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name skew_delay -net_name skew_net
+set ends [find_timing_paths -from [get_ports dma_rd_ready] -to [get_pins "$capture/D"] -path_delay max]
+if {[llength $ends] != 1} {
+  error "skew: no path from dma_rd_ready to $capture"
+}
+set path_pins [lreverse [[[lindex $ends 0] path] pins]]
+set port_buffer [get_cells -of_objects [lindex $path_pins 1]]
+if {![string match BUF* [get_property $port_buffer ref_name]]} {
+  error "skew: dma_rd_ready has no port buffer"
+}
+set repair_buffers 0
+foreach pin [lrange $path_pins 3 end] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match BUF* $master]} {
+    break
+  }
+  incr repair_buffers
+}
+if {$repair_buffers == 0 || [get_property $pin direction] ne "input"} {
+  error "skew: dma_rd_ready reaches $capture through no repair buffer"
+}
+set pin_name [get_full_name $pin]
+set slash [string last / $pin_name]
+set gate_pin [[$block findInst [string range $pin_name 0 $slash-1]] findITerm [string range $pin_name $slash+1 end]]
+set port_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+puts "skew: [get_full_name $pin] moved from [[$gate_pin getNet] getName] to [$port_net getName], past [expr {$repair_buffers / 2}] buffers"
+lappend touched [[$gate_pin getNet] getName] [$port_net getName]
+$gate_pin disconnect
+$gate_pin connect $port_net
+
+# The gate that computes reads_pending's input stands 36 um south of the
+# register, with a repair buffer on the wire between. The register moves beside
+# that gate and the buffer goes, because the paths that it launches have over
+# 150 ps of slack.
+set register [$block findInst $capture]
+set data_pin [$register findITerm D]
+set data_net [$data_pin getNet]
+set data_buffer [[$data_net getFirstOutput] getInst]
+if {![string match BUF* [[$data_buffer getMaster] getName]] || [llength [$data_net getITerms]] != 2} {
+  error "skew: $capture is not driven by a buffer of its own"
+}
+set gate_net [[$data_buffer findITerm A] getNet]
+set gate [[$gate_net getFirstOutput] getInst]
+foreach iterm [$register getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ne $data_net} {
+    lappend touched [$net getName]
+  }
+}
+lappend touched [$gate_net getName]
+$data_pin disconnect
+$data_pin connect $gate_net
+odb::dbInst_destroy $data_buffer
+odb::dbNet_destroy $data_net
+lassign [$gate getLocation] gate_x gate_y
+$register setLocation $gate_x $gate_y
+$register setPlacementStatus PLACED
+puts "skew: $capture moved beside [$gate getName], its buffer removed"
 
 # Station 1's bank_req_valid[0] drives bank 2's request pin, whose setup holds
 # the bank's insertion delay, and its register is clocked late. Paths into it
