@@ -39,19 +39,32 @@ proc worst_port_slack {} {
 }
 puts "$stage: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold\
   [format %.1f [sta::worst_slack -min]] ps, ports with margin [worst_port_slack] ps"
-if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
-  global_route -start_incremental -allow_congestion
-  repair_timing -setup -setup_margin $close_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+# The repair works on estimated routes, and the detailed route can leave a
+# port worse than the estimate did, so a second and third round start from the
+# routed result while the ports still miss their margin and the last round gained.
+set rounds 3
+set last_port_slack -1e9
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
+    global_route -start_incremental -allow_congestion
+    repair_timing -setup -setup_margin $close_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
+      -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+  }
+  global_connect
+  check_placement -verbose
+  extract_for_timing $build_dir/${stage}_margin.spef
+  set port_slack [worst_port_slack]
+  puts "$stage: after repair round $round, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+    [format %.1f [sta::worst_slack -min]] ps, ports with margin $port_slack ps"
+  if {$port_slack >= 0 || $port_slack <= $last_port_slack} {
+    break
+  }
+  set last_port_slack $port_slack
 }
-global_connect
-check_placement -verbose
-extract_for_timing $build_dir/${stage}_margin.spef
-puts "$stage: after repair, ports with margin [worst_port_slack] ps"
 foreach {pattern budget} $budgets {
   set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" $pattern]
   set_output_delay {*}$outside -max $budget [get_ports -filter "direction == output" $pattern]
