@@ -65,6 +65,63 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set last_port_slack $port_slack
 }
+# SLEW LIMITS
+# The repair rounds left a few long wires behind small buffers over the slew
+# limit. Each such driver is sized up, and a wire still over the limit gets a
+# repeater halfway to the pin. A full repair of the limits is not run, as it
+# buffers far more nets than these (see the closing stage).
+proc slew_violators {report_file} {
+  report_check_types -max_slew -violators > $report_file
+  set pins {}
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  close $report
+  return $pins
+}
+proc pin_location {pin_name} {
+  set pin [get_pins $pin_name]
+  set instance [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [$instance getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slew_report $reports_dir/${stage}_slew.rpt
+set violators [slew_violators $slew_report]
+puts "$stage: [llength $violators] pins over the slew limit"
+if {[llength $violators] > 0} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  foreach pin_name $violators {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+    set driver_cell [get_cells -of_objects $driver]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} [get_property $driver_cell ref_name] -> vt]} {
+      replace_cell $driver_cell BUFx12f_ASAP7_75t_$vt
+    }
+  }
+  foreach pin_name [slew_violators $slew_report] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+    lassign [pin_location [get_full_name $driver]] driver_x driver_y
+    lassign [pin_location $pin_name] load_x load_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
+      -buffer_name slew_repeater -net_name slew_net
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  check_placement -verbose
+  extract_for_timing $build_dir/${stage}_margin.spef
+  puts "$stage: after the slew repair, [llength [slew_violators $slew_report]] pins over the slew limit,\
+    setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
 foreach {pattern budget} $budgets {
   set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" $pattern]
   set_output_delay {*}$outside -max $budget [get_ports -filter "direction == output" $pattern]
