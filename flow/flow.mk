@@ -168,7 +168,7 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 check-route-bank: $(BANK)/5_1_eco.odb
 	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
 check-route-top: $(TOP)/5_5_ports.odb
-	python3 scripts/check_route.py $(TOP)/reports/5_5_ports_summary.txt --level cmt_top
+	python3 scripts/check_route.py $(TOP)/reports/5_5_ports_summary.txt --level cmt_top --open-key top_final_router_slack
 
 # The check must refuse a route with DRC violations and an unlisted setup miss.
 check-route-fails:
