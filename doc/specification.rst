@@ -540,14 +540,16 @@ trees of the bank and the top*), and the bank's timing views carry them. Each
 bank ICG stands at the spine edge beside the bank's clock pin, and the top
 balances its own registers against the arrival at that pin plus this delay.
 
-Three clocks of the routed top are moved on purpose, by the closing stages of
-its layout (run 013). ``u_host_arbiter.reads_pending`` is clocked two buffers
-late, since it captures ``dma_rdata_valid`` within the DMA port's budget and
-launches only paths with over 250 ps of slack. Station 1's ``bank_req_valid[0]``
-and the clock gate of the error-injection registers (``inj_bank``,
-``inj_array``, ``inj_double``) take their clock from ahead of their leaf
-buffers, so they launch early into bank 2's request pin and into
-``inj_armed``. Hold on what they launch is repaired after the move.
+Two clocks of the routed top are moved on purpose, by the closing stages of
+its layout (run 013). Station 1's ``bank_req_valid[0]`` and the clock gate of
+the error-injection registers (``inj_bank``, ``inj_array``, ``inj_double``)
+take their clock from ahead of their leaf buffers, so they launch early into
+bank 2's request pin and into ``inj_armed``. Hold on what they launch is
+repaired after the move. A register on a port is never moved this way, since
+its clock must stay within 5% of the period of the mean arrival at the port
+registers. ``u_host_arbiter.reads_pending``, which captures ``dma_rd_ready``
+and ``dma_rdata_valid``, is instead met in its data path, by a shorter input
+wire and a register placed beside the gate that computes its input (run 015).
 
 
 Resets

@@ -160,4 +160,12 @@ Sign-off of the top
 -------------------
 
 The whole run on the final database of 4fa95e8 (every check but DRC,
-``--only`` with ``--record``, six jobs) started at 07:07.
+``--only`` with ``--record``, six jobs) was cut off after about two and a half
+hours by a restart of the machine, so it recorded nothing. By then these
+checks had passed: lock, size, structure, design, placement, bench, coverage,
+crossings, equiv, rtl, grid, macros, gatesim, mutants (mutant 92 caught, top
+27 of 30 and 17 of 20 control), electrical, parasitics, slack (39 of 39, worst
+setup +2.5 ps at the slow corner, hold +4.0 ps at the fast corner), corners,
+power and ir (VDD 1.19%, VSS 1.48%). The constraint audit (sdc, constrained,
+exceptions, clocks), routing, LVS, levels, goals and record had not ended.
+Run 015 makes the next whole run.
