@@ -427,3 +427,57 @@ them.
      - 0
      - 0
      - all 8 banks
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - cmt_top (8e79808, rebuilt)
+     - sign-off DRC (M9.W.5) and audit (port skew)
+     - +6.3
+     - 0
+     - +5.1
+     - 52 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - cmt_top (7674665)
+     - bundled M9 straps (5_5_ports)
+     - +7.8
+     - 0
+     - +5.5
+     - 43 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - cmt_top (4301d98)
+     - port register's input path, port rounds (5_5_ports)
+     - +0.0
+     - 0
+     - +6.3
+     - 43 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - both levels flat (4301d98)
+     - flat timing
+     - +2.4 (slow)
+     - 0
+     - +11.1 (fast)
+     - 0
+     - 0
+     - all 8 banks
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - cmt_top (da15990)
+     - slew repair (5_5_ports)
+     - -0.1
+     - -0.0001
+     - +6.3
+     - 43 tracks at global route
+     - 0
+     - die 414 x 632 um
+   * - `015 <015-top-drc-and-port-register.rst>`_
+     - both levels flat (da15990)
+     - flat timing
+     - +2.7 (slow)
+     - 0
+     - +10.4 (fast)
+     - 0
+     - 0
+     - all 8 banks

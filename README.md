@@ -17,19 +17,20 @@ placed DEF (commit dafd309, run 013).
 **Status: not signed off.** The bank `cmt_bank` is signed off: its whole
 sign-off run gave SIGNOFF PASS on the database of commit c2d2fdc (run 012), and
 no later commit changed the bank. The top `cmt_top` is placed, routed and
-streamed to GDS at full size, and its timing closes at both levels. In the
-top's sign-off run on its final database of commit 4fa95e8 (run 014) the
-slack check passed in both modes at all three corners, and so did the
-electrical, power, IR drop, equivalence, bench, coverage, mutant, crossing and
-gate-level checks. Flat timing across both levels passes at both corners in
-both modes. The top's constraint audit (the sdc, constrained, exceptions and
-clocks checks) and its routing, LVS, levels, goals and record checks had not
-ended when the run was stopped at hand-in (run 014 says how far each got). The
-sign-off DRC of the top's GDS cannot be run to its end on this machine (about
-21 hours, window by window); it stands open with its reason in
-`signoff/pending`, and the router's violation count (0) and the bank's DRC
-pass stand in. The RTL was frozen at commit 462bc0a, and one change has been
-made since, with its reason (the specification, section "RTL freeze").
+streamed to GDS at full size. In the top's whole sign-off run on its final
+database of commit da15990 (run 015) every check that ended passed, among them
+slack (39 of 39, both modes, all three corners), electrical, IR drop, power,
+equivalence, bench, coverage, mutants, crossings and gate-level simulation.
+Its DRC, LVS, routing, constraint audit (sdc, constrained, exceptions,
+clocks), levels, goals and record checks had not ended when the run was
+stopped at hand-in (run 015 says how far each got). On the database before
+these fixes the DRC ran to its end and failed one rule, the width of the M9
+straps, and the audit failed the clock skew of one port register; both are
+mended in da15990, and the rest of the audit passed. Flat timing across both
+levels passes at both corners in both modes. The router's own timing of the
+final top misses setup by 0.1 ps on one output, which stands in
+`signoff/pending`. The RTL was frozen at commit 462bc0a, and one change has
+been made since, with its reason (the specification, section "RTL freeze").
 `runs/` has the record of each run.
 
 ## Targets and measured results
@@ -41,20 +42,20 @@ estimate.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 714 ps | bank: SIGNOFF PASS, sign-off setup +2.6 ps and hold +13.4 ps after its ECO stage (c2d2fdc). Top: sign-off slack check passed (39 of 39), worst setup +2.5 ps (slow corner) and hold +4.0 ps (fast corner), both modes; router's timing +6.3 ps setup, +5.1 ps hold after the closing stages | bank c2d2fdc, run 012; top 4fa95e8, run 014 |
-| flat timing across both levels, extracted | no negative slack | slow corner setup +6.3 ps and hold +19.4 ps; fast corner setup +137.6 ps and hold +5.1 ps; shift mode met | 4fa95e8, `make flat-timing`, run 014 |
+| core clock at SS, 0.63 V, 100 C | 714 ps | bank: SIGNOFF PASS, sign-off setup +2.6 ps and hold +13.4 ps after its ECO stage (c2d2fdc). Top: sign-off slack check passed (39 of 39), both modes, all three corners; router's timing -0.1 ps setup (one output, listed open) and +6.3 ps hold after the closing stages | bank c2d2fdc, run 012; top da15990, run 015 |
+| flat timing across both levels, extracted | no negative slack | slow corner setup +2.7 ps and hold +32.9 ps; fast corner setup +132.8 ps and hold +10.4 ps; shift mode met | da15990, `make flat-timing`, run 015 |
 | hit latency, first beat | at most 12 cycles | 11 | c2d2fdc, `test=latency` in the bank's sign-off run, `runs/signoff.csv` |
 | hit latency spread over banks and ports | 0 | 0 | same run |
 | miss issue (translation hit) | at most 11 cycles | 9 | same run |
 | throughput, four ports streaming hits | at least 2.0 lines per cycle | 2.00 | same run, `test=workload` |
-| SLVT share | at most 25% of cells per level | bank 11.6% placed, 17.5% final; top 10.9% placed, 12.6% final | bank c2d2fdc; top 4fa95e8 (run 014); `scripts/slvt_share.py` |
+| SLVT share | at most 25% of cells per level | bank 11.6% placed, 17.5% final; top 10.9% placed, 10.7% final | bank c2d2fdc; top da15990 (run 015); `scripts/slvt_share.py` |
 | bank outline and utilization | near square, 63% | 146.1 x 146.1 um, 62% placed | 299f8f8, runs/003 |
 | top outline | about 1.6:1, channels at most 10 um | 414.1 x 632.3 um (1.53:1), channels 9.83 um | 299f8f8, runs/003 |
-| routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed on the bank; the top's had not ended at hand-in (router: 0 violations, no net without wire) | c2d2fdc, run 012; 250abb3, run 013 |
-| static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: sign-off IR check passed, VDD 1.19% and VSS 1.48% | c2d2fdc, run 012; 4fa95e8, run 014 |
-| idle standard-cell power | at most 15% of full load | 11.91% (20.601 of 173.025 mW; final netlists of both levels, typical corner, no wire parasitics) | 4fa95e8, `make idle-power POWER_STAGE=6_final`, run 014 |
-| scan chains | about 2,000 flops each, per clock domain | bank 3 x 1,961 and 1,958; top 25 core chains of up to 2,102 and a 76-flop `clk_cfg` chain; every chain shifts in the final netlists | 4fa95e8, `make scan-shift`, run 014 |
-| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 29 and 18; top 27 and 17 (the survivors argued in run 012) | bank d45caf7, run 012; top 4fa95e8, run 014 |
+| routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed on the bank; the top's had not ended at hand-in (router: 0 violations, no net without wire) | c2d2fdc, run 012; da15990, run 015 |
+| static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: sign-off IR check passed, VDD 0.50% and VSS 0.53% | c2d2fdc, run 012; da15990, run 015 |
+| idle standard-cell power | at most 15% of full load | 11.81% (20.546 of 173.913 mW; final netlists of both levels, typical corner, no wire parasitics) | da15990, `make idle-power POWER_STAGE=6_final`, run 015 |
+| scan chains | about 2,000 flops each, per clock domain | bank 3 x 1,961 and 1,958; top 25 core chains of up to 2,102 and a 76-flop `clk_cfg` chain; every chain shifts in the final netlists | bank 8e79808, top da15990, `make scan-shift`, run 015 |
+| mutants caught (sign-off bars) | 26 of 30, 14 of 20 control | bank 29 and 18; top 27 and 17 (the survivors argued in run 012) | bank d45caf7, run 012; top da15990, run 015 |
 | cells | about 300,000 placed (estimate) | bank 32,893 placed; top 146,842 placed; 409,986 in all | bank c2d2fdc, run 012; top dafd309, run 013 |
 
 ## Building
