@@ -161,6 +161,20 @@ doc/images/cmt_top_placed.png: $(TOP)/3_place.def $(BANK)/views/cmt_bank.lef flo
 	  PICTURE_VIEW=cells PICTURE_RESOLUTION=0.25 $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TOP)/reports/readme_picture.log 2>&1
 	$(README_PICTURE_SCALER) $(TOP)/reports/readme_full.png -resize 560x -strip $@
 
+# ROUTED PICTURES
+# The final databases drawn without the supply grid, committed beside the README
+# picture.
+doc/images/cmt_bank_routed.png: $(BANK)/reports/6_final.png
+	mkdir -p $(@D)
+	$(README_PICTURE_SCALER) $< -resize 480x -strip $@
+
+doc/images/cmt_top_routed.png: $(TOP)/reports/6_final.png
+	mkdir -p $(@D)
+	$(README_PICTURE_SCALER) $< -resize 560x -strip $@
+
+.PHONY: doc-pictures
+doc-pictures: doc/images/cmt_top_placed.png doc/images/cmt_bank_routed.png doc/images/cmt_top_routed.png
+
 # ROUTE CHECK
 # A routed level passes with no router DRC violation, no net without wire, and
 # slack met or listed open.
