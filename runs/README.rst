@@ -481,3 +481,30 @@ them.
      - 0
      - 0
      - all 8 banks
+   * - `016 <016-whole-signoff-both-levels.rst>`_
+     - cmt_bank (b445099, rebuilt)
+     - sign-off, PASS
+     - +2.6
+     - 0
+     - +13.4
+     - not read
+     - 0
+     - cells 6,088.9 um2
+   * - `016 <016-whole-signoff-both-levels.rst>`_
+     - cmt_top (b445099, rebuilt), first whole run
+     - sign-off, FAIL on levels alone
+     - +4.6 (slow)
+     - 0
+     - +11.0 (fast)
+     - 43 tracks at global route
+     - 0 (538 of 2,688 windows)
+     - die 414 x 632 um
+   * - `016 <016-whole-signoff-both-levels.rst>`_
+     - cmt_top (b445099, rebuilt), second whole run
+     - sign-off, PASS
+     - +4.6 (slow)
+     - 0
+     - +11.0 (fast)
+     - 43 tracks at global route
+     - 0 (538 of 2,688 windows)
+     - die 414 x 632 um
