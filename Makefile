@@ -253,4 +253,4 @@ ci:
 
 # ALL
 .PHONY: all
-all: synth $(LAYOUT_RESULTS)
+all: synth $(LAYOUT_RESULTS) handoff

@@ -122,6 +122,59 @@ $(eval $(call stamp,$(TOP)/6_final_gds.sha256,$(TOP)/6_final.def $(BANK)/6_final
 $(TOP)/6_final.gds: $(TOP)/6_final_gds.sha256
 	$(call gds_run,$(TOP)/6_final.def,$(KIT_LEFS) $(BANK)/views/cmt_bank.lef,$(BANK)/6_final.gds,$@)
 
+# TOP VIEWS
+# The top's abstract and timing views for the chip, one session a corner as for
+# the bank.
+TOP_VIEWS := $(TOP)/views/cmt_top.lef $(foreach corner,slow typical fast,$(TOP)/views/cmt_top_$(corner).lib)
+$(foreach corner,slow typical fast,$(eval $(call stamp,$(TOP)/views/cmt_top_$(corner).sha256,$(TOP)/6_final.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/views.tcl $(call hooks,timing_extraction) constraints/cmt_top.sdc)))
+$(TOP)/views/cmt_top.lef $(TOP)/views/cmt_top_slow.lib &: $(TOP)/views/cmt_top_slow.sha256
+	$(call layout_run,flow/top/views.tcl,$(TOP)/views_slow,CORNER=slow)
+$(TOP)/views/cmt_top_%.lib: $(TOP)/views/cmt_top_%.sha256
+	$(call layout_run,flow/top/views.tcl,$(TOP)/views_$*,CORNER=$*)
+
+# HAND-OFF
+# What chip integration takes of each level: GDS, abstract, timing views per
+# corner, netlist, parasitics and each mode's constraints, with the port
+# budgets resolved, and the flat timing reports across both levels.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := cmt_bank cmt_top
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+  $(foreach corner,slow typical fast,$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(foreach mode,func shift,$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/$(level).gds: $(BUILD)/$(level)/6_final.gds ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/$(level).v: $(BUILD)/$(level)/6_final.v ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/$(level).spef: $(BUILD)/$(level)/6_final.spef ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/$(level).lef: $(BUILD)/$(level)/views/$(level).lef ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typical fast,$(eval $(HANDOFF)/$(level)/$(level)_$(corner).lib: $(BUILD)/$(level)/views/$(level)_$(corner).lib ; @mkdir -p $$(@D) && cp $$< $$@)))
+
+# The constraints come from a session on the final database, one a mode.
+handoff_sdc = mkdir -p $(@D) && LEVEL=$(1) MODE=$(2) OUT=$@ THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(BUILD)/$(1) \
+  BANK_VIEWS=$(BANK)/views $(ROUTER) -exit flow/handoff_sdc.tcl > $(BUILD)/$(1)/reports/handoff_$(2).log 2>&1 \
+  || { tail -5 $(BUILD)/$(1)/reports/handoff_$(2).log; exit 1; }
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(eval $(HANDOFF)/$(level)/$(level)_$(mode).sdc: $(BUILD)/$(level)/6_final.odb $(BANK_VIEWS) flow/handoff_sdc.tcl constraints/$(level)_$(mode).sdc constraints/$(level).sdc ; $$(call handoff_sdc,$(level),$(mode)))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	$(MAKE) flat-timing
+	mkdir -p $(HANDOFF)/flat_timing
+	cp $(foreach corner,slow fast,$(TOP)/reports/flat_$(corner)_*) $(HANDOFF)/flat_timing/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	python3 scripts/check_handoff.py $(HANDOFF)
+
+# The check must refuse a set whose fast view of the top holds the slow delays,
+# as a view written with several corners loaded would.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+.PHONY: check-handoff-fails
+check-handoff-fails: scripts/check_handoff.py
+	test -f $(HANDOFF)/MANIFEST.sha256
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_BAD)/
+	rm $(HANDOFF_BAD)/cmt_top/cmt_top_fast.lib
+	sed 's/^library (cmt_top_slow)/library (cmt_top_fast)/' $(HANDOFF)/cmt_top/cmt_top_slow.lib > $(HANDOFF_BAD)/cmt_top/cmt_top_fast.lib
+	! python3 scripts/check_handoff.py $(HANDOFF_BAD) > $(HANDOFF_BAD).log
+	grep 'FAIL: cmt_top: [0-9]* outputs are not faster at fast than at typical' $(HANDOFF_BAD).log
+
 # PICTURES
 $(BANK)/reports/%.png: $(BANK)/%.def flow/picture.tcl
 	$(call picture_run,$<,$@,,0.12)
