@@ -508,3 +508,12 @@ them.
      - 43 tracks at global route
      - 0 (538 of 2,688 windows)
      - die 414 x 632 um
+   * - `017 <017-handoff-set.rst>`_
+     - cmt_top views (da15990 database of run 016)
+     - hand-off views, one session a corner
+     - +1.6 (slow, router's timing)
+     - 0
+     - +7.8 (fast, router's timing)
+     - not read
+     - not run (database unchanged)
+     - die 414 x 632 um

@@ -1,0 +1,201 @@
+=============================
+cornett-cmt integration notes
+=============================
+
+``cmt_top`` is delivered as a hard block: a routed and signed-off layout with
+eight ``cmt_bank`` instances merged into its GDS, its own abstract and timing
+views, and the constraints that it was closed against. These notes cover what
+the chip needs to place, supply, clock, time and test it. The ports and their
+behaviour are in *cornett-cmt interface*, and the plan behind the figures is in
+*cornett-cmt specification*.
+
+Hand-off set
+============
+
+``make handoff`` writes the set into ``build/handoff/`` from the final
+databases, with a ``MANIFEST.sha256`` over every file, and checks it with
+``scripts/check_handoff.py``. The check refuses a missing or empty file, an
+abstract and timing views that disagree on the pins, views whose outputs are
+not faster at each faster corner, a mode's constraints without their clocks or
+scan setting, and a file that differs from the manifest. ``make
+check-handoff-fails`` shows it refusing a set whose fast view holds the slow
+delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file (``cmt_top/`` and ``cmt_bank/``)
+     - contents
+   * - ``LEVEL.gds``
+     - final layout, the top with the banks and the kit's cells merged
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions on every layer
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views, each written in a session with its corner alone
+   * - ``LEVEL.v``
+     - final netlist, with fill and tap cells
+   * - ``LEVEL.spef``
+     - extracted parasitics of the final routes (one model serves every
+       corner in the kit's extraction rules)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints as read on the final database, with every port
+       budget resolved to its reference register, so that they need none of
+       the project's scripts
+   * - ``flat_timing/``
+     - reports of both levels timed flat at the slow and fast corners in both
+       modes (``make flat-timing``)
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``cmt_top``
+     - ``cmt_bank``
+   * - outline
+     - 414.666 x 633.690 um
+     - 146.340 x 146.340 um
+   * - signal routing
+     - M2 to M7
+     - M2 to M6
+   * - supply
+     - M7 straps, M8 and M9 grid, bumps on M9
+     - M5 straps, M6 straps as supply pins
+   * - pins
+     - 2,001 on the south edge, 641 on the north edge, on M3, M5 and M7
+     - 1,117 on the east edge, on M4 and M6
+
+The top covers its whole outline on every layer up to M9, so the chip routes
+no wire across it. The top is placed in its drawn orientation, since its
+requester and register ports face the engines at the south and its DMA port
+faces the DMA engine at the north. The banks are placed inside the top only.
+
+Power
+=====
+
+The top is fed from bumps on M9 at a pitch of 50 um for each rail, each bump
+over a bundle of four 1.8 um M9 straps under a 16 um pad. The bump positions
+are the power sources of the top's sign-off (``signoff/cmt_top.power.toml``,
+written by the floorplan). The chip's bump map must land a bump of the same
+rail on each of these positions, or the IR drop below no longer holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value (run 016)
+   * - static IR drop at the top, with the banks' power at their supply pins
+     - VDD 1.14%, VSS 1.45% (share 2%)
+   * - static IR drop inside a bank, from its supply pins
+     - VDD 0.74%, VSS 0.72% (share 1%)
+   * - power with the full-load workload's activity
+     - 489.8 mW, of which 412.1 mW in the banks' SRAMs *(est.)*
+
+The SRAM powers are the specification's estimates at full activity, so the
+total and the drop are estimates.
+
+Clocks and timing
+=================
+
+``clk_core`` and ``clk_cfg`` each enter at the south edge and have their own
+tree inside the top. The views carry the insertion delay from the clock pin to
+the registers, so the chip's tree balances against the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - period (``func``, ``shift``)
+     - insertion, slow corner
+     - insertion, fast corner
+   * - ``clk_core``
+     - 714 ps, 10 ns
+     - 489 to 571 ps
+     - 327 to 381 ps
+   * - ``clk_cfg``
+     - 4.0 ns, 10 ns
+     - 106 to 114 ps
+     - 67 to 72 ps
+
+The insertion figures are the views' clock tree arcs at the smallest input
+slew (run 017). The two clocks are asynchronous, and the register port's handshake is
+the only crossing between them.
+
+Each port budget counts from the mean clock arrival at the registers, as set
+out in the specification, section "Timing budgets at the slow corner":
+290 ps for the requester ports, 360 ps for the DMA port and 1.8 ns for the
+register port, with a BUFx2 driving each input and 4 fF on each output. The
+chip-level paths to and from the engines must fit the rest of the period
+after these budgets.
+
+The timing views are written in the layout's mode, with ``scan_en`` free and
+no driving cell on the inputs. A timing view keeps no exception that names a
+``-through`` or ``-to`` point, so the views time the scan chain ends and the
+paths between the two clocks without their multicycle and delay limits, more
+tightly than the constraints do. Time those paths with the mode constraints
+on the netlist and parasitics instead.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are active low, may assert at any time, and
+are released inside the top through two-stage synchronizers in their own
+domains. After ``rst_core_n`` is released the banks sweep their tags and
+tables for 128 cycles, and no requester port is ready until every bank is.
+The requesters and the DMA engine must be reset with the same signal, since
+they discard their outstanding requests then. The outcome of
+each reset at each port is in the interface, section "Resets".
+
+Scan
+====
+
+Shift runs both clocks at 10 ns with ``scan_en`` high. ``scan_mode`` holds the
+synchronized resets inactive and the clock gates transparent, and must be low
+in functional operation. Each chain starts at ``scan_in[N]`` and ends at
+``scan_out[N]``. The flops have only an inverted output, so a chain of odd
+length inverts its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - chains
+     - flops
+     - clock
+     - length
+   * - 0 to 31
+     - chain ``N mod 4`` of bank ``N / 4``
+     - ``clk_core``
+     - 1,961, 1,961, 1,961 and 1,958
+   * - 32 to 55
+     - the top's core registers
+     - ``clk_core``
+     - 2,102 each
+   * - 56
+     - the top's core registers
+     - ``clk_core``
+     - 2,091
+   * - 57
+     - the register port
+     - ``clk_cfg``
+     - 76
+
+The lengths are those that the layout stitched in run 016. ``make scan-shift``
+flushes a pattern through every chain of the final netlists and checks each
+chain's length and polarity.
+
+What rests on estimates
+=======================
+
+- The SRAMs have typical-corner models only, taken with a 10% derate at every
+  corner. Every slack through an SRAM, in the views too, is an estimate.
+- The macro powers are the specification's estimates, so the power figures
+  and the IR drop are estimates.
+- The sign-off DRC ran on a sample of the top's windows, not on the whole die,
+  and the kit has no LVS deck. Run 016 gives what the sign-off checked.

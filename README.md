@@ -29,6 +29,8 @@ timing of the final top misses setup by 0.1 ps on one output, which stands in
 `signoff/pending`, and the sign-off's slack check passes it. The RTL was
 frozen at commit 462bc0a, and one change has been made since, with its reason
 (the specification, section "RTL freeze").
+`make handoff` writes and checks the hand-off set of both levels for chip
+integration (`doc/integration.rst`, run 017).
 `runs/` has the record of each run.
 
 ## Targets and measured results
@@ -47,8 +49,8 @@ estimate.
 | miss issue (translation hit) | at most 11 cycles | 9 | same run |
 | throughput, four ports streaming hits | at least 2.0 lines per cycle | 2.00 | same run, `test=workload` |
 | SLVT share | at most 25% of cells per level | bank 11.6% placed, 17.5% final; top 10.9% placed, 10.7% final | bank c2d2fdc; top da15990 (run 015); `scripts/slvt_share.py` |
-| bank outline and utilization | near square, 63% | 146.1 x 146.1 um, 62% placed | 299f8f8, runs/003 |
-| top outline | about 1.6:1, channels at most 10 um | 414.1 x 632.3 um (1.53:1), channels 9.83 um | 299f8f8, runs/003 |
+| bank outline and utilization | near square, 63% | 146.3 x 146.3 um, 62.4% placed | c2d2fdc, final database and `make check-layout`, run 016 |
+| top outline | about 1.6:1, channels at most 10 um | 414.7 x 633.7 um (1.53:1), channels 9.95 um, spine 112.1 um | da15990, final database, run 016 |
 | routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed at both levels (top: 0 violations, 0 of 173,252 nets open, no signal net above M7) | c2d2fdc, runs 012 and 016; da15990, run 016 |
 | DRC and LVS | no class of error beyond a stock block's | sign-off DRC and LVS passed at both levels; the top's DRC on the sign-off's sample of 538 of 2,688 windows, LVS as a trace of the metal to the cells' pins (the kit has no LVS deck) | c2d2fdc, runs 012 and 016; da15990, run 016 |
 | static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: sign-off IR check passed, VDD 1.14% and VSS 1.45% with each bank's own power drawn at its supply pins (estimates) | c2d2fdc, runs 012 and 016; da15990, run 016 |
@@ -80,6 +82,7 @@ holds their command lines.
 | `make model` | the two Murphi protocol models (needs `rumur`) |
 | `make ci` | the test command: everything CI runs, ending in a line `N passed, N failed`; it carries the bank through detailed routing and its ECO stage, and the top through its clock tree and detailed routing, with the equivalence check on the routed netlist |
 | `make signoff` | whole sign-off runs of the bank, then the top, and the project's own checks on the final databases |
+| `make handoff` | the hand-off set of both levels for chip integration (GDS, LEF, Liberty per corner, netlist, SPEF, constraints per mode, flat timing reports), checked |
 
 The project needs the sign-off command `signoff`, which judges every level.
 Only its `SIGNOFF PASS` counts as signed off, and both levels reached it in run 016.
@@ -88,6 +91,7 @@ Only its `SIGNOFF PASS` counts as signed off, and both levels reached it in run 
 
 - `doc/specification.rst`: the plan, with floorplan, clocking and derived budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/integration.rst`: placing, supplying, clocking, timing and testing the block in a chip, and the hand-off set.
 - `doc/design_review.rst`: the review cases, their fixes and the runs that cover them.
 - `doc/protocol_models.rst`: the Murphi models of the miss, replay and write-back rules.
 - `doc/constraints.rst`: port budgets and the reasons for each exception.
