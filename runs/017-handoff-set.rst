@@ -96,6 +96,51 @@ The worst spine-to-bank setup path runs from station 1's
 worst hold out of the banks from ``u_bank_1``'s write-back data to station 0's
 ``chain_out_beat[528]``. Every ICG enable has over 170 ps at every corner.
 
+More DRC windows
+----------------
+
+The top's sign-off DRC runs the deck on a draw of 538 of the die's 2,688
+windows. Further draws of the same database, each ``--only drc --seed N``
+with its own output folder, passed as the whole run's draw had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - result
+     - time
+   * - run 016, whole run
+     - 538
+     - pass, 0 violations
+     - 4,951 s (eight jobs)
+   * - seed 2
+     - 538
+     - pass, 0 violations
+     - 4,270 s (six jobs)
+   * - seed 3
+     - 538
+     - pass, 0 violations
+     - 4,261 s (six jobs)
+   * - seed 4
+     - 538
+     - pass, 0 violations
+     - 4,392 s (six jobs)
+
+The draws may overlap, so together they cover fewer than 2,152 of the 2,688 windows. The
+die is still not checked whole.
+
+Clean checkout
+--------------
+
+A clean clone of a47616d passed ``make ci`` (16 passed, 0 failed, in 15
+minutes) and then built ``make handoff`` from there in 24 minutes. Its final
+DEFs of both levels were identical to those that were signed off in run 016,
+its GDS files held the same layout by KLayout's ``strmcmp``, though not the
+same bytes (2,024 of the bank's 56.7 MB differ, in records that carry no
+shapes), its flat timing reports were identical, and its check
+passed.
+
 What was not run
 ----------------
 

@@ -23,7 +23,8 @@ audit included. The project's own checks passed on the same
 databases: flat timing across both levels at both corners in both modes, idle
 power, SLVT share, scan shift through every chain, the four-state reset
 simulation and the floorplan checks. Run 016 lists what the sign-off does not
-judge. Its DRC covers a sample of a fifth of the top's windows, the kit has no
+judge. Its DRC covers a sample of a fifth of the top's windows (three further
+draws passed too, run 017), the kit has no
 LVS deck, and the SRAM timing and macro power are estimates. The router's own
 timing of the final top misses setup by 0.1 ps on one output, which stands in
 `signoff/pending`, and the sign-off's slack check passes it. The RTL was
@@ -52,7 +53,7 @@ estimate.
 | bank outline and utilization | near square, 63% | 146.3 x 146.3 um, 62.4% placed | c2d2fdc, final database and `make check-layout`, run 016 |
 | top outline | about 1.6:1, channels at most 10 um | 414.7 x 633.7 um (1.53:1), channels 9.95 um, spine 112.1 um | da15990, final database, run 016 |
 | routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; sign-off routing check passed at both levels (top: 0 violations, 0 of 173,252 nets open, no signal net above M7) | c2d2fdc, runs 012 and 016; da15990, run 016 |
-| DRC and LVS | no class of error beyond a stock block's | sign-off DRC and LVS passed at both levels; the top's DRC on the sign-off's sample of 538 of 2,688 windows, LVS as a trace of the metal to the cells' pins (the kit has no LVS deck) | c2d2fdc, runs 012 and 016; da15990, run 016 |
+| DRC and LVS | no class of error beyond a stock block's | sign-off DRC and LVS passed at both levels; the top's DRC on the sign-off's sample of 538 of 2,688 windows, and on three further draws of 538 (seeds 2 to 4, run 017) with 0 violations, LVS as a trace of the metal to the cells' pins (the kit has no LVS deck) | c2d2fdc, runs 012 and 016; da15990, runs 016 and 017 |
 | static IR drop | 3% per rail (bank 1%, top 2%) | bank: sign-off IR check passed; top: sign-off IR check passed, VDD 1.14% and VSS 1.45% with each bank's own power drawn at its supply pins (estimates) | c2d2fdc, runs 012 and 016; da15990, run 016 |
 | idle standard-cell power | at most 15% of full load | 11.81% (20.546 of 173.913 mW; final netlists of both levels, typical corner, no wire parasitics) | da15990, `make idle-power POWER_STAGE=6_final`, runs 015 and 016 |
 | scan chains | about 2,000 flops each, per clock domain | bank 3 x 1,961 and 1,958; top 25 core chains of up to 2,102 and a 76-flop `clk_cfg` chain; every chain shifts in the final netlists | bank 8e79808, top da15990, `make scan-shift`, runs 015 and 016 |
