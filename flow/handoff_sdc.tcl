@@ -13,7 +13,7 @@ if {$design eq "cmt_top"} {
 # MODE CONSTRAINTS
 # Each mode's constraints are read on the final database with the built tree,
 # as sign-off reads them, and written out with every port budget resolved to its
-# reference register, so that the copy needs none of the project's helpers.
+# reference register, so that the copy sources no other file.
 read_db $build_dir/6_final.odb
 read_timing $blocks slow
 set ::clock_tree_built 1

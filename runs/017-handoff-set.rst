@@ -38,7 +38,8 @@ Constraints
 ``flow/handoff_sdc.tcl`` reads each level's mode constraints on its final
 database with the built tree, as the sign-off reads them, and writes them out
 with every port budget resolved to its reference register. The copies need
-neither the project's constraint files nor the sign-off's helper.
+neither the project's constraint files nor the procedures that the sign-off's
+constraint library adds.
 
 Check
 -----
