@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# Near square at 63% utilization of the die by the macros and the cells.
+[[goal]]
+figure = "die_area_um2"
+max = 21500

@@ -77,3 +77,10 @@ max = 0
 [[goal]]
 figure = "bench_miss_issue_cycles"
 max = 11
+
+# OUTLINE
+# Two columns of four banks at their 63% outline, channels of at most 10 um,
+# and the spine between them.
+[[goal]]
+figure = "die_area_um2"
+max = 264000
