@@ -57,8 +57,8 @@ module cmt_bank
   input  logic [9:0]             inj_bit0,
   input  logic [9:0]             inj_bit1,
   output logic                   inj_done,
-  output logic                   err_corrected,
-  output logic                   err_uncorrectable,
+  output logic [3:0]             err_corrected,
+  output logic [3:0]             err_uncorrectable,
 
   // Status
   output logic                   ready,

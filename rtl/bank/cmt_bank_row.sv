@@ -37,7 +37,7 @@ module cmt_bank_row
   logic [1:0][63:0]       new_word;
   logic [1:0]             old_double;
   logic [1:0]             written;
-  logic                   full;
+  logic [1:0]             full;
   logic [ROW_CODE_W-1:0]  merged;
   logic [WORDS-1:0]       encode;
   logic [WORDS-1:0]       poison;
@@ -79,14 +79,12 @@ module cmt_bank_row
   end
 
   // MERGE
-  // A word that had an uncorrectable error keeps the poison code unless all sixteen
-  // bytes are written. Words without enabled bytes keep their stored check byte. The
+  // A code word that had an uncorrectable error keeps the poison code unless all eight
+  // of its bytes are written. Words without enabled bytes keep their stored check byte. The
   // written words are encoded on the way to the array, in the second slot.
   // Each pair is compared with merge_word rather than selected at a variable offset.
   // Yosys writes a variable part-select on the left as a select at a negative offset,
   // which Verilator then reads as offset zero, so the mutant runs stored zeros.
-  assign full = &merge_data.enable;
-
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       old_word[k] = '0;
@@ -98,6 +96,7 @@ module cmt_bank_row
         end
       end
       written[k] = |merge_data.enable[8*k +: 8];
+      full[k] = &merge_data.enable[8*k +: 8];
       for (int b = 0; b < 8; b++) begin
         new_word[k][8*b +: 8] = merge_data.enable[8*k + b] ? merge_data.data[64*k + 8*b +: 8] : old_word[k][8*b +: 8];
       end
@@ -112,7 +111,7 @@ module cmt_bank_row
       if (merge_word == 2'(w / 2) && written[w % 2]) begin
         merged[64*w +: 64] = new_word[w % 2];
         encode[w] = 1'b1;
-        poison[w] = old_double[w % 2] && !full;
+        poison[w] = old_double[w % 2] && !full[w % 2];
       end
     end
   end

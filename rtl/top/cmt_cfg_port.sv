@@ -22,6 +22,7 @@ module cmt_cfg_port (
 );
 
   logic rst_n;
+  logic ack_q;
   logic done_seen;
   logic start;
   logic complete;
@@ -43,13 +44,13 @@ module cmt_cfg_port (
 
   // HANDSHAKE
   // A new access waits until the core has dropped its done flag from the previous one.
-  assign start = cfg_req && !pending && !cfg_ack && !done_seen;
+  assign start = cfg_req && !pending && !ack_q && !done_seen;
   assign complete = pending && done_seen;
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      cfg_ack <= 1'b0;
+      ack_q <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       if (start) begin
@@ -58,13 +59,17 @@ module cmt_cfg_port (
         pending <= 1'b0;
       end
       if (complete) begin
-        cfg_ack <= 1'b1;
+        ack_q <= 1'b1;
         cfg_rdata <= core_rdata;
       end else if (!cfg_req) begin
-        cfg_ack <= 1'b0;
+        ack_q <= 1'b0;
       end
     end
   end
+
+  // The synchronized reset asserts at once, and the registers take it only at the
+  // next edge, so the acknowledgment is gated with it.
+  assign cfg_ack = ack_q && rst_n;
 
   // HELD ACCESS
   always_ff @(posedge clk_cfg) begin

@@ -19,8 +19,8 @@ module cmt_registers
   input  logic                         banks_ready,
   input  logic [NUM_BANKS-1:0]         bank_cmd_busy,
   input  logic [NUM_BANKS-1:0]         bank_inj_done,
-  input  logic [NUM_BANKS-1:0]         bank_err_corrected,
-  input  logic [NUM_BANKS-1:0]         bank_err_uncorrectable,
+  input  logic [NUM_BANKS-1:0][3:0]    bank_err_corrected,
+  input  logic [NUM_BANKS-1:0][3:0]    bank_err_uncorrectable,
   input  logic                         dma_error_beat,
 
   // CONTROLS
@@ -197,28 +197,37 @@ module cmt_registers
   end
 
   // ERROR COUNTERS
-  logic [NUM_BANKS-1:0] corrected_seen;
-  logic [NUM_BANKS-1:0] uncorrectable_seen;
-  logic                 dma_error_seen;
-  logic [3:0]           corrected_events;
-  logic [3:0]           uncorrectable_events;
-  logic [31:0]          err_corrected;
-  logic [31:0]          err_uncorrectable;
-  logic [31:0]          err_dma;
-  logic [32:0]          corrected_sum;
-  logic [32:0]          uncorrectable_sum;
+  logic [NUM_BANKS-1:0][3:0] corrected_seen;
+  logic [NUM_BANKS-1:0][3:0] uncorrectable_seen;
+  logic                      dma_error_seen;
+  logic [6:0]                corrected_events;
+  logic [6:0]                uncorrectable_events;
+  logic [31:0]               err_corrected;
+  logic [31:0]               err_uncorrectable;
+  logic [31:0]               err_dma;
+  logic [32:0]               corrected_sum;
+  logic [32:0]               uncorrectable_sum;
 
-  // The events of a cycle are counted into a register before they are added, because the flags
-  // come from every row of the spine.
+  // The banks' counts of a cycle are summed into a register before they are added, because
+  // they come from every row of the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_events <= '0;
       uncorrectable_events <= '0;
     end else begin
-      corrected_events <= 4'($countones(corrected_seen));
-      uncorrectable_events <= 4'($countones(uncorrectable_seen));
+      corrected_events <= bank_sum(corrected_seen);
+      uncorrectable_events <= bank_sum(uncorrectable_seen);
     end
   end
+
+  function automatic logic [6:0] bank_sum(input logic [NUM_BANKS-1:0][3:0] counts);
+    logic [6:0] sum;
+    sum = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      sum = sum + 7'(counts[b]);
+    end
+    return sum;
+  endfunction
 
   assign corrected_sum = {1'b0, err_corrected} + 33'(corrected_events);
   assign uncorrectable_sum = {1'b0, err_uncorrectable} + 33'(uncorrectable_events);

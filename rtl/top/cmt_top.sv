@@ -190,8 +190,8 @@ module cmt_top
   logic [NUM_BANKS-1:0]                  bank_cmd_table_inval;
   logic [NUM_BANKS-1:0]                  bank_inj_arm;
   logic [NUM_BANKS-1:0]                  bank_inj_done;
-  logic [NUM_BANKS-1:0]                  bank_err_corrected;
-  logic [NUM_BANKS-1:0]                  bank_err_uncorrectable;
+  logic [NUM_BANKS-1:0][3:0]             bank_err_corrected;
+  logic [NUM_BANKS-1:0][3:0]             bank_err_uncorrectable;
   logic [NUM_BANKS-1:0]                  bank_ready;
   logic [NUM_BANKS-1:0]                  bank_busy;
   logic [NUM_BANKS-1:0]                  bank_cmd_busy;
@@ -318,8 +318,10 @@ module cmt_top
   assign req_wbe = {rq_key_req_wbe, rq_cpl_req_wbe, rq_rcv_req_wbe, rq_snd_req_wbe};
   assign rsp_credit = {rq_key_rsp_credit, rq_cpl_rsp_credit, rq_rcv_rsp_credit, rq_snd_rsp_credit};
 
-  assign {rq_key_req_ready, rq_cpl_req_ready, rq_rcv_req_ready, rq_snd_req_ready} = req_ready;
-  assign {rq_key_rsp_valid, rq_cpl_rsp_valid, rq_rcv_rsp_valid, rq_snd_rsp_valid} = rsp_valid;
+  // The synchronized reset asserts at once, and the units take it two edges later through
+  // their reset registers, so the handshakes at the ports are gated with it.
+  assign {rq_key_req_ready, rq_cpl_req_ready, rq_rcv_req_ready, rq_snd_req_ready} = req_ready & {NUM_PORTS{rst_n}};
+  assign {rq_key_rsp_valid, rq_cpl_rsp_valid, rq_rcv_rsp_valid, rq_snd_rsp_valid} = rsp_valid & {NUM_PORTS{rst_n}};
   assign {rq_key_rsp_id, rq_cpl_rsp_id, rq_rcv_rsp_id, rq_snd_rsp_id} = rsp_id;
   assign {rq_key_rsp_data, rq_cpl_rsp_data, rq_rcv_rsp_data, rq_snd_rsp_data} = rsp_data;
   assign {rq_key_rsp_last, rq_cpl_rsp_last, rq_rcv_rsp_last, rq_snd_rsp_last} = rsp_last;
@@ -500,6 +502,25 @@ module cmt_top
   );
 
   // HOST ARBITER
+  // The DMA port is gated like the requester ports, by a synchronizer of its own at the
+  // north end, since the south one is a spine away. Every register behind the port
+  // resets to idle, so either synchronizer may release a cycle before the other.
+  logic host_port_rst_n;
+  logic host_rd_valid;
+  logic host_rdata_ready;
+  logic host_wr_valid;
+
+  cmt_reset_sync u_host_reset_sync (
+    .clk(clk_core),
+    .rst_n_in(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(host_port_rst_n)
+  );
+
+  assign dma_rd_valid = host_rd_valid && host_port_rst_n;
+  assign dma_rdata_ready = host_rdata_ready && host_port_rst_n;
+  assign dma_wr_valid = host_wr_valid && host_port_rst_n;
+
   cmt_host_arbiter #(
     .NUM_BANKS(NUM_BANKS),
     .LANE_DEPTH(LANE_DEPTH),
@@ -523,18 +544,18 @@ module cmt_top
     .rdata_data(north_rdata_data),
     .rdata_last(north_rdata_last),
     .rdata_error(north_rdata_error),
-    .dma_rd_valid(dma_rd_valid),
+    .dma_rd_valid(host_rd_valid),
     .dma_rd_ready(dma_rd_ready),
     .dma_rd_addr(dma_rd_addr),
     .dma_rd_len(dma_rd_len),
     .dma_rd_tag(dma_rd_tag),
     .dma_rdata_valid(dma_rdata_valid),
-    .dma_rdata_ready(dma_rdata_ready),
+    .dma_rdata_ready(host_rdata_ready),
     .dma_rdata(dma_rdata),
     .dma_rdata_tag(dma_rdata_tag),
     .dma_rdata_last(dma_rdata_last),
     .dma_rdata_error(dma_rdata_error),
-    .dma_wr_valid(dma_wr_valid),
+    .dma_wr_valid(host_wr_valid),
     .dma_wr_ready(dma_wr_ready),
     .dma_wr_addr(dma_wr_addr),
     .dma_wr_data(dma_wr_data),
