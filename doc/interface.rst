@@ -502,7 +502,9 @@ word, which has the data in its low bits and the check bits above them.
 A counter write clears the counter whatever the data. An event in the same
 cycle as the clearing write may or may not be counted.
 
-The error counters count events, not words. An access that passes one bad
+Every bank passes the events of each cycle to the counters whole, so none is
+lost however closely they follow each other. The error counters count events,
+not words. An access that passes one bad
 word twice, such as a request sent through a tag correction pass or a flush
 that reads a row with a bad word, may count it once or twice. A table entry
 with a single-bit error may be fetched again from the host table, which is
@@ -554,8 +556,45 @@ Resets
 ======
 
 No port accepts a transfer while the logic behind it is in reset or in its
-post-reset sweep. The bench tests each reset alone in mid-traffic, and an
-access at each port in the first cycle after the reset ends.
+post-reset sweep. Both resets assert asynchronously. The output of each
+reset synchronizer falls as soon as its reset input falls, and it gates the
+handshake outputs of the ports behind it, so these are low at every rising
+edge at which the reset input is low. No transfer completes at such an edge,
+however long the units' own reset registers take. In the layout the gating
+follows the reset input within one period of its clock, the bound that the
+constraints put on it. The bench drives each reset as an input of its clock
+and checks every handshake from the first edge at which the reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - signal
+     - stops
+     - starts again
+   * - ``req_ready`` (each requester port)
+     - at the core reset
+     - when every bank has finished its post-reset sweep (STATUS[0]), no
+       sooner than 128 ``clk_core`` cycles after ``rst_core_n`` rises. A
+       request in the first cycle with ``req_ready`` high is accepted.
+   * - ``rsp_valid`` (each requester port)
+     - at the core reset
+     - with the response to the first request accepted after the sweep.
+       Responses owed before the reset are never sent.
+   * - ``dma_rdata_ready``
+     - at the core reset
+     - at the third or fourth rising edge after ``rst_core_n`` rises, so it is
+       high long before the first read is issued
+   * - ``dma_rd_valid``, ``dma_wr_valid``
+     - at the core reset
+     - with the first read or write-back after the sweep
+   * - ``cfg_ack``
+     - at the register port reset
+     - with the completion of an access whose ``cfg_req`` is seen high after
+       ``rst_cfg_n`` rises
+
+The bench tests each reset alone in mid-traffic, and an access at each port
+in the first cycle after the reset ends.
 
 .. list-table::
    :header-rows: 1

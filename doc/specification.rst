@@ -905,8 +905,8 @@ Ports
      - pulse, the flip was applied
    * - ``err_corrected``, ``err_uncorrectable``
      - out
-     - 1, 1
-     - pulse per event
+     - 4, 4
+     - events of the cycle (at most 14 and 15)
    * - ``ready``
      - out
      - 1
