@@ -37,6 +37,7 @@ module cmt_registers
   output logic [9:0]                   inj_bit1
 );
 
+  localparam int NUM_ROWS = NUM_BANKS / 2;
   localparam int SETTLE = 24;  // cycles before a command shows as cmd_busy at every bank
 
   // EXECUTION
@@ -199,6 +200,8 @@ module cmt_registers
   // ERROR COUNTERS
   logic [NUM_BANKS-1:0][3:0] corrected_seen;
   logic [NUM_BANKS-1:0][3:0] uncorrectable_seen;
+  logic [NUM_ROWS-1:0][4:0]  corrected_rows;
+  logic [NUM_ROWS-1:0][4:0]  uncorrectable_rows;
   logic                      dma_error_seen;
   logic [6:0]                corrected_events;
   logic [6:0]                uncorrectable_events;
@@ -208,23 +211,29 @@ module cmt_registers
   logic [32:0]               corrected_sum;
   logic [32:0]               uncorrectable_sum;
 
-  // The banks' counts of a cycle are summed into a register before they are added, because
-  // they come from every row of the spine.
+  // The banks' counts of a cycle are summed by row, then over the rows, each sum into a
+  // register before the counter adds it, because they come from every row of the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      corrected_rows <= '0;
+      uncorrectable_rows <= '0;
       corrected_events <= '0;
       uncorrectable_events <= '0;
     end else begin
-      corrected_events <= bank_sum(corrected_seen);
-      uncorrectable_events <= bank_sum(uncorrectable_seen);
+      for (int r = 0; r < NUM_ROWS; r++) begin
+        corrected_rows[r] <= 5'(corrected_seen[2*r]) + 5'(corrected_seen[2*r + 1]);
+        uncorrectable_rows[r] <= 5'(uncorrectable_seen[2*r]) + 5'(uncorrectable_seen[2*r + 1]);
+      end
+      corrected_events <= row_sum(corrected_rows);
+      uncorrectable_events <= row_sum(uncorrectable_rows);
     end
   end
 
-  function automatic logic [6:0] bank_sum(input logic [NUM_BANKS-1:0][3:0] counts);
+  function automatic logic [6:0] row_sum(input logic [NUM_ROWS-1:0][4:0] counts);
     logic [6:0] sum;
     sum = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      sum = sum + 7'(counts[b]);
+    for (int r = 0; r < NUM_ROWS; r++) begin
+      sum = sum + 7'(counts[r]);
     end
     return sum;
   endfunction
