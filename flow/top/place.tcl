@@ -35,6 +35,8 @@ proc place_regions {} {
   # Each ingress unit, above its port's pins.
   set port_prefixes {rq_snd_ rq_rcv_ rq_cpl_ rq_key_}
   set height [ord::microns_to_dbu $ingress_band]
+  set west {}
+  set east {}
   foreach prefix $port_prefixes {
     set port [lsearch $port_prefixes $prefix]
     set low {}
@@ -58,7 +60,51 @@ proc place_regions {} {
       }
     }
     hold_cells ingress_$port [list $low [$die yMin] $high [expr {[$die yMin] + $height}]] $members
+    if {$high <= $centre && ($west eq {} || $high > $west)} {
+      set west $high
+    }
+    if {$low >= $centre && ($east eq {} || $low < $east)} {
+      set east $low
+    }
   }
+
+  # The requester ports' reset synchronizer gates all four ports' handshakes,
+  # so it is held between their pins at the die's centre line.
+  if {$west eq {} || $east eq {} || $east <= $west} {
+    error "place: no room between the requester pins for the port reset synchronizer"
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_port_reset_sync." [$inst getName]] == 0} {
+      lappend members $inst
+    }
+  }
+  hold_cells port_reset [list $west [$die yMin] $east [expr {[$die yMin] + $height}]] $members
+
+  # The DMA port's reset synchronizer, beside the DMA pins, since it gates
+  # their handshakes. Left free, it went south toward rst_core_n, and its
+  # gating wire then ran the spine's length in the cycle of the DMA outputs.
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dma_* [$bterm getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    if {$low eq {} || [$pin xMin] < $low} {
+      set low [$pin xMin]
+    }
+    if {$high eq {} || [$pin xMax] > $high} {
+      set high [$pin xMax]
+    }
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_host_reset_sync." [$inst getName]] == 0} {
+      lappend members $inst
+    }
+  }
+  hold_cells host_reset [list $low [expr {[$die yMax] - $height}] $high [$die yMax]] $members
 
   # Each row's station, in a band of the spine level with its banks' request
   # pins, which its pin registers drive straight into the banks' SRAM addresses.
