@@ -560,10 +560,11 @@ post-reset sweep. Both resets assert asynchronously. The output of each
 reset synchronizer falls as soon as its reset input falls, and it gates the
 handshake outputs of the ports behind it, so these are low at every rising
 edge at which the reset input is low. No transfer completes at such an edge,
-however long the units' own reset registers take. In the layout the gating
-follows the reset input within one period of its clock, the bound that the
-constraints put on it. The bench drives each reset as an input of its clock
-and checks every handshake from the first edge at which the reset is low.
+however long the units' own reset registers take. In the layout the reset
+input reaches each synchronizer within one period of its clock, the bound that
+the constraints put on it, and the gating follows through the synchronizer's
+clear and two gates. The bench drives each reset as an input of its clock and
+checks every handshake from the first edge at which the reset is low.
 
 .. list-table::
    :header-rows: 1
