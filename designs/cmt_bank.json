@@ -75,7 +75,8 @@
       "+test=commands",
       "+test=registers",
       "+test=contention",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

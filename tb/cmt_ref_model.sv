@@ -431,7 +431,94 @@ package cmt_tb_pkg;
         if (!ok)
           return $sformatf("line %h byte %0d: read %h, allowed %s", context_line, b, data[8*b +: 8], allowed);
       end
+      if (!serial_outcome(state, early, maybe, data))
+        return $sformatf("line %h: read %h mixes the open writes, no order of the %0d that can come first gives it",
+                         context_line, data, early.size() + maybe.size());
       return "";
+    endfunction
+
+    // Every write takes effect whole, so the read must be the line after one order of all
+    // early writes and a same-port prefix of the others. Each choice of prefixes is tried,
+    // and for it the writes are peeled from the last one back.
+    function bit serial_outcome(line_state state, line_op early[$], line_op maybe[$], bit [511:0] data);
+      line_op writes[$];
+      bit [63:0] same[];             // bytes where the write holds the read data
+      bit [63:0] same_value;
+      bit [63:0] covered;            // bytes of the writes peeled so far
+      bit ahead[];                   // write i orders ahead of write j at i * n + j
+      bit chosen[];
+      bit peeled[];
+      int by_port[NUM_PORTS][$];
+      int take[NUM_PORTS];
+      int n;
+      int left;
+      bit closed;
+      bit blocked;
+      bit progress;
+      bit done;
+
+      // byte matches and order
+      writes = {early, maybe};
+      n = writes.size();
+      same = new[n];
+      ahead = new[n * n];
+      chosen = new[n];
+      peeled = new[n];
+      for (int b = 0; b < 64; b++) begin
+        same_value[b] = state.value[8*b +: 8] == data[8*b +: 8];
+        for (int i = 0; i < n; i++) same[i][b] = writes[i].data[8*b +: 8] == data[8*b +: 8];
+      end
+      for (int i = 0; i < n; i++)
+        for (int j = 0; j < n; j++) ahead[i * n + j] = i != j && ordered_before(writes[i], writes[j]);
+      foreach (maybe[k]) by_port[maybe[k].port].push_back(early.size() + k);
+      for (int p = 0; p < NUM_PORTS; p++) take[p] = 0;
+
+      done = 0;
+      while (!done) begin
+        // writes of this choice
+        left = 0;
+        for (int i = 0; i < n; i++) begin
+          chosen[i] = i < early.size();
+          peeled[i] = 0;
+        end
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int k = 0; k < take[p]; k++) chosen[by_port[p][k]] = 1;
+        closed = 1;
+        for (int i = 0; i < n; i++) begin
+          if (chosen[i]) left++;
+          for (int j = 0; j < n; j++) if (chosen[j] && !chosen[i] && ahead[i * n + j]) closed = 0;
+        end
+
+        // peel writes from the end
+        covered = 0;
+        progress = closed;
+        while (progress && left > 0) begin
+          progress = 0;
+          for (int i = 0; i < n; i++) begin
+            if (!chosen[i] || peeled[i] || (writes[i].mask & ~covered & ~same[i]) != 0) continue;
+            blocked = 0;
+            for (int j = 0; j < n; j++) if (chosen[j] && !peeled[j] && ahead[i * n + j]) blocked = 1;
+            if (blocked) continue;
+            peeled[i] = 1;
+            covered |= writes[i].mask;
+            left--;
+            progress = 1;
+          end
+        end
+        if (closed && left == 0 && (~covered & ~same_value) == 0) return 1;
+
+        // next choice of prefixes
+        done = 1;
+        for (int p = 0; p < NUM_PORTS && done; p++) begin
+          if (take[p] < by_port[p].size()) begin
+            take[p]++;
+            done = 0;
+          end else begin
+            take[p] = 0;
+          end
+        end
+      end
+      return 0;
     endfunction
 
     // Folds answered writes into the line value once no open request can order before them.

@@ -10,14 +10,16 @@ module fakeram7_64x28 (
 
   logic [27:0] mem [64];
 
-  // A write replaces the word, and the read port returns the word held before it.
+  // Read data is valid only in the cycle after a read. Every other cycle drives random
+  // data rather than X, so that a two-state simulator also sees a use of stale data.
+  // The power runs define CMT_SRAM_HOLD, so that an idle macro adds no switching
+  // of its own to the nets it drives.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
-      rd_out <= mem[addr_in];
-    end
+    if (ce_in && we_in) mem[addr_in] <= wd_in;
+    if (ce_in && !we_in) rd_out <= mem[addr_in];
+`ifndef CMT_SRAM_HOLD
+    else rd_out <= 28'($urandom());
+`endif
   end
 
 endmodule
