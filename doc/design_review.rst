@@ -97,9 +97,12 @@ or a run record in ``runs/``.
        traffic reaches only 1.70 to 1.81 lines per cycle.
      - high
      - Each port takes the oldest line addressed to it in each bank's buffer.
-     - ``test=workload`` (``lines_per_cycle`` at least 2.0, measured 2.00
-       with 5 buffer lines per bank). The run also prints
-       ``random_bank_lines_per_cycle`` (1.59), which has no limit.
+     - ``test=directed`` (a line for the idle receive port behind a held line
+       of the streaming send port in bank 3's buffer, first beat within 2
+       cycles of its latency alone, and failing with the fix reverted, run
+       018); ``test=workload`` (``lines_per_cycle`` at least 2.0, measured
+       2.00 with 5 buffer lines per bank). The workload run also prints
+       ``random_bank_lines_per_cycle``, which has no limit (1.52 in run 018).
    * - DR-8
      - With a write-back bus per bank, about 3,370 wires cross the spine below
        row 3, against about 4,300 usable vertical tracks in a 90 um spine

@@ -584,8 +584,9 @@ checks every handshake from the first edge at which the reset is low.
        Responses owed before the reset are never sent.
    * - ``dma_rdata_ready``
      - at the core reset
-     - at the third or fourth rising edge after ``rst_core_n`` rises, so it is
-       high long before the first read is issued
+     - at the fourth rising edge after ``rst_core_n`` rises (the fifth when
+       the synchronizer's first stage resolves late), so it is high long
+       before the first read is issued
    * - ``dma_rd_valid``, ``dma_wr_valid``
      - at the core reset
      - with the first read or write-back after the sweep

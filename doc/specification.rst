@@ -449,6 +449,35 @@ The response crossbar gives each port the oldest line addressed to it in each
 bank's buffer, so a line for a busy port does not block a line for another
 port behind it. Order is kept per port per bank.
 
+Each cycle a buffer offers one line, the oldest for one of the ports that can
+start a line in the next cycle, and it takes these ports in round-robin order.
+A line for an idle port therefore leaves its buffer within ``2k + 1`` cycles of
+the cycle in which it would leave an empty buffer, where ``k`` is the number of
+other ports with lines held beside it. Each of them may get one offer first, an
+offer taken costs one more cycle for its second beat, and a line whose second
+beat is being sent as the line arrives costs one. With a single line for a busy
+port ahead of it and no other line in the buffer, the bound is 2 cycles, so the
+first beat comes by cycle 13 at the planned hit latency.
+
+Throughput with random banks
+----------------------------
+
+With the four ports streaming hits, each port's output is the limit at one beat
+per cycle, which is 2.0 lines per cycle in all. When every request goes to a
+bank drawn at random, the workload run measures 1.52 lines per cycle (run 018).
+The limit is then the single line of slack in each response buffer. A buffer
+holds 5 lines and ``rsp_allow`` needs 4 of them free, so a bank stops admitting
+reads once 2 lines wait in its buffer. With random banks a port is often sent
+lines by several banks at once and takes one every 2 cycles, so lines wait in
+the buffers and each bank's allow is low in about 30% of the cycles. Requests
+held in that bank's input queue stop the head of the row's station queue for
+their port, and the port's skid queue behind it, so the port's requests for
+other banks wait too. The port outputs are busy in 70% to 84% of the cycles,
+and 4 x 0.76 / 2 gives the 1.52 lines per cycle. Response credit is not the
+limit, since 12 to 14 of a port's 16 lines are owed on average. Deeper buffers
+with the same margin raise the figure to 1.71 lines per cycle at 6 lines, 1.87
+at 8 and 1.94 at 12.
+
 
 Errors
 ======
@@ -1367,9 +1396,18 @@ checked, the table says so.
      - the same
 
 Each counterexample is written as a directed case in ``tests/cases/``
-(``model_*.txt``), but the testbench does not run them yet. The contention run
-repeats the write-back release case and the commands run the stale table case
-with sequences of their own. No run repeats the pipeline traces of P1 and P2.
+(``model_*.txt``), and the directed run (``test=directed``) runs all seven of
+them, the pipeline traces of P1 and P2 included. The testbench does not read
+the case files. It holds each case as a sequence of its own, and four of them
+differ from their files. The flush eviction case uses set 63, the last set the
+flush visits, so that the miss meets the victim before the flush does. The
+replay overflow case sends eight more reads of line A after the model's
+requests, because the bank's replay queue has eight entries. The replay order
+case is repeated on six sets, with the write sent 0 to 5 cycles after the
+answer to the read that missed. The stale table case moves page C between two
+frames above the default map (0x60_1000 and 0x60_2000) rather than 0x1000 and
+0x2000. The contention run also repeats the write-back release case and the
+commands run the stale table case, with sequences of their own.
 
 
 RTL freeze

@@ -565,6 +565,12 @@ module cmt_tb;
     real spread_rate;
     int port_first[NUM_PORTS];
     longint window_start;
+    int owed[NUM_PORTS];
+    int beats[NUM_PORTS];
+    int stalled[NUM_PORTS];
+    int stalled_credit[NUM_PORTS];
+    int stalled_station[NUM_PORTS];
+    longint owed_sum[NUM_PORTS];
     set_traffic_style(0, 0, 0);
 
     // Every port reads the eight banks in turn from its own starting bank, so the ports meet
@@ -606,9 +612,36 @@ module cmt_tb;
     // every port reading lines of any bank
     for (int p = 0; p < NUM_PORTS; p++)
       for (int i = 0; i < 700; i++) void'(send(p, read_request(lines[$urandom_range(NUM_PORTS - 1)][$urandom_range(15)])));
-    idle(200);
-    first = read_lines_total();
-    idle(1000);
+
+    // Port counters of the random-bank window. Lines owed are handshakes less credit pulses since
+    // the idle start. At 18 owed the skid queue is full and every credit is spent, so its head
+    // waits for credit. At 15 or fewer a credit is free even with two pulses still on their way
+    // into the ingress, so a full skid queue waits for the row's station queue.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      owed[p] = 0;
+      beats[p] = 0;
+      stalled[p] = 0;
+      stalled_credit[p] = 0;
+      stalled_station[p] = 0;
+      owed_sum[p] = 0;
+    end
+    first = 0;
+    for (int t = 0; t < 1200; t++) begin
+      @(negedge clk_core);
+      if (t == 200) first = read_lines_total();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        owed[p] += int'(req_valid[p] && req_ready[p]) - int'(rsp_credit[p]);
+        if (t >= 200) begin
+          beats[p] += int'(rsp_valid[p]);
+          owed_sum[p] += owed[p];
+          if (req_valid[p] && !req_ready[p]) begin
+            stalled[p]++;
+            if (owed[p] >= RSP_CREDITS + 2) stalled_credit[p]++;
+            if (owed[p] <= RSP_CREDITS - 1) stalled_station[p]++;
+          end
+        end
+      end
+    end
     last = read_lines_total();
     spread_rate = real'(last - first) / 1000.0;
     wait_idle();
@@ -617,6 +650,10 @@ module cmt_tb;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     idle(1500);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int p = 0; p < NUM_PORTS; p++)
+      $display("workload: random banks, port %0d: output busy %0.2f, %0.1f lines owed, skid queue full %0.2f (for credit %0.2f, for the station queue %0.2f)",
+               p, real'(beats[p]) / 1000.0, real'(owed_sum[p]) / 1000.0, real'(stalled[p]) / 1000.0,
+               real'(stalled_credit[p]) / 1000.0, real'(stalled_station[p]) / 1000.0);
     $display("FIGURE random_bank_lines_per_cycle %0.2f", spread_rate);
     $display("FIGURE lines_per_cycle %0.2f", rate);
     if (rate < 1.995) fail($sformatf("%0.3f lines per cycle with all ports streaming hits, below 2.0", rate));
@@ -749,32 +786,128 @@ module cmt_tb;
     end
   end
 
-  // Core reset with traffic, DMA and a register read in flight. The requests queued during the
-  // reset must be accepted in the first cycle their port is ready.
-  task automatic core_reset_in_traffic(bit [27:0] lines[$], int hold_cycles);
+  // The bench drives rst_core_n as an input of clk_core: it changes just after a rising edge.
+  task automatic core_reset_after_edge();
+    @(posedge clk_core);
+    #(core_half_ns * 0.2);
+    assert_core_reset();
+  endtask
+
+  task automatic release_core_after_edge(output longint released);
+    @(posedge clk_core);
+    #(core_half_ns * 0.2);
+    rst_core_n = 1;
+    core_reset = 0;
+    released = cycle;
+  endtask
+
+  // Transfers at the ports that a reset can meet: a request taken, a response beat, a DMA read
+  // request taken, a read data beat taken and a write-back beat taken.
+  function automatic string transfer_name(int kind);
+    case (kind)
+      0: return "request";
+      1: return "response beat";
+      2: return "DMA read request";
+      3: return "read data beat";
+      4: return "write-back beat";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Read just after an edge: a transfer of the kind completes at the next edge unless a reset
+  // comes first, since every signal of the handshake is then settled until that edge.
+  function automatic bit transfer_due(int kind);
+    bit due;
+    due = 0;
+    case (kind)
+      0: for (int p = 0; p < NUM_PORTS; p++) due |= req_valid[p] && req_ready[p];
+      1: for (int p = 0; p < NUM_PORTS; p++) due |= rsp_valid[p];
+      2: due = dma_rd_valid && dma_rd_ready;
+      3: due = dma_rdata_valid && dma_rdata_ready;
+      4: due = dma_wr_valid && dma_wr_ready;
+      default: due = 1;
+    endcase
+    return due;
+  endfunction
+
+  // Requests open on all four ports, reads taken by the host and not yet answered (or waiting at
+  // dma_rd), and a write-back on its way (waiting at dma_wr, or with only beat 0 taken).
+  function automatic bit traffic_in_flight();
+    for (int p = 0; p < NUM_PORTS; p++) if (outstanding[p] == 0) return 0;
+    if (host_reads_pending == 0 && !dma_rd_valid) return 0;
+    return dma_wr_valid || u_host.wr_half;
+  endfunction
+
+  // Polls STATUS until bit 0 shows that every bank has finished its sweep. req_ready rises only
+  // after that, so a read started after a port was ready must show bit 0. During the sweep STATUS
+  // reads 0 in bits 3:1 and NUM_BANKS in bits 11:8.
+  task automatic sweep_status(string what);
+    bit [31:0] status;
+    longint started;
+    int polls;
+    polls = 0;
+    do begin
+      started = cycle;
+      reg_read(REG_STATUS, status);
+      if (status[3:1] != 0 || status[11:8] != 4'(NUM_BANKS))
+        fail($sformatf("%s: STATUS reads %h after the core reset", what, status));
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (!status[0] && ready_rise[p] != 0 && ready_rise[p] < started)
+          fail($sformatf("%s: port %0d ready in cycle %0d, before a STATUS read from cycle %0d showed the sweep running",
+                         what, p, ready_rise[p], started));
+      if (++polls > 100) begin
+        fail($sformatf("%s: STATUS[0] does not rise after the core reset", what));
+        break;
+      end
+    end while (!status[0]);
+  endtask
+
+  // Core reset in traffic. The reset is asserted just after an edge at which requests are open on
+  // all four ports, DMA reads and a write-back are in flight, a register read is in progress and a
+  // transfer of the given kind would complete at the next edge; the agents check that it does
+  // not and that every handshake output is low from that edge on. The requests queued during the
+  // reset must be accepted in the first cycle their port is ready, and no port may be ready before
+  // STATUS[0] or sooner than 128 cycles after the release.
+  task automatic core_reset_in_traffic(bit [27:0] lines[$], int hold_cycles, int kind);
     longint released;
     int tickets[NUM_PORTS];
+    int waited;
+    string what;
+    what = $sformatf("core reset at a %s", transfer_name(kind));
     random_burst(lines, 60, 50);
     idle(150);
     side_access(0, REG_BASE0 + 1, 0);
-    @(posedge clk_cfg);
-    @(posedge clk_core);
-    #(core_half_ns * 0.6);
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #(core_half_ns * 0.2);
+      if (side_done) begin
+        if (!side_completed || side_data != 32'h2000) fail($sformatf("%s: register read gave %h", what, side_data));
+        side_access(0, REG_BASE0 + 1, 0);
+      end
+      if (!side_done && (cfg_req || cfg_ack) && traffic_in_flight() && transfer_due(kind)) break;
+      if (++waited > 4000) begin
+        fail($sformatf("%s: no such cycle in mid-traffic", what));
+        break;
+      end
+    end
+    $display("reset_core: %s in cycle %0d", what, cycle);
     clear_queues();
     assert_core_reset();
     for (int p = 0; p < NUM_PORTS; p++) tickets[p] = send(p, read_request(line_of(page_for(p, 5), 20 + p)));
     idle(hold_cycles);
-    release_core_reset(released);
+    release_core_after_edge(released);
+    wait_side();
+    if (!side_completed) fail($sformatf("%s: register read across the reset did not complete", what));
+    else if (side_data != 32'h2000 && side_data != 0) fail($sformatf("%s: register read across the reset gave %h", what, side_data));
+    sweep_status(what);
     wait_ports_ready(released);
     for (int p = 0; p < NUM_PORTS; p++) begin
       wait_ticket(tickets[p]);
       if (results[tickets[p]].accept_cycle != ready_rise[p])
-        fail($sformatf("port %0d accepted in cycle %0d, ready since %0d", p, results[tickets[p]].accept_cycle,
+        fail($sformatf("%s: port %0d accepted in cycle %0d, ready since %0d", what, p, results[tickets[p]].accept_cycle,
                        ready_rise[p]));
     end
-    wait_side();
-    if (!side_completed) fail("register read across a core reset did not complete");
-    else if (side_data != 32'h2000 && side_data != 0) fail($sformatf("register read across a core reset gave %h", side_data));
     program_registers();
   endtask
 
@@ -784,41 +917,47 @@ module cmt_tb;
     bit [31:0] data;
     host_latency_min = 30;
     host_latency_max = 120;
+    host_rd_ready_percent = 70;
+    host_wr_ready_percent = 30;
     set_traffic_style(10, 0, 8);
-    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2}, '{0, 3});
+    // six pages to a set of four ways, so dirty lines are evicted and written back
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5}, '{0, 3});
 
     $display("reset_core: reset in traffic");
-    core_reset_in_traffic(lines, 12);
-    core_reset_in_traffic(lines, 3);
+    core_reset_in_traffic(lines, 12, 0);
+    core_reset_in_traffic(lines, 3, 1);
+    core_reset_in_traffic(lines, 1, 2);
+    core_reset_in_traffic(lines, 6, 3);
+    core_reset_in_traffic(lines, 2, 4);
+    wait_idle();
+    host_rd_ready_percent = 100;
+    host_wr_ready_percent = 100;
 
     // reset before the register access executes
     $display("reset_core: reset before a register access executes");
-    wait_idle();
     side_access(0, REG_ID, 0);
     @(posedge cfg_req);
-    #(1.0);
-    assert_core_reset();
+    core_reset_after_edge();
     idle(20);
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     if (!side_completed || side_data != ID_VALUE) fail($sformatf("ID read across a core reset gave %h", side_data));
+    sweep_status("reset before an ID read");
     wait_ports_ready(released);
     side_access(1, REG_BASE0 + 2, 32'h1234);
     @(posedge cfg_req);
-    #(1.0);
-    assert_core_reset();
+    core_reset_after_edge();
     idle(20);
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     wait_ports_ready(released);
     if (!side_completed) fail("register write across a core reset did not complete");
     reg_expect(REG_BASE0 + 2, 32'h1234, "written across a core reset");
     side_access(1, REG_TABLE_LO, 32'hFFFF_F000);
     @(posedge cfg_req);
-    #(1.0);
-    assert_core_reset();
+    core_reset_after_edge();
     idle(20);
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     wait_ports_ready(released);
     if (!side_completed) fail("register write across a core reset did not complete");
@@ -829,9 +968,9 @@ module cmt_tb;
     program_registers();
     side_access(0, REG_BASE0 + 1, 0);
     @(posedge cfg_ack);
-    assert_core_reset();
+    core_reset_after_edge();
     idle(20);
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     if (!side_completed || side_data != 32'h2000) fail($sformatf("read completed across a core reset gave %h", side_data));
     wait_ports_ready(released);
@@ -843,9 +982,10 @@ module cmt_tb;
       side_access(0, REG_BASE0 + 1, 0);
       @(posedge cfg_req);
       idle(delay);
+      #(core_half_ns * 0.2);
       assert_core_reset();
       idle(10);
-      release_core_reset(released);
+      release_core_after_edge(released);
       wait_side();
       if (!side_completed || (side_data != 32'h2000 && side_data != 0))
         fail($sformatf("read with a core reset %0d cycles in gave %h", delay, side_data));
@@ -860,40 +1000,134 @@ module cmt_tb;
   endtask
 
   // CLK_CFG RESET
+  // Waits for the phase of the register access in progress at which the clk_cfg reset is to be
+  // asserted, and returns just after that clk_cfg edge, as the bench drives rst_cfg_n:
+  //   0  the edge after which cfg_req is high, before the port has seen it
+  //   1  two edges later, with the access pending or executing in the core
+  //   2  the edge after which cfg_ack is high, so the access would complete at the next edge
+  //   3  the edge after which cfg_req is low again and cfg_ack still high
+  // found is 0 if the access completed first.
+  task automatic wait_cfg_phase(int phase, output bit found);
+    int waited;
+    found = 0;
+    if (phase <= 1) begin
+      @(posedge cfg_req);
+      #(0.2);
+      if (phase == 1) begin
+        repeat (2) @(posedge clk_cfg);
+        #(0.2);
+      end
+      found = !side_done;
+      return;
+    end
+    waited = 0;
+    while (!side_done && waited < 2000) begin
+      waited++;
+      @(posedge clk_cfg);
+      #(0.2);
+      if (phase == 2 && cfg_ack && cfg_req && !u_cfg.ack_seen) found = 1;
+      if (phase == 3 && cfg_ack && !cfg_req) found = 1;
+      if (found) return;
+    end
+  endtask
+
+  // The clk_cfg reset alone, in mid-traffic at the core ports and at a chosen phase of a register
+  // access. The core ports go on through it, and an access started in the first clk_cfg cycle
+  // after the release is executed normally; cfg_ack is checked by the register master from the
+  // first edge of the reset.
   task automatic test_reset_cfg();
     bit [27:0] lines[$];
     bit [31:0] data;
-    longint reset_start;
-    longint reset_end;
-    longint answered;
+    bit done;
+    bit found;
+    int phases[5];
+    int tries;
+    int waited;
+    int open_at[NUM_PORTS];
+    int answered[NUM_PORTS];
+    bit reads_at;
+    bit writeback_at;
+    int rdata_beats;
+    int wr_beats;
+    phases = '{0, 1, 2, 2, 3};
     host_latency_min = 10;
     host_latency_max = 60;
+    host_rd_ready_percent = 70;
+    host_wr_ready_percent = 30;
     set_traffic_style(10, 0, 6);
-    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1}, '{2, 3});
+    // six pages to a set of four ways, so dirty lines are evicted and written back
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5}, '{2, 3});
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       random_burst(lines, 50, 40);
       idle(100);
-      side_access(round == 1 ? 1'b0 : 1'b1, REG_INJECT_BITS, 32'h0123_0045 + round);
-      @(posedge cfg_req);
-      repeat (round) @(posedge clk_cfg);
-      #(1.3);
+
+      // a register access, write or read, at its phase while requests, DMA reads and a
+      // write-back are in flight
+      tries = 0;
+      forever begin
+        waited = 0;
+        while (!traffic_in_flight() && waited < 3000) begin
+          waited++;
+          @(posedge clk_core);
+        end
+        side_access(round % 2 == 0, REG_INJECT_BITS, 32'h0123_0045 + round);
+        wait_cfg_phase(phases[round], found);
+        if (found && traffic_in_flight()) break;
+        wait_side();
+        if (!side_completed) fail("register access without a reset did not complete");
+        if (++tries > 20) begin
+          fail($sformatf("clk_cfg reset round %0d: no point in mid-traffic at phase %0d", round, phases[round]));
+          break;
+        end
+      end
+      if (round % 2 == 1) $display("reset_cfg: round %0d, reset at phase %0d of a register read in cycle %0d", round,
+                                   phases[round], cycle);
+      else $display("reset_cfg: round %0d, reset at phase %0d of a register write in cycle %0d", round, phases[round], cycle);
       rst_cfg_n = 0;
       cfg_reset = 1;
-      reset_start = cycle;
-      answered = responses_total;
-      repeat (30) @(posedge clk_cfg);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        open_at[p] = outstanding[p];
+        answered[p] = 0;
+      end
+      reads_at = host_reads_pending > 0;
+      writeback_at = dma_wr_valid || u_host.wr_half;
+      rdata_beats = 0;
+      wr_beats = 0;
+
+      // about 30 clk_cfg cycles, in which the core ports go on
+      repeat (168) begin
+        @(posedge clk_core);
+        for (int p = 0; p < NUM_PORTS; p++) if (rsp_valid[p] && rsp_last[p]) answered[p]++;
+        if (dma_rdata_valid && dma_rdata_ready) rdata_beats++;
+        if (dma_wr_valid && dma_wr_ready) wr_beats++;
+      end
       wait_side();
       if (side_completed) fail("register access completed across a clk_cfg reset");
       if (cfg_ack) fail("cfg_ack high in clk_cfg reset");
-      @(negedge clk_cfg);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (open_at[p] > 0 && answered[p] == 0)
+          fail($sformatf("port %0d answered none of its %0d open requests during the clk_cfg reset", p, open_at[p]));
+      if (reads_at && rdata_beats == 0) fail("no read data taken at dma_rdata during the clk_cfg reset");
+      if (writeback_at && wr_beats == 0) fail("no write-back beat taken at dma_wr during the clk_cfg reset");
+
+      // An access started in the first clk_cfg cycle after the release: cfg_req rises with
+      // rst_cfg_n, just after the same edge. Reads of ID and writes of CONTROL take turns.
+      u_cfg.post_at_release(round % 2 == 1, round % 2 == 1 ? REG_CONTROL : REG_ID, 0);
+      @(posedge clk_cfg);
+      #(0.2);
       rst_cfg_n = 1;
       cfg_reset = 0;
-      reset_end = cycle;
-      if (traffic_open() && responses_total == answered) fail("core traffic stopped during the clk_cfg reset");
+      u_cfg.wait_finished(data, done);
+      if (!done) fail("access started in the first clk_cfg cycle after the reset did not complete");
+      else if (round % 2 == 0 && data != ID_VALUE)
+        fail($sformatf("ID read started in the first clk_cfg cycle after the reset gave %h", data));
+      if (round % 2 == 1) begin
+        reg_expect(REG_CONTROL, 0, "written in the first clk_cfg cycle after the reset");
+        reg_write(REG_CONTROL, 1);
+      end
 
-      // access in the first clk_cfg cycle after the release
-      reg_expect(REG_ID, ID_VALUE, "first access after clk_cfg reset");
+      reg_expect(REG_ID, ID_VALUE, "after clk_cfg reset");
       reg_read(REG_INJECT_BITS, data);
       if (data != 0 && data != 32'h0123_0045 + round && data != model.expected_register(REG_INJECT_BITS))
         fail($sformatf("INJECT_BITS reads %h after an abandoned write", data));
@@ -907,6 +1141,8 @@ module cmt_tb;
       reg_write(REG_INJECT_BITS, 0);
       wait_idle();
     end
+    host_rd_ready_percent = 100;
+    host_wr_ready_percent = 100;
     flush();
     check_host_copy();
   endtask
@@ -1445,8 +1681,96 @@ module cmt_tb;
       counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "single errors in every tag bit");
     end
 
+    // full and partial writes of word 0 over a bad code word 0 or 1
+    write_over_bad_word(5, line_of(page_for(5, 4), 44), 0, 10, 66, 16'h00FF);
+    write_over_bad_word(5, line_of(page_for(5, 4), 45), 1, 7, 40, 16'hFF00);
+    write_over_bad_word(5, line_of(page_for(5, 4), 46), 1, 3, 60, 16'h00FF);
+    write_over_bad_word(5, line_of(page_for(5, 4), 47), 0, 3, 61, 16'h007F);
+    write_over_bad_word(5, line_of(page_for(5, 4), 48), 1, 2, 70, 16'hFE00);
+
+    // corrected errors of many words in consecutive cycles
+    errors_counted_whole(corrected, uncorrectable);
+
     flush();
     check_host_copy();
+  endtask
+
+  // Write of word 0 over an uncorrectable code word (the interface, section "Poison"). The line
+  // is cached, its code word bad (0 or 1) is made uncorrectable by two flips that a write of word 2
+  // leaves alone, and a read shows it poisoned with its raw data. Word 0 is then written with the
+  // byte enables wbe. A bad code word with all 8 of its bytes enabled is stored clean and reads
+  // back clean with the written data. One partly written, or not written, keeps the poison code,
+  // and the read returns its raw data, with the flips in the bytes that the write left alone.
+  task automatic write_over_bad_word(int bank, bit [27:0] line_addr, int bad, int first_column, int second_column,
+                                     bit [15:0] wbe);
+    bit [511:0] flips;
+    bit [511:0] kept;
+    int ticket;
+    string what;
+    what = $sformatf("write of bytes %h of word 0 over bad code word %0d", wbe, bad);
+    read_now(0, line_addr);
+    arm_injection(bank, 1, row_bit(bad, first_column), row_bit(bad, second_column), 1);
+    write_now(1, line_addr, 2, random_data(), 16'hFFFF);
+    injection_done(bank, 1, 1);
+    flips = 0;
+    if (first_column < 64) flips[row_bit(bad, first_column)] = 1;
+    if (second_column < 64) flips[row_bit(bad, second_column)] = 1;
+    do_request(2, read_request(line_addr, CHECK_RECORD), ticket);
+    if (!results[ticket].poison || results[ticket].data != (model.line_value(line_addr) ^ flips))
+      fail($sformatf("%s: before the write the word is not poisoned with its raw data", what));
+    write_now(3, line_addr, 0, random_data(), wbe, CHECK_ANY_APPLIED);
+    if (&wbe[8 * bad +: 8]) read_now(0, line_addr);
+    else begin
+      kept = flips;
+      for (int b = 0; b < 16; b++) if (wbe[b]) kept[8 * b +: 8] = 0;
+      do_request(0, read_request(line_addr, CHECK_RECORD), ticket);
+      if (!results[ticket].poison || results[ticket].data != (model.line_value(line_addr) ^ kept))
+        fail($sformatf("%s: the word lost its poison or its raw data (poison %0d)", what, results[ticket].poison));
+    end
+  endtask
+
+  // Error counts passed whole (the interface, section "Registers"). One line gets a single-bit error in
+  // each of its 8 code words, from four writes of word 0 with two flips each: the first three flip
+  // two of code words 2 to 7, which no later write touches and which keep their stored bits, and
+  // the last flips the two code words it writes. The line is then read 32 times, 8 reads from each
+  // port, all queued at once so that the ports present them as fast as they are taken. Each read
+  // passes every one of the 8 bad words once, and no tag, table or flush pass is involved, so
+  // ERR_CORRECTED rises by exactly 256 over the reads and ERR_UNCORRECTABLE not at all.
+  task automatic errors_counted_whole(ref bit [31:0] corrected, ref bit [31:0] uncorrectable);
+    bit [27:0] line_addr;
+    int columns[8];
+    int tickets[$];
+    longint first;
+    longint last;
+    int bank;
+    bank = 6;
+    columns = '{5, 66, 27, 38, 49, 60, 71, 10};   // column of the flip in each code word, 64 to 71 check bits
+    line_addr = line_of(page_for(bank, 3), 58);
+    read_now(0, line_addr);
+    for (int k = 0; k < 4; k++) begin
+      int a;
+      int b;
+      a = (2 * k + 2) % 8;
+      b = (2 * k + 3) % 8;
+      arm_injection(bank, 1, row_bit(a, columns[a]), row_bit(b, columns[b]), 1);
+      write_now(k, line_addr, 0, random_data(), 16'hFFFF);
+      injection_done(bank, 1, 1);
+    end
+    reg_read(REG_ERR_CORRECTED, corrected);
+    reg_read(REG_ERR_UNCORRECTABLE, uncorrectable);
+    set_traffic_style(0, 0, 0);
+    for (int i = 0; i < 32; i++) tickets.push_back(send(i % NUM_PORTS, read_request(line_addr)));
+    foreach (tickets[k]) wait_ticket(tickets[k]);
+    first = results[tickets[0]].accept_cycle;
+    last = first;
+    foreach (tickets[k]) begin
+      if (results[tickets[k]].accept_cycle < first) first = results[tickets[k]].accept_cycle;
+      if (results[tickets[k]].accept_cycle > last) last = results[tickets[k]].accept_cycle;
+    end
+    $display("errors: 32 reads of a line with 8 corrected words accepted in cycles %0d to %0d", first, last);
+    set_traffic_style(0, 0, 2);
+    counter_delta(REG_ERR_CORRECTED, corrected, 256, 256, "32 reads of a line with a single error in every code word");
+    counter_delta(REG_ERR_UNCORRECTABLE, uncorrectable, 0, 0, "32 reads of a line with a single error in every code word");
   endtask
 
   // COMMANDS
@@ -2386,23 +2710,23 @@ module cmt_tb;
   task automatic case_access_in_reset();
     longint released;
     case_start("register accesses started in core reset");
-    assert_core_reset();
+    core_reset_after_edge();
     idle(6);
     side_access(0, REG_STATUS, 0);
     idle(80);
     if (side_done) fail($sformatf("%s: register read completed in core reset", case_name));
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     if (!side_completed || side_data != 32'h0000_0800)
       fail($sformatf("%s: STATUS read started in reset gave %h (completed %0d), expected 00000800 of the sweep",
                      case_name, side_data, side_completed));
     wait_ports_ready(released);
-    assert_core_reset();
+    core_reset_after_edge();
     idle(6);
     side_access(1, REG_BASE0 + 3, 32'h5_4321);
     idle(80);
     if (side_done) fail($sformatf("%s: register write completed in core reset", case_name));
-    release_core_reset(released);
+    release_core_after_edge(released);
     wait_side();
     if (!side_completed) fail($sformatf("%s: register write started in reset did not complete", case_name));
     wait_ports_ready(released);
@@ -2434,9 +2758,9 @@ module cmt_tb;
       end
       if (round == 0) begin
         clear_queues();
-        assert_core_reset();
+        core_reset_after_edge();
         idle(10);
-        release_core_reset(released);
+        release_core_after_edge(released);
         wait_ports_ready(released);
         program_registers();
       end
@@ -2701,6 +3025,128 @@ module cmt_tb;
         end
   endtask
 
+  // DR-7: bank 3's buffer holds a line for the send port, whose output streams lines of six other
+  // banks, ahead of a line for the idle receive port. Alone, the receive line's first beat comes
+  // LATENCY cycles after its handshake. Behind the send line it must come within 2 cycles more: the
+  // buffer may offer the send line once first, since its port choice is round robin, and the bank
+  // is locked for the one cycle of that line's second beat if it is taken. Lines reach the buffer
+  // LATENCY - 2 cycles after their handshake, so the arrangement was built when the send line's
+  // first beat comes after the receive line could have left (after cycle LATENCY of it) and the
+  // send port streamed every cycle in between. The send line sits at each place of the burst, at
+  // two spacings to the receive line.
+  task automatic case_response_blocking();
+    localparam int SLACK = 2;
+    int others[6] = '{0, 4, 6, 1, 5, 7};  // rows 0, 2, 3 in turn, away from bank 3's row
+    bit [27:0] send_lines[16];
+    bit [27:0] held_line;
+    bit [27:0] idle_line;
+    bit [45:0] host_lines[2];
+    int reads_before[2];
+    int latency;
+    int worst;
+    int blocked;
+    int trials;
+    int ticket;
+    case_start("a line for an idle port behind a line for a busy port");
+    reg_write(REG_STRIDE0, 6);
+    set_traffic_style(0, 0, 0);
+    foreach (send_lines[k]) send_lines[k] = line_of(page_for(others[k % 6], 70), 8 + k);
+    held_line = line_of(page_for(3, 70), 40);
+    idle_line = line_of(page_for(3, 71), 41);
+    host_lines[0] = host_line_of(held_line);
+    host_lines[1] = host_line_of(idle_line);
+    foreach (send_lines[k]) void'(send(k % NUM_PORTS, read_request(send_lines[k])));
+    void'(send(CPL, read_request(held_line)));
+    void'(send(KEY, read_request(idle_line)));
+    wait_idle();
+
+    // unobstructed latency of the receive line
+    ticket = send(RCV, read_request(idle_line));
+    wait_ticket(ticket);
+    latency = int'(results[ticket].rsp_cycle - results[ticket].accept_cycle);
+    if (latency > 12) fail($sformatf("%s: the receive line alone took %0d cycles, above the bound of 12", case_name, latency));
+    wait_idle();
+
+    blocked = 0;
+    trials = 0;
+    worst = 0;
+    for (int spacing = 2; spacing <= 3; spacing++)
+      for (int place = 2; place < 14; place++) begin
+        request_t request;
+        int burst[$];
+        int held;
+        int behind;
+        longint start;
+        longint wait_end;
+        bit send_busy [longint];
+        bit receive_busy [longint];
+        longint held_first;
+        longint behind_accept;
+        longint behind_first;
+        bit streamed;
+        bit built;
+
+        // burst of sixteen send reads, one of them for bank 3, and the receive read
+        foreach (host_lines[h]) reads_before[h] = line_reads_of(host_lines[h]);
+        start = cycle + 4;
+        for (int k = 0; k < 16; k++) begin
+          request = read_request(k == place ? held_line : send_lines[k - int'(k > place)]);
+          request.not_before = start + k;
+          if (k == place) held = send(SND, request);
+          else burst.push_back(send(SND, request));
+        end
+        request = read_request(idle_line);
+        request.not_before = start + place + spacing;
+        behind = send(RCV, request);
+
+        wait_end = start + 200;
+        while (cycle < wait_end) begin
+          @(negedge clk_core);
+          send_busy[cycle] = rsp_valid[SND];
+          receive_busy[cycle] = rsp_valid[RCV];
+        end
+        wait_ticket(held);
+        wait_ticket(behind);
+        foreach (burst[k]) wait_ticket(burst[k]);
+        trials++;
+
+        // every read a hit, the receive line accepted after the send line
+        foreach (host_lines[h])
+          if (line_reads_of(host_lines[h]) != reads_before[h])
+            fail($sformatf("%s: bank 3 line %h missed in trial %0d", case_name, host_lines[h], trials));
+        held_first = results[held].rsp_cycle;
+        behind_accept = results[behind].accept_cycle;
+        behind_first = results[behind].rsp_cycle;
+        if (behind_accept < results[held].accept_cycle + 2)
+          fail($sformatf("%s: trial %0d took the receive read %0d cycles after the send read, expected at least 2",
+                         case_name, trials, behind_accept - results[held].accept_cycle));
+
+        // the send line still held and its port streaming when the receive line could have left
+        streamed = 1;
+        for (longint c = behind_accept + latency - 1; c < held_first; c++)
+          if (!send_busy.exists(c) || !send_busy[c]) streamed = 0;
+        built = streamed && held_first > behind_accept + latency;
+        for (longint c = behind_accept; c < behind_first; c++)
+          if (receive_busy.exists(c) && receive_busy[c])
+            fail($sformatf("%s: trial %0d: the receive port was not idle in cycle %0d", case_name, trials, c));
+        if (built) begin
+          blocked++;
+          if (behind_first - behind_accept > worst) worst = int'(behind_first - behind_accept);
+        end
+
+        if (behind_first - behind_accept > latency + SLACK)
+          fail($sformatf("%s: trial %0d (place %0d, spacing %0d): the receive line accepted in cycle %0d answered in cycle %0d, %0d cycles, above %0d; the send line ahead of it answered in cycle %0d",
+                         case_name, trials, place, spacing, behind_accept, behind_first, behind_first - behind_accept,
+                         latency + SLACK, held_first));
+        wait_idle();
+      end
+    $display("%s: %0d of %0d trials held the send line ahead of the receive line, which came at most %0d cycles after its handshake (%0d alone)",
+             case_name, blocked, trials, worst, latency);
+    if (blocked < trials / 4)
+      fail($sformatf("%s: only %0d of %0d trials held the send line ahead of the receive line", case_name, blocked, trials));
+    set_traffic_style(0, 0, 2);
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -2720,6 +3166,7 @@ module cmt_tb;
     case_stale_victim_fetch();
     case_response_pileup();
     case_response_depth();
+    case_response_blocking();
     case_name = "";
   endtask
 

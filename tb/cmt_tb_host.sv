@@ -43,7 +43,19 @@ module cmt_tb_host
   bit [255:0] wr_beat0;
   bit wr_poison0;
   int reset_cycles = 0;
-  int released_cycles = 0;
+  int released_edges = 0;   // rising edges since rst_core_n rose, 1 at the first
+  bit accepted_since_reset = 0;
+
+  // RESET INPUT
+  // As in the requesters: the bench changes rst_core_n just after an edge, a change in the time
+  // step of an edge counts from the next edge, and the reset held from time 0 from the second.
+  realtime reset_rise_time = 0;
+  realtime reset_fall_time = -1;
+  bit reset_driven = 0;
+
+  function automatic bit reset_asserted();
+    return core_reset && reset_rise_time > reset_fall_time && reset_rise_time < $realtime && (reset_driven || reset_cycles > 1);
+  endfunction
 
   initial begin
     dma_rd_ready = 0;
@@ -120,10 +132,20 @@ module cmt_tb_host
     bit [511:0] line;
     string message;
 
+    // From the first edge at which rst_core_n is low, dma_rd_valid, dma_wr_valid and
+    // dma_rdata_ready are low, so no transfer completes at the DMA port.
     if (core_reset) begin
       reset_cycles++;
-      released_cycles = 0;
-      if (reset_cycles > 4 && (dma_rd_valid || dma_wr_valid)) fail("DMA request during core reset");
+      released_edges = 0;
+      accepted_since_reset = 0;
+      if (reset_asserted()) begin
+        if (dma_rd_valid && dma_rd_ready) fail($sformatf("DMA read request taken at edge %0d of the core reset", reset_cycles));
+        else if (dma_rd_valid) fail($sformatf("dma_rd_valid high at edge %0d of the core reset", reset_cycles));
+        if (dma_wr_valid && dma_wr_ready) fail($sformatf("write-back beat taken at edge %0d of the core reset", reset_cycles));
+        else if (dma_wr_valid) fail($sformatf("dma_wr_valid high at edge %0d of the core reset", reset_cycles));
+        if (dma_rdata_valid && dma_rdata_ready) fail($sformatf("read data beat taken at edge %0d of the core reset", reset_cycles));
+        else if (dma_rdata_ready) fail($sformatf("dma_rdata_ready high at edge %0d of the core reset", reset_cycles));
+      end
       pending.delete();
       foreach (tag_busy[k]) tag_busy[k] = 0;
       sending = 0;
@@ -139,9 +161,21 @@ module cmt_tb_host
       reset_cycles = 0;
 
       // READ DATA ACCEPTANCE
+      // dma_rdata_ready starts again at the third or fourth edge after rst_core_n rises. One of
+      // those edges sets it, so it is still low when sampled at edges 1 to 3 and high from 5 on.
+      if (released_edges < 1000) released_edges++;
       if (dma_rdata_valid && !dma_rdata_ready) fail("read data held back by dma_rdata_ready");
-      if (!dma_rdata_ready && released_cycles > 4) fail("dma_rdata_ready low out of reset");
-      released_cycles++;
+      if (dma_rdata_ready && released_edges <= 3)
+        fail($sformatf("dma_rdata_ready high at edge %0d after rst_core_n rose, before the third", released_edges));
+      if (!dma_rdata_ready && released_edges >= 5)
+        fail($sformatf("dma_rdata_ready low at edge %0d after rst_core_n rose", released_edges));
+
+      // No read or write-back is sent before the sweep ends. After a core reset nothing is
+      // cached and no line is dirty, so each needs a request taken after the sweep.
+      for (int p = 0; p < NUM_PORTS; p++) if (outstanding[p] > 0) accepted_since_reset = 1;
+      if ((dma_rd_valid || dma_wr_valid) && !accepted_since_reset)
+        fail($sformatf("%s at edge %0d after rst_core_n rose, before any request was taken",
+                       dma_rd_valid ? "DMA read request" : "write-back", released_edges));
 
       // WRITE-BACK BEATS
       if (dma_wr_valid && !wr_shown && !wr_half) begin
@@ -224,5 +258,14 @@ module cmt_tb_host
       dma_wr_ready <= !host_wr_stall && host_wr_lines_left != 0 && $urandom_range(99) < host_wr_ready_percent;
     end
   end
+
+  // Times of the reset's changes for reset_asserted. These processes come after the agent's
+  // others, so that the random streams of those keep their seeds.
+  always @(posedge core_reset) begin
+    reset_rise_time = $realtime;
+    reset_driven = 1;
+  end
+
+  always @(negedge core_reset) reset_fall_time = $realtime;
 
 endmodule

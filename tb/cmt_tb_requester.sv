@@ -43,6 +43,23 @@ module cmt_tb_requester
   longint credit_due[$];
   int buffered = 0;
   int reset_cycles = 0;
+  int released_edges = 0;   // rising edges since rst_core_n rose, 1 at the first
+
+  // RESET INPUT
+  // The bench drives rst_core_n (and core_reset with it) as an input of clk_core, just after an
+  // edge, and the port is judged from the first edge at which the reset is low. A change made in
+  // the time step of an edge itself is taken as made after that edge, as the reset synchronizer
+  // takes it, so the port is judged from the next edge; reset_asserted tells the two apart
+  // whatever order the processes of that time step run in. The reset held from time 0 has no
+  // falling edge, so the synchronizers take it only at the first edge, and the port is judged
+  // from the second.
+  realtime reset_rise_time = 0;
+  realtime reset_fall_time = -1;
+  bit reset_driven = 0;
+
+  function automatic bit reset_asserted();
+    return core_reset && reset_rise_time > reset_fall_time && reset_rise_time < $realtime && (reset_driven || reset_cycles > 1);
+  endfunction
 
   initial begin
     req_valid = 0;
@@ -128,10 +145,17 @@ module cmt_tb_requester
     bit [33:0] address;
 
     // RESET
+    // From the first edge at which rst_core_n is low, req_ready and rsp_valid are low, so no
+    // request is taken and no response beat passes.
     if (core_reset) begin
       reset_cycles++;
-      if (reset_cycles > 4 && req_ready) fail($sformatf("port %0d ready during core reset", PORT));
-      if (reset_cycles > 4 && rsp_valid) fail($sformatf("port %0d response during core reset", PORT));
+      released_edges = 0;
+      if (reset_asserted()) begin
+        if (req_valid && req_ready)
+          fail($sformatf("port %0d: request taken at edge %0d of the core reset", PORT, reset_cycles));
+        else if (req_ready) fail($sformatf("port %0d ready at edge %0d of the core reset", PORT, reset_cycles));
+        if (rsp_valid) fail($sformatf("port %0d: response beat at edge %0d of the core reset", PORT, reset_cycles));
+      end
       open.delete();
       id_busy = 0;
       if (reset_cycles == 1) have = 0;
@@ -143,6 +167,14 @@ module cmt_tb_requester
       rsp_credit <= 0;
     end else begin
       reset_cycles = 0;
+
+      // READY AFTER THE RESET
+      // req_ready rises no sooner than 128 cycles after rst_core_n rises: a register set at edge
+      // 128 or later, so it is high at edge 129 at the earliest.
+      if (released_edges < 1000) released_edges++;
+      if (req_ready && released_edges <= 128)
+        fail($sformatf("port %0d ready at edge %0d after rst_core_n rose, sooner than 128 cycles", PORT,
+                       released_edges));
 
       // HANDSHAKE
       if (req_valid && req_ready) begin
@@ -220,5 +252,14 @@ module cmt_tb_requester
     req_wdata <= current.wdata;
     req_wbe <= current.wbe;
   end
+
+  // Times of the reset's changes for reset_asserted. These processes come after the agent's
+  // others, so that the random streams of those keep their seeds.
+  always @(posedge core_reset) begin
+    reset_rise_time = $realtime;
+    reset_driven = 1;
+  end
+
+  always @(negedge core_reset) reset_fall_time = $realtime;
 
 endmodule
