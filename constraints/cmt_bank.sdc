@@ -75,9 +75,12 @@ set_output_delay {*}$outside -min 0 $scan_data_out
 if {$cmt_mode eq "flow"} {
   set_input_delay {*}$outside -max 480 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  # The tester holds scan_en and the chain ends for several core periods
-  # around each shift edge, so the layout gets four for setup and keeps hold at
-  # the launch edge. The chains' setup then still shows in the timing views.
+  # The integration notes (section "Scan") hold the tester to four core periods
+  # for scan_en and the chain ends around each shift and capture edge, and to no
+  # change before the clock insertion after an edge, so the layout gets four for
+  # setup and keeps hold at the launch edge. The scan capture simulation drops
+  # and raises scan_en exactly four periods ahead of an edge and fails on a
+  # tighter spacing. The chains' setup then still shows in the timing views.
   set_multicycle_path 4 -setup -from [concat [get_ports scan_en] $scan_data_in]
   # As above, for hold.
   set_multicycle_path 3 -hold -from [concat [get_ports scan_en] $scan_data_in]

@@ -97,14 +97,20 @@ if {$cmt_mode eq "flow"} {
   set_input_delay {*}$core_outside -max 290 $scan_controls
   set_input_delay {*}$core_outside -min 0 $scan_controls
   # scan_mode is a static test pin: both sign-off modes fix it by case analysis,
-  # and it never toggles while either clock runs. Left free in the layout's view so
-  # that the test paths get buffers, it would otherwise be timed as a clk_core
-  # input into the clk_cfg reset and clock-gate logic, which no operation uses.
+  # and it is set with both clocks stopped, 10 ns ahead of the first edge of a
+  # test, as the integration notes require (section "Scan"). The scan capture
+  # simulation fails on any change of it after the first edge. Left free in the
+  # layout's view so that the test paths get buffers, it would otherwise be timed
+  # as a clk_core input into the clk_cfg reset and clock-gate logic, which no
+  # operation uses.
   set_false_path -from [get_ports scan_mode]
-  # The tester holds scan_en, scan_mode and the chain ends for several core
-  # periods around each shift edge, so the layout gets four for setup and keeps
-  # hold at the launch edge. The chains' setup then still shows in the bank's
-  # timing views.
+  # The integration notes (section "Scan") hold the tester to four core periods
+  # for scan_en and the chain ends around each shift and capture edge, and to no
+  # change before the clock insertion after an edge, so the layout gets four for
+  # setup and keeps hold at the launch edge. The scan capture simulation drops
+  # and raises scan_en exactly four periods ahead of an edge and fails on a
+  # tighter spacing. The chains' setup then still shows in the bank's timing
+  # views.
   set_multicycle_path 4 -setup -from [concat $scan_controls $scan_data_in]
   # As above, for hold.
   set_multicycle_path 3 -hold -from [concat $scan_controls $scan_data_in]

@@ -190,6 +190,74 @@ The lengths are those that the layout stitched in run 016. ``make scan-shift``
 flushes a pattern through every chain of the final netlists and checks each
 chain's length and polarity.
 
+Neither sign-off mode times a change of the test pins, since ``func`` holds
+``scan_en`` and ``scan_mode`` low and ``shift`` holds them high. The layout
+times ``scan_en`` against ``clk_core`` at 714 ps with four periods for setup
+and hold at the edge the change follows, bounds it into ``clk_cfg`` to the
+same four periods, and leaves ``scan_mode`` untimed. The tester must therefore
+keep to the windows below at every shift and capture edge. Each window is
+measured at the pins from the preceding rising edge of either clock, since the
+tester pulses both together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - pin
+     - action
+     - no sooner than
+     - no later than
+   * - ``scan_in[N]``
+     - changes
+     - 0.571 ns after the edge
+     - 3 ns after the edge
+   * - ``scan_out[N]``
+     - is strobed
+     - 7.571 ns after the edge
+     - the next edge
+   * - ``scan_en``
+     - changes
+     - 0.571 ns after the edge
+     - 2.856 ns before the next edge
+   * - ``scan_mode``
+     - is set, with both clocks stopped
+     -
+     - 10 ns before the first edge
+
+The figures come from these rules:
+
+- A change waits for the slowest clock insertion (571 ps, in "Clocks and
+  timing"), so that no register sees it before the edge it follows. The
+  minimum budgets are zero from the clock at the registers.
+- ``scan_in`` and ``scan_out`` keep the shift mode's 3 ns budgets, which count
+  from the clock at the registers. These windows also give the chain ends the
+  four core periods that the layout assumed.
+- ``scan_en`` is settled four ``clk_core`` periods (4 x 714 ps = 2.856 ns)
+  before the next edge of either clock. At the 10 ns shift period it changes
+  between 0.571 and 7.144 ns after an edge and the clocks keep running. A
+  tester that captures with a faster pulse must stop both clocks while
+  ``scan_en`` changes, because no edge may come within the four periods after
+  the change.
+- ``scan_mode`` is static for the whole test. It is set before the first load
+  and is not changed until both clocks have stopped after the last unload.
+
+At a capture pulse the flops that read a register of the other clock take an
+unreliable value, because the two clocks have no hold check between them. The
+patterns must mask them.
+
+``make scan-capture SCAN_LEVEL=cmt_top SCAN_STAGE=6_final`` loads every chain
+of the final netlists with a random pattern, drops ``scan_en`` exactly 2.856 ns before one capture edge of both
+clocks, raises it exactly 2.856 ns before the first unload edge, and compares
+the unload with a prediction of every flop from the kit's cell functions, the
+loaded state and the tied functional inputs. A flop that stays behind a closed
+clock gate is expected to hold its load. The bench watches the pins and fails
+on any change, edge or strobe outside the windows above and on any change of
+``scan_mode`` after the first edge. Flops whose data comes from an SRAM
+output, a non-scan flop or an open input, and flops that read the other clock,
+are not predicted and their unload bits are not compared. ``make
+scan-capture-fails`` shows the bench refusing a ``scan_en`` change 1 ps late
+and a bank netlist with the scan enable of every 50th flop tied high.
+
 What rests on estimates
 =======================
 
