@@ -109,6 +109,106 @@ scan-shift-fails:
 	  SCAN_OUT=$(CHECKS_OUT)/scan/broken > $(CHECKS_OUT)/scan/broken.log 2>&1
 	grep -q 'scan-shift failed' $(CHECKS_OUT)/scan/broken.log
 
+# SCAN CAPTURE
+# One capture between a full load and a full unload of every chain, with the
+# functional inputs tied. The pattern script predicts each flop from the kit's
+# Liberty functions and the loaded state, and the bench holds the tester to the
+# spacing that the layout's scan exceptions assume. The stitch record, written
+# at placement whatever SCAN_STAGE is, is needed here, since the script checks
+# its traced chains against it.
+SCAN_CAPTURE_BENCH := tests/scan/cmt_scan_capture_tb.sv
+SCAN_CAPTURE_BANK_LOG ?= build/cmt_bank/logs/3_place.log
+SCAN_CAPTURE_TOP_LOG ?= build/cmt_top/logs/3_place.log
+SCAN_CAPTURE_LOGS = $(SCAN_CAPTURE_BANK_LOG) $(if $(filter cmt_top,$(SCAN_LEVEL)),$(SCAN_CAPTURE_TOP_LOG))
+SCAN_CAPTURE_OUT = $(CHECKS_OUT)/scan_capture/$(SCAN_LEVEL)
+SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_OPTIONS ?=
+SCAN_CAPTURE_LIBERTY := $(foreach lib,SEQ_RVT_TT_nldm_220123.lib INVBUF_RVT_TT_nldm_220122.lib.gz \
+  SIMPLE_RVT_TT_nldm_211120.lib.gz AO_RVT_TT_nldm_211120.lib.gz OA_RVT_TT_nldm_211120.lib.gz, \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
+
+.PHONY: scan-capture
+scan-capture:
+	@for file in $(SCAN_NETLISTS_$(SCAN_LEVEL)) $(SCAN_CAPTURE_LOGS) $(SCAN_CAPTURE_LIBERTY); do \
+	  test -f $$file || { echo "scan-capture: no file $$file"; exit 1; }; \
+	done
+	rm -rf $(SCAN_CAPTURE_OUT) && mkdir -p $(SCAN_CAPTURE_OUT) $(SCAN_CELLS)
+	for vt in L SL; do \
+	  for model in $(KIT_MODEL_FILES); do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(SCAN_CELLS)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	awk -v chains=$(SCAN_CHAINS_$(SCAN_LEVEL)) -v level=$(SCAN_LEVEL) -v bank_log=$(SCAN_CAPTURE_BANK_LOG) \
+	    'FILENAME == bank_log && /^scan: chain [0-9]+ has [0-9]+ flops/ { bank[$$3] = $$5 } \
+	     FILENAME != bank_log && /^scan: chain [0-9]+ has [0-9]+ flops/ { top[$$3] = $$5 } \
+	     END { for (c = 0; c < chains; c++) { \
+	         length_c = (level == "cmt_bank" || c < 32) ? bank[c % 4] : top[c]; \
+	         if (length_c == "") { print "scan-capture: no stitch record of chain " c; exit 1 } \
+	         printf "%x\n", length_c > "$(SCAN_CAPTURE_OUT)/lengths.hex"; } }' $(SCAN_CAPTURE_LOGS)
+	python3 tests/scan/scan_capture_patterns.py --top $(SCAN_LEVEL) \
+	  $(foreach netlist,$(SCAN_NETLISTS_$(SCAN_LEVEL)),--netlist $(netlist)) \
+	  $(foreach lib,$(SCAN_CAPTURE_LIBERTY),--liberty $(lib)) --lengths $(SCAN_CAPTURE_OUT)/lengths.hex \
+	  --seed $(SCAN_CAPTURE_SEED) --out $(SCAN_CAPTURE_OUT) > $(SCAN_CAPTURE_OUT)/patterns.log 2>&1 \
+	  || { cat $(SCAN_CAPTURE_OUT)/patterns.log; echo "scan-capture failed: no patterns"; exit 1; }
+	cat $(SCAN_CAPTURE_OUT)/patterns.log
+	printf '%s\n' $(KIT_MODEL_FILES) $(SCAN_CELLS)/*_L.v $(SCAN_CELLS)/*_SL.v $(SCAN_MACRO_MODELS) \
+	  $(SCAN_NETLISTS_$(SCAN_LEVEL)) $(SCAN_CAPTURE_BENCH) > $(SCAN_CAPTURE_OUT)/files.f
+	timeout $(SCAN_TIME_LIMIT) $(SIMULATOR) sim -f $(SCAN_CAPTURE_OUT)/files.f --top cmt_scan_capture_tb \
+	  -G CHAINS=$(SCAN_CHAINS_$(SCAN_LEVEL)) +incdir+$(SCAN_CAPTURE_OUT) -nospecify --threads 1 \
+	  --timescale 1ns/1ps $$(cat $(SCAN_CAPTURE_OUT)/settings) +patterns=$(SCAN_CAPTURE_OUT) \
+	  $(SCAN_CAPTURE_OPTIONS) > $(SCAN_CAPTURE_OUT)/capture.log 2>&1 \
+	  && tail -1 $(SCAN_CAPTURE_OUT)/capture.log | grep -qx 'SCAN CAPTURE PASS' \
+	  || { tail -20 $(SCAN_CAPTURE_OUT)/capture.log; echo "scan-capture failed: $(SCAN_CAPTURE_OUT)/capture.log"; exit 1; }
+	grep -E '^checked ' $(SCAN_CAPTURE_OUT)/capture.log
+	tail -1 $(SCAN_CAPTURE_OUT)/capture.log
+
+# The bench must refuse a tester that drops and raises scan_en one picosecond
+# late, 2,855 ps ahead of the capture and the first unload edge, and a bank
+# netlist whose every 50th scan flop has its scan enable tied high.
+.PHONY: scan-capture-fails
+scan-capture-fails:
+	mkdir -p $(CHECKS_OUT)/scan_capture
+	! $(MAKE) --no-print-directory scan-capture SCAN_LEVEL=cmt_bank SCAN_CAPTURE_OPTIONS='-G SCAN_EN_LEAD=2855' \
+	  SCAN_CAPTURE_OUT=$(CHECKS_OUT)/scan_capture/late > $(CHECKS_OUT)/scan_capture/late.log 2>&1
+	grep -q 'SPACING, clock edge 2855 ps after a change of scan_en' $(CHECKS_OUT)/scan_capture/late.log
+	grep -q 'scan-capture failed' $(CHECKS_OUT)/scan_capture/late.log
+	grep -E 'SPACING|^checked ' $(CHECKS_OUT)/scan_capture/late.log
+	python3 tests/scan/stick_scan_enable.py $(SCAN_BANK_NETLIST) $(CHECKS_OUT)/scan_capture/stuck_bank.v
+	! $(MAKE) --no-print-directory scan-capture SCAN_LEVEL=cmt_bank SCAN_BANK_NETLIST=$(CHECKS_OUT)/scan_capture/stuck_bank.v \
+	  SCAN_CAPTURE_OUT=$(CHECKS_OUT)/scan_capture/stuck > $(CHECKS_OUT)/scan_capture/stuck.log 2>&1
+	grep -qE '^checked .*, [1-9][0-9]* wrong' $(CHECKS_OUT)/scan_capture/stuck.log
+	grep -q 'scan-capture failed' $(CHECKS_OUT)/scan_capture/stuck.log
+	grep -E '^checked ' $(CHECKS_OUT)/scan_capture/stuck.log
+
+# REFERENCE MODEL
+# The reference model must refuse a read that mixes two full writes, and take
+# either serial order of them.
+.PHONY: ref-model-torn-fails
+ref-model-torn-fails:
+	rm -rf $(CHECKS_OUT)/ref_model_torn && mkdir -p $(CHECKS_OUT)/ref_model_torn
+	printf '%s\n' tb/cmt_ref_model.sv tests/cases/ref_model_torn_tb.sv > $(CHECKS_OUT)/ref_model_torn/files.f
+	! $(SIMULATOR) sim -f $(CHECKS_OUT)/ref_model_torn/files.f --top ref_model_torn_tb --threads 1 \
+	  > $(CHECKS_OUT)/ref_model_torn/torn.log 2>&1
+	grep -qx 'both orders of the writes accepted' $(CHECKS_OUT)/ref_model_torn/torn.log
+	grep -q '^BENCH FAIL line 0000042: .* mixes the open writes' $(CHECKS_OUT)/ref_model_torn/torn.log
+	grep '^BENCH FAIL' $(CHECKS_OUT)/ref_model_torn/torn.log
+
+# RESPONSE BLOCKING
+# The directed run must fail on a copy of the RTL whose response buffers offer
+# only their oldest line (DR-7's case).
+HEAD_ONLY_OUT := $(CHECKS_OUT)/head_only
+.PHONY: response-head-only-fails
+response-head-only-fails:
+	rm -rf $(HEAD_ONLY_OUT) && mkdir -p $(HEAD_ONLY_OUT)
+	cp -r rtl $(HEAD_ONLY_OUT)/
+	patch -s -p1 -d $(HEAD_ONLY_OUT) < tests/cases/response_head_only.patch
+	printf '%s\n' $(patsubst rtl/%,$(HEAD_ONLY_OUT)/rtl/%,$(RTL_TOP)) $(MODELS) $(BENCH_TOP) > $(HEAD_ONLY_OUT)/files.f
+	! $(SIMULATOR) sim -f $(HEAD_ONLY_OUT)/files.f --top $(BENCH_NAME) --threads 1 +test=directed +period_ns=0.714 \
+	  > $(HEAD_ONLY_OUT)/directed.log 2>&1
+	grep -q 'BENCH FAIL a line for an idle port behind a line for a busy port' $(HEAD_ONLY_OUT)/directed.log
+	grep 'BENCH FAIL' $(HEAD_ONLY_OUT)/directed.log
+
 # SLVT SHARE
 # Each level is held to the limit on its own, which also holds the chip to it.
 SLVT_STAGE ?= 3_place

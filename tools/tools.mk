@@ -98,10 +98,12 @@ simulate = { $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 $(4) > $(3) 2>&1 &&
 # $(call activity_bench,FILE_LIST,TOP,OUT_DIR): builds OUT_DIR/TOP, a two-state
 # run of the bench that writes SAIF where the bench calls $dumpfile. Wide vectors
 # and deep arrays are traced whole, so every register of the design is dumped.
+# The SRAM models keep their read data between reads there (CMT_SRAM_HOLD), so
+# that an idle macro's outputs do not switch.
 ACTIVITY_THREADS ?= 4
 define activity_bench
 rm -rf $(3) && mkdir -p $(3)
-$(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 \
+$(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 +define+CMT_SRAM_HOLD \
   --trace-max-width 4096 -Wno-fatal -Wno-lint -Wno-style --top-module $(2) -f $(1) \
   -j $(ACTIVITY_THREADS) --Mdir $(3) -o $(2) > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
 endef
