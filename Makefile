@@ -94,16 +94,21 @@ bench:
 
 # IDLE POWER
 # Standard-cell power of the whole block at full load and at idle, on the latest
-# netlist of each level (POWER_STAGE picks one stage for both). The workload run
-# streams hits on all four ports from about cycle 900 and measures its rate from
-# about cycle 1,200 for 1,500 cycles, so the full-load window of 1,400 cycles from
-# cycle 1,200 is steady. The conversion refuses one under 1.99 lines per cycle.
+# netlist of each level (POWER_STAGE picks one stage for both), with the SPEF of
+# the same stage read for the top and for every bank instance. The figures
+# without wires are printed beside them as a cross-check and are not judged.
+# The workload run streams hits on all four ports from about cycle 900 and
+# measures its rate from about cycle 1,200 for 1,500 cycles, so the full-load
+# window of 1,400 cycles from cycle 1,200 is steady. The conversion refuses one
+# under 1.99 lines per cycle.
 POWER_OUT ?= $(BUILD)/power
 POWER_STAGE ?=
 POWER_STAGES := 6_final 5_1_eco 5_route 4_cts 3_place
 latest_netlist = $(firstword $(foreach stage,$(POWER_STAGES),$(wildcard $(1)/$(stage).v)))
 POWER_BANK_NETLIST ?= $(if $(POWER_STAGE),$(BANK)/$(POWER_STAGE).v,$(call latest_netlist,$(BANK)))
 POWER_TOP_NETLIST ?= $(if $(POWER_STAGE),$(TOP)/$(POWER_STAGE).v,$(call latest_netlist,$(TOP)))
+POWER_BANK_SPEF ?= $(POWER_BANK_NETLIST:.v=.spef)
+POWER_TOP_SPEF ?= $(POWER_TOP_NETLIST:.v=.spef)
 POWER_FULL_START ?= 1200
 POWER_WINDOW ?= 1400
 POWER_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -121,13 +126,14 @@ $(POWER_OUT)/idle/cmt_power_idle_tb: $(RTL_TOP) $(MODELS) $(POWER_BENCH_FILES) t
 	printf '%s\n' $(RTL_TOP) $(MODELS) $(POWER_BENCH_FILES) tests/power/cmt_power_idle_tb.sv > $(POWER_OUT)/idle.f
 	$(call activity_bench,$(POWER_OUT)/idle.f,cmt_power_idle_tb,$(@D))
 
-# The netlists are read where they lie and never named as prerequisites, so that
-# these rules cannot start a layout stage.
+# The netlists and SPEF files are read where they lie and never named as
+# prerequisites, so that these rules cannot start a layout stage.
 power_convert = python3 scripts/power_activity.py --liberty $(POWER_LIBERTY) --top $(POWER_TOP_NETLIST) \
   --bank $(POWER_BANK_NETLIST) --saif $(POWER_OUT)/$(1)_rtl.saif --log $(POWER_OUT)/$(1)_run.log \
   --missing $(POWER_OUT)/$(1)_missing.txt --out $(POWER_OUT)/$(1).saif $(2)
 power_run = POWER_BANK_NETLIST=$(POWER_BANK_NETLIST) POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
-  POWER_FULL_ACTIVITY=$(1) POWER_IDLE_ACTIVITY=$(2) POWER_REPORTS=$(3) THREADS=4 \
+  POWER_BANK_SPEF=$(POWER_BANK_SPEF) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+  POWER_FULL_ACTIVITY=$(1) POWER_IDLE_ACTIVITY=$(2) POWER_REPORTS=$(3) THREADS=4 $(4) \
   $(ROUTER) -exit scripts/idle_power.tcl
 
 .PHONY: power-activity idle-power idle-power-fails
@@ -148,12 +154,20 @@ idle-power: power-activity
 	cat $(POWER_OUT)/reports/idle_power.txt
 
 # The check must refuse an idle dump cut off after the first bank, whose other
-# banks' registers then have no activity of their own.
-idle-power-fails: power-activity tests/cases/power_idle_cut.py
+# banks' registers then have no activity of their own, a top SPEF that is
+# missing, and a bank SPEF without the nets of its clock tree.
+idle-power-fails: power-activity tests/cases/power_idle_cut.py tests/cases/spef_drop_clock.py
 	python3 tests/cases/power_idle_cut.py $(POWER_OUT)/idle.saif $(POWER_OUT)/idle_cut.saif
 	! $(call power_run,$(POWER_OUT)/full.saif,$(POWER_OUT)/idle_cut.saif,$(POWER_OUT)/reports_cut) \
 	  > $(POWER_OUT)/idle_cut.log 2>&1
 	grep 'FAIL: idle activity annotates' $(POWER_OUT)/idle_cut.log
+	! $(call power_run,$(POWER_OUT)/full.saif,$(POWER_OUT)/idle.saif,$(POWER_OUT)/reports_missing,POWER_TOP_SPEF=$(POWER_OUT)/missing.spef) \
+	  > $(POWER_OUT)/spef_missing.log 2>&1
+	grep '^FAIL: cannot read $(POWER_OUT)/missing.spef' $(POWER_OUT)/spef_missing.log
+	python3 tests/cases/spef_drop_clock.py $(POWER_BANK_SPEF) $(POWER_OUT)/bank_no_clock.spef
+	! $(call power_run,$(POWER_OUT)/full.saif,$(POWER_OUT)/idle.saif,$(POWER_OUT)/reports_no_clock,POWER_BANK_SPEF=$(POWER_OUT)/bank_no_clock.spef) \
+	  > $(POWER_OUT)/spef_no_clock.log 2>&1
+	grep -E '^FAIL: [0-9]+ loaded drivers have no parasitics' $(POWER_OUT)/spef_no_clock.log
 
 # MODEL
 .PHONY: model
@@ -180,6 +194,8 @@ signoff-checks: $(LAYOUT_RESULTS)
 	$(MAKE) check-route-bank check-route-top check-layout slvt-share xcheck
 	$(MAKE) scan-shift SCAN_LEVEL=cmt_bank $(SCAN_FINAL)
 	$(MAKE) scan-shift SCAN_LEVEL=cmt_top $(SCAN_FINAL)
+	$(MAKE) scan-capture SCAN_LEVEL=cmt_bank $(SCAN_FINAL)
+	$(MAKE) scan-capture SCAN_LEVEL=cmt_top $(SCAN_FINAL)
 	$(MAKE) flat-timing
 	$(MAKE) idle-power POWER_STAGE=6_final
 
@@ -201,7 +217,7 @@ else echo fail > $(CI_OUT)/$(1).status; fi
 @echo "$(1): $$(cat $(CI_OUT)/$(1).status)"; tail -3 $(CI_OUT)/$(1).log
 endef
 
-CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank scan-bank views place-top early-top check-layout slvt route-top equiv-top
+CI_STEPS := bench-bank bench-top unit xcheck place-bank early-bank equiv-bank route-bank scan-bank views place-top early-top check-layout slvt route-top equiv-top scan-top
 
 .PHONY: ci ci-steps $(CI_STEPS:%=ci-%)
 ci-bench-bank:
@@ -209,7 +225,8 @@ ci-bench-bank:
 ci-bench-top:
 	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/top)
 ci-unit:
-	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh && $(MAKE) check-route-fails)
+	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh && $(MAKE) check-route-fails && \
+	  $(MAKE) ref-model-torn-fails && $(MAKE) response-head-only-fails)
 ci-xcheck:
 	$(call ci_step,xcheck,,$(MAKE) xcheck)
 ci-place-bank:
@@ -221,7 +238,9 @@ ci-equiv-bank: ci-route-bank
 ci-route-bank: ci-place-bank
 	$(call ci_step,route-bank,place-bank,$(MAKE) check-route-bank)
 ci-scan-bank: ci-route-bank
-	$(call ci_step,scan-bank,route-bank,$(MAKE) scan-shift SCAN_LEVEL=cmt_bank SCAN_STAGE=5_1_eco SCAN_BANK_LOG=$(BANK)/logs/3_place.log && $(MAKE) scan-shift-fails SCAN_STAGE=5_1_eco SCAN_BANK_LOG=$(BANK)/logs/3_place.log)
+	$(call ci_step,scan-bank,route-bank,$(MAKE) $(BANK)/6_final.v && $(MAKE) scan-shift SCAN_LEVEL=cmt_bank $(SCAN_FINAL) && \
+	  $(MAKE) scan-shift-fails $(SCAN_FINAL) && $(MAKE) scan-capture SCAN_LEVEL=cmt_bank $(SCAN_FINAL) && \
+	  $(MAKE) scan-capture-fails $(SCAN_FINAL))
 ci-views: ci-route-bank
 	$(call ci_step,views,route-bank,$(MAKE) $(BANK_VIEWS) $(BANK_CORNER_VIEWS))
 ci-place-top: ci-views
@@ -232,13 +251,16 @@ ci-check-layout: ci-place-top
 	$(call ci_step,check-layout,place-bank place-top,$(MAKE) check-layout)
 ci-slvt: ci-place-top
 	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
-# The top's route is the longest step and runs alone at its end, so it takes
-# twice the threads.
+# The top's route and the closing stages that follow it are the longest step
+# and run alone at its end, so they take twice the threads. The route check
+# reads the last stage, which the final database copies.
 ci-route-top: ci-place-top
-	$(call ci_step,route-top,place-top,$(MAKE) LAYOUT_THREADS=8 $(TOP)/5_route.odb && \
-	  python3 scripts/check_route.py $(TOP)/reports/route_summary.txt --level cmt_top --open-key top_route_slack)
+	$(call ci_step,route-top,place-top,$(MAKE) LAYOUT_THREADS=8 $(TOP)/6_final.v && $(MAKE) check-route-top)
 ci-equiv-top: ci-route-top
-	$(call ci_step,equiv-top,route-top,$(MAKE) equiv-top TOP_LAST_STAGE=5_route)
+	$(call ci_step,equiv-top,route-top,$(MAKE) equiv-top)
+ci-scan-top: ci-route-top ci-scan-bank
+	$(call ci_step,scan-top,route-top scan-bank,$(MAKE) scan-shift SCAN_LEVEL=cmt_top $(SCAN_FINAL) && \
+	  $(MAKE) scan-capture SCAN_LEVEL=cmt_top $(SCAN_FINAL))
 ci-steps: $(CI_STEPS:%=ci-%)
 
 ci:

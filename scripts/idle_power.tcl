@@ -16,6 +16,8 @@ proc setting {name {default ""}} {
 
 set bank_netlist [setting POWER_BANK_NETLIST]
 set top_netlist [setting POWER_TOP_NETLIST]
+set bank_spef [setting POWER_BANK_SPEF]
+set top_spef [setting POWER_TOP_SPEF]
 set full_activity [setting POWER_FULL_ACTIVITY]
 set idle_activity [setting POWER_IDLE_ACTIVITY]
 set sdc_file [setting POWER_SDC constraints/cmt_top_func.sdc]
@@ -28,7 +30,7 @@ set limit_percent [setting POWER_LIMIT_PERCENT 15]
 set min_annotated [setting POWER_MIN_ANNOTATED 0.99]
 set_thread_count [setting THREADS 4]
 
-foreach file [list $bank_netlist $top_netlist $full_activity $idle_activity $sdc_file] {
+foreach file [list $bank_netlist $top_netlist $bank_spef $top_spef $full_activity $idle_activity $sdc_file] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -142,7 +144,7 @@ proc read_figures {file} {
 # from a design with none, or pins the second file misses would keep the first's.
 set leaf_outputs [get_pins -hierarchical -filter "direction == output && is_hierarchical == false"]
 
-proc measure {name activity} {
+proc measure {name activity wiring} {
   global register_pins register_count min_annotated report_dir leaf_outputs
   unset_power_activity -pins $leaf_outputs -input_ports [all_inputs]
   if {[catch {read_saif -scope cmt_top $activity} message]} {
@@ -155,42 +157,106 @@ proc measure {name activity} {
     }
   }
   set share [expr {double($annotated) / $register_count}]
-  puts [format "%s: %d of %d register outputs annotated (%.2f%%)" $name $annotated $register_count [expr {100 * $share}]]
+  puts [format "%s, %s: %d of %d register outputs annotated (%.2f%%)" $name $wiring $annotated $register_count \
+    [expr {100 * $share}]]
   if {$share < $min_annotated} {
     fail [format "%s activity annotates %.2f%% of the register outputs, below %.0f%%" \
       $name [expr {100 * $share}] [expr {100 * $min_annotated}]]
   }
-  report_power -digits 4 > $report_dir/power_$name.txt
-  set figures [read_figures $report_dir/power_$name.txt]
+  report_power -digits 4 > $report_dir/power_${name}_$wiring.txt
+  set figures [read_figures $report_dir/power_${name}_$wiring.txt]
   set cells [expr {[dict get $figures Sequential] + [dict get $figures Combinational] \
     + [dict get $figures Clock] + [dict get $figures Pad]}]
   if {!($cells > 0)} {
-    fail "$name standard-cell power is $cells"
+    fail "$name standard-cell power $wiring is $cells"
   }
   dict set figures cells $cells
   dict set figures annotated $share
   return $figures
 }
 
-set full [measure full_load $full_activity]
-set idle [measure idle $idle_activity]
+# CROSS-CHECK WITHOUT WIRES
+set full_bare [measure full_load $full_activity no_wires]
+set idle_bare [measure idle $idle_activity no_wires]
+
+# PARASITICS
+# The kit's extraction rules hold a single model, so each level's final SPEF
+# serves the typical corner as well.
+if {[catch {read_spef $top_spef} message]} {
+  fail "cannot read $top_spef: $message"
+}
+foreach bank $banks {
+  if {[catch {read_spef -path [get_full_name $bank] $bank_spef} message]} {
+    fail "cannot read $bank_spef for [get_full_name $bank]: $message"
+  }
+}
+
+# ANNOTATION
+# Outputs without a load and tie cells need no wire. Every other driver must have
+# parasitics, the clock trunk and the spine above all, since they are most of the
+# idle figure.
+set unannotated_limit [setting POWER_UNANNOTATED_LIMIT 10]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set annotation_counts {}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match Found* $name]} {
+    lappend annotation_counts $name
+    puts "parasitics: $name"
+    continue
+  } elseif {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2
+        || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+  }
+  lappend unannotated $name
+}
+if {![llength $annotation_counts]} {
+  fail "no driver count in the parasitic annotation report"
+}
+set file [open $report_dir/unannotated.txt w]
+puts $file [join $unannotated \n]
+close $file
+puts "parasitics: [llength $unannotated] loaded drivers without parasitics (limit $unannotated_limit)"
+if {[llength $unannotated] > $unannotated_limit} {
+  fail "[llength $unannotated] loaded drivers have no parasitics, first [lindex $unannotated 0]"
+}
+
+set full [measure full_load $full_activity wires]
+set idle [measure idle $idle_activity wires]
 
 # VERDICT
-# The floor of an ideal clock net is drawn in both states, so the verdict takes
-# the ratio with it added, which can only be closer to the true one.
-set idle_cells [expr {[dict get $idle cells] + $ideal_clock_power}]
-set full_cells [expr {[dict get $full cells] + $ideal_clock_power}]
-set ratio [expr {$idle_cells / $full_cells}]
+# The floor of an ideal clock net is drawn in both states, so each ratio takes it
+# added, which can only be closer to the true one. Only the ratio with wires is
+# judged, and the one without is printed beside it as a cross-check.
+proc ratio {idle full} {
+  global ideal_clock_power
+  expr {([dict get $idle cells] + $ideal_clock_power) / ([dict get $full cells] + $ideal_clock_power)}
+}
+set ratio [ratio $idle $full]
+set bare_ratio [ratio $idle_bare $full_bare]
 set verdict [expr {100 * $ratio <= $limit_percent ? "PASS" : "FAIL"}]
 set lines {}
 lappend lines "Idle standard-cell power of cmt_top with eight banks, typical corner (TT)"
 foreach note $stage_notes {
   lappend lines "  $note"
 }
-lappend lines "  SRAM macro power is not standard-cell power and is left out of both figures."
-lappend lines [format "  %-12s %12s %12s %12s %12s %14s" "" sequential combinational clock "std cells" "SRAM (not counted)"]
-foreach {name figures} [list "full load" $full idle $idle] {
-  lappend lines [format "  %-12s %9.3f mW %9.3f mW %9.3f mW %9.3f mW %11.3f mW" $name \
+lappend lines "  wires: $top_spef for cmt_top, $bank_spef for each of the [llength $banks] cmt_bank instances"
+foreach count $annotation_counts {
+  lappend lines "    $count"
+}
+lappend lines "    [llength $unannotated] loaded drivers without parasitics, limit $unannotated_limit"
+lappend lines "  SRAM macro power is not standard-cell power and is left out of every figure."
+lappend lines [format "  %-20s %12s %12s %12s %12s %14s" "" sequential combinational clock "std cells" "SRAM (not counted)"]
+foreach {name figures} [list "full load" $full idle $idle "full load, no wires" $full_bare "idle, no wires" $idle_bare] {
+  lappend lines [format "  %-20s %9.3f mW %9.3f mW %9.3f mW %9.3f mW %11.3f mW" $name \
     [expr {1e3 * [dict get $figures Sequential]}] [expr {1e3 * [dict get $figures Combinational]}] \
     [expr {1e3 * [dict get $figures Clock]}] [expr {1e3 * [dict get $figures cells]}] \
     [expr {1e3 * [dict get $figures Macro]}]]
@@ -198,12 +264,9 @@ foreach {name figures} [list "full load" $full idle $idle] {
 foreach note $ideal_clock_notes {
   lappend lines "  $note"
 }
-if {$ideal_clock_power > 0} {
-  lappend lines [format "  idle / full load: %.2f%% as measured, %.2f%% with the ideal clock nets' floor in both, limit %s%%" \
-    [expr {100 * [dict get $idle cells] / [dict get $full cells]}] [expr {100 * $ratio}] $limit_percent]
-} else {
-  lappend lines [format "  idle / full load: %.2f%%, limit %s%%" [expr {100 * $ratio}] $limit_percent]
-}
+set floor_note [expr {$ideal_clock_power > 0 ? ", with the ideal clock nets' floor in both" : ""}]
+lappend lines [format "  idle / full load: %.2f%% with wires%s, limit %s%%" [expr {100 * $ratio}] $floor_note $limit_percent]
+lappend lines [format "  idle / full load without wires (cross-check): %.2f%%" [expr {100 * $bare_ratio}]]
 lappend lines "IDLE POWER $verdict"
 set summary [open $report_dir/idle_power.txt w]
 foreach line $lines {
