@@ -2454,6 +2454,16 @@ module cmt_tb;
       go();
     end
     wait_idle();
+
+    // The host returns the fills in any order, and the tree's victim follows the order of the
+    // touches, so the three other lines are read again in a fixed order. The first line filled
+    // is then the victim of the next miss to the set.
+    request_now(SND, 1, case_read(b_first ? LINE_A : LINE_B, set));
+    wait_idle();
+    request_now(SND, 2, case_read(LINE_D, set));
+    wait_idle();
+    request_now(SND, 3, case_read(LINE_E, set));
+    wait_idle();
   endtask
 
   task automatic expect_word(int id, int word, bit [127:0] value);
@@ -2571,7 +2581,9 @@ module cmt_tb;
     if (line_reads_of(host_a) != reads_before) fail($sformatf("%s: line A read while its write-back was held", case_name));
     host_wr_stall = 0;
     wait_idle();
-    if (!wb_taken.exists(host_a) || !line_read_taken.exists(host_a) || line_read_taken[host_a] <= wb_taken[host_a])
+    if (!wb_taken.exists(host_a))
+      fail($sformatf("%s: line A was not written back", case_name));
+    else if (!line_read_taken.exists(host_a) || line_read_taken[host_a] <= wb_taken[host_a])
       fail($sformatf("%s: line A read before its write-back was taken", case_name));
     expect_word(6, 0, 128'h1111);
   endtask
