@@ -318,21 +318,10 @@ module cmt_top
   assign req_wbe = {rq_key_req_wbe, rq_cpl_req_wbe, rq_rcv_req_wbe, rq_snd_req_wbe};
   assign rsp_credit = {rq_key_rsp_credit, rq_cpl_rsp_credit, rq_rcv_rsp_credit, rq_snd_rsp_credit};
 
-  // A synchronized reset asserts at once, and the units take it two edges later through
-  // their reset registers, so the handshakes at the ports are gated with one. The
-  // requester ports have a synchronizer of their own beside their pins, and every register
-  // behind them resets to idle, so it may release a cycle before the units' one.
-  logic port_rst_n;
-
-  cmt_reset_sync u_port_reset_sync (
-    .clk(clk_core),
-    .rst_n_in(rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(port_rst_n)
-  );
-
-  assign {rq_key_req_ready, rq_cpl_req_ready, rq_rcv_req_ready, rq_snd_req_ready} = req_ready & {NUM_PORTS{port_rst_n}};
-  assign {rq_key_rsp_valid, rq_cpl_rsp_valid, rq_rcv_rsp_valid, rq_snd_rsp_valid} = rsp_valid & {NUM_PORTS{port_rst_n}};
+  // The synchronized reset asserts at once, and the units take it two edges later through
+  // their reset registers, so the handshakes at the ports are gated with it.
+  assign {rq_key_req_ready, rq_cpl_req_ready, rq_rcv_req_ready, rq_snd_req_ready} = req_ready & {NUM_PORTS{rst_n}};
+  assign {rq_key_rsp_valid, rq_cpl_rsp_valid, rq_rcv_rsp_valid, rq_snd_rsp_valid} = rsp_valid & {NUM_PORTS{rst_n}};
   assign {rq_key_rsp_id, rq_cpl_rsp_id, rq_rcv_rsp_id, rq_snd_rsp_id} = rsp_id;
   assign {rq_key_rsp_data, rq_cpl_rsp_data, rq_rcv_rsp_data, rq_snd_rsp_data} = rsp_data;
   assign {rq_key_rsp_last, rq_cpl_rsp_last, rq_rcv_rsp_last, rq_snd_rsp_last} = rsp_last;
@@ -514,7 +503,8 @@ module cmt_top
 
   // HOST ARBITER
   // The DMA port is gated like the requester ports, by a synchronizer of its own at the
-  // north end.
+  // north end, since the south one is a spine away. Every register behind the port
+  // resets to idle, so either synchronizer may release a cycle before the other.
   logic host_port_rst_n;
   logic host_rd_valid;
   logic host_rdata_ready;
