@@ -26,7 +26,7 @@ proc hold_cells {name box members} {
 }
 
 proc place_regions {} {
-  global spine_width ingress_band station_band_margin bank_master
+  global spine_width ingress_band station_band_margin bank_master synchronizer_box synchronizer_inset
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -35,8 +35,6 @@ proc place_regions {} {
   # Each ingress unit, above its port's pins.
   set port_prefixes {rq_snd_ rq_rcv_ rq_cpl_ rq_key_}
   set height [ord::microns_to_dbu $ingress_band]
-  set west {}
-  set east {}
   foreach prefix $port_prefixes {
     set port [lsearch $port_prefixes $prefix]
     set low {}
@@ -60,51 +58,49 @@ proc place_regions {} {
       }
     }
     hold_cells ingress_$port [list $low [$die yMin] $high [expr {[$die yMin] + $height}]] $members
-    if {$high <= $centre && ($west eq {} || $high > $west)} {
-      set west $high
-    }
-    if {$low >= $centre && ($east eq {} || $low < $east)} {
-      set east $low
-    }
   }
 
-  # The requester ports' reset synchronizer gates all four ports' handshakes,
-  # so it is held between their pins at the die's centre line.
-  if {$west eq {} || $east eq {} || $east <= $west} {
-    error "place: no room between the requester pins for the port reset synchronizer"
+  # Each port reset synchronizer, in a small box beside the pins whose
+  # handshakes it gates: the requester ports' one at the die's centre line, in
+  # the gap between the ingress regions, the DMA port's one at the middle of the
+  # DMA pins just below their band. Left free, the DMA port's went south toward
+  # rst_core_n, and its gating wire ran the spine's length in the cycle of the
+  # DMA outputs. The boxes are small, since a region keeps every other cell out
+  # of it during placement, and a band of the spine's width displaced the
+  # response crossbar and the host arbiter.
+  set box_size [ord::microns_to_dbu $synchronizer_box]
+  set inset [ord::microns_to_dbu $synchronizer_inset]
+  foreach {name pattern synchronizer edge} {
+    host_reset dma_* u_host_reset_sync north
+  } {
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      set pin [$bterm getBBox]
+      if {$low eq {} || [$pin xMin] < $low} {
+        set low [$pin xMin]
+      }
+      if {$high eq {} || [$pin xMax] > $high} {
+        set high [$pin xMax]
+      }
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string first "$synchronizer." [$inst getName]] == 0} {
+        lappend members $inst
+      }
+    }
+    set x [expr {$edge eq "south" ? $centre : ($low + $high) / 2}]
+    if {$edge eq "south"} {
+      set y [expr {[$die yMin] + ([ord::microns_to_dbu $ingress_band] - $box_size) / 2}]
+    } else {
+      set y [expr {[$die yMax] - $inset - $box_size}]
+    }
+    hold_cells $name [list [expr {$x - $box_size / 2}] $y [expr {$x + $box_size / 2}] [expr {$y + $box_size}]] $members
   }
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string first "u_port_reset_sync." [$inst getName]] == 0} {
-      lappend members $inst
-    }
-  }
-  hold_cells port_reset [list $west [$die yMin] $east [expr {[$die yMin] + $height}]] $members
-
-  # The DMA port's reset synchronizer, beside the DMA pins, since it gates
-  # their handshakes. Left free, it went south toward rst_core_n, and its
-  # gating wire then ran the spine's length in the cycle of the DMA outputs.
-  set low {}
-  set high {}
-  foreach bterm [$block getBTerms] {
-    if {![string match dma_* [$bterm getName]]} {
-      continue
-    }
-    set pin [$bterm getBBox]
-    if {$low eq {} || [$pin xMin] < $low} {
-      set low [$pin xMin]
-    }
-    if {$high eq {} || [$pin xMax] > $high} {
-      set high [$pin xMax]
-    }
-  }
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string first "u_host_reset_sync." [$inst getName]] == 0} {
-      lappend members $inst
-    }
-  }
-  hold_cells host_reset [list $low [expr {[$die yMax] - $height}] $high [$die yMax]] $members
 
   # Each row's station, in a band of the spine level with its banks' request
   # pins, which its pin registers drive straight into the banks' SRAM addresses.

@@ -10,111 +10,145 @@ extract_for_timing $build_dir/5_3_skew_start.spef
 puts "skew: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # USEFUL SKEW
-# The three worst ends left by the closing stage are mended by moving clocks,
-# one input pin and one register, and the closing repair then runs again on
-# the routes (5_4_close).
+# Ends that the closing stage left short in earlier runs are mended by moving
+# clocks, one input pin and one register, and the closing repair then runs
+# again on the routes (5_4_close). Each move is made only where its path still
+# misses and the cells it names stand as it expects, and the log says which
+# moves were made, so that a change of the netlist leaves a move out rather
+# than stopping the stage.
 remove_fillers
 global_route -start_incremental -allow_congestion
 set touched {}
+
+proc misses {pin_name} {
+  set pins [get_pins -quiet $pin_name]
+  if {![llength $pins]} {
+    return 0
+  }
+  set paths [find_timing_paths -to $pins -path_delay max]
+  expr {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 0}
+}
 
 # dma_rd_ready reaches reads_pending, a port register, through its port
 # buffer and a tree of repair buffers. The first gate on that path takes the
 # port buffer's output instead, which saves about 50 ps. The register's clock
 # is left alone, since a port register must stay near the mean arrival.
-set capture {u_host_arbiter.reads_pending$_DFF_P_}
-set ends [find_timing_paths -from [get_ports dma_rd_ready] -to [get_pins "$capture/D"] -path_delay max]
-if {[llength $ends] != 1} {
-  error "skew: no path from dma_rd_ready to $capture"
-}
-set path_pins [lreverse [[[lindex $ends 0] path] pins]]
-set port_buffer [get_cells -of_objects [lindex $path_pins 1]]
-if {![string match BUF* [get_property $port_buffer ref_name]]} {
-  error "skew: dma_rd_ready has no port buffer"
-}
-set repair_buffers 0
-foreach pin [lrange $path_pins 3 end] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match BUF* $master]} {
-    break
+proc bypass_ready_buffers {capture} {
+  global block touched
+  if {[$block findInst $capture] eq "NULL" || ![misses "$capture/D"]} {
+    return "no missing path into $capture"
   }
-  incr repair_buffers
+  set ends [find_timing_paths -from [get_ports dma_rd_ready] -to [get_pins "$capture/D"] -path_delay max]
+  if {[llength $ends] != 1} {
+    return "no path from dma_rd_ready to $capture"
+  }
+  set path_pins [lreverse [[[lindex $ends 0] path] pins]]
+  set port_buffer [get_cells -of_objects [lindex $path_pins 1]]
+  if {![string match BUF* [get_property $port_buffer ref_name]]} {
+    return "dma_rd_ready has no port buffer"
+  }
+  set repair_buffers 0
+  foreach pin [lrange $path_pins 3 end] {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      break
+    }
+    incr repair_buffers
+  }
+  if {$repair_buffers == 0 || [get_property $pin direction] ne "input"} {
+    return "dma_rd_ready reaches $capture through no repair buffer"
+  }
+  set pin_name [get_full_name $pin]
+  set slash [string last / $pin_name]
+  set gate_pin [[$block findInst [string range $pin_name 0 $slash-1]] findITerm [string range $pin_name $slash+1 end]]
+  set port_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+  lappend touched [[$gate_pin getNet] getName] [$port_net getName]
+  set moved "$pin_name moved from [[$gate_pin getNet] getName] to [$port_net getName], past [expr {$repair_buffers / 2}] buffers"
+  $gate_pin disconnect
+  $gate_pin connect $port_net
+  return $moved
 }
-if {$repair_buffers == 0 || [get_property $pin direction] ne "input"} {
-  error "skew: dma_rd_ready reaches $capture through no repair buffer"
-}
-set pin_name [get_full_name $pin]
-set slash [string last / $pin_name]
-set gate_pin [[$block findInst [string range $pin_name 0 $slash-1]] findITerm [string range $pin_name $slash+1 end]]
-set port_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
-puts "skew: [get_full_name $pin] moved from [[$gate_pin getNet] getName] to [$port_net getName], past [expr {$repair_buffers / 2}] buffers"
-lappend touched [[$gate_pin getNet] getName] [$port_net getName]
-$gate_pin disconnect
-$gate_pin connect $port_net
 
-# The gate that computes reads_pending's input stands 36 um south of the
+# The gate that computes reads_pending's input stood 36 um south of the
 # register, with a repair buffer on the wire between. The register moves beside
 # that gate and the buffer goes, because the paths that it launches have over
 # 150 ps of slack.
-set register [$block findInst $capture]
-set data_pin [$register findITerm D]
-set data_net [$data_pin getNet]
-set data_buffer [[$data_net getFirstOutput] getInst]
-if {![string match BUF* [[$data_buffer getMaster] getName]] || [llength [$data_net getITerms]] != 2} {
-  error "skew: $capture is not driven by a buffer of its own"
-}
-set gate_net [[$data_buffer findITerm A] getNet]
-set gate [[$gate_net getFirstOutput] getInst]
-foreach iterm [$register getITerms] {
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ne $data_net} {
-    lappend touched [$net getName]
+proc register_beside_gate {capture} {
+  global block touched
+  set register [$block findInst $capture]
+  if {$register eq "NULL" || ![misses "$capture/D"]} {
+    return "no missing path into $capture"
   }
+  set data_pin [$register findITerm D]
+  set data_net [$data_pin getNet]
+  set data_buffer [[$data_net getFirstOutput] getInst]
+  if {![string match BUF* [[$data_buffer getMaster] getName]] || [llength [$data_net getITerms]] != 2} {
+    return "$capture is not driven by a buffer of its own"
+  }
+  set gate_net [[$data_buffer findITerm A] getNet]
+  set gate [[$gate_net getFirstOutput] getInst]
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ne $data_net} {
+      lappend touched [$net getName]
+    }
+  }
+  lappend touched [$gate_net getName]
+  $data_pin disconnect
+  $data_pin connect $gate_net
+  odb::dbInst_destroy $data_buffer
+  odb::dbNet_destroy $data_net
+  lassign [$gate getLocation] gate_x gate_y
+  $register setLocation $gate_x $gate_y
+  $register setPlacementStatus PLACED
+  return "$capture moved beside [$gate getName], its buffer removed"
 }
-lappend touched [$gate_net getName]
-$data_pin disconnect
-$data_pin connect $gate_net
-odb::dbInst_destroy $data_buffer
-odb::dbNet_destroy $data_net
-lassign [$gate getLocation] gate_x gate_y
-$register setLocation $gate_x $gate_y
-$register setPlacementStatus PLACED
-puts "skew: $capture moved beside [$gate getName], its buffer removed"
+
+# A register or clock gate whose late clock costs its launched path takes its
+# clock from ahead of its leaf buffer, where the paths into it have the slack
+# to spare.
+proc clock_ahead_of_leaf {name check} {
+  global block touched
+  set cell [$block findInst $name]
+  if {$cell eq "NULL" || ![misses $check]} {
+    return "no missing path at $check"
+  }
+  set clock_pin [$cell findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    return "$name is clocked by [$leaf_buffer getName], not a buffer"
+  }
+  set trunk_net [[$leaf_buffer findITerm A] getNet]
+  lappend touched [$leaf_net getName] [$trunk_net getName]
+  $clock_pin disconnect
+  $clock_pin connect $trunk_net
+  return "$name clocked from [$trunk_net getName]"
+}
+
+set reads_pending {u_host_arbiter.reads_pending$_DFF_P_}
+puts "skew: [bypass_ready_buffers $reads_pending]"
+puts "skew: [register_beside_gate $reads_pending]"
 
 # Station 1's bank_req_valid[0] drives bank 2's request pin, whose setup holds
-# the bank's insertion delay, and its register is clocked late. Paths into it
-# have over 200 ps of slack, so it takes its clock from ahead of its leaf buffer.
-set launch [$block findInst {g_station[1].u_station.bank_req_valid[0]$_DFF_P_}]
-set clock_pin [$launch findITerm CLK]
-set leaf_net [$clock_pin getNet]
-set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-  error "skew: [$launch getName] is clocked by [$leaf_buffer getName], not a buffer"
-}
-set trunk_net [[$leaf_buffer findITerm A] getNet]
-lappend touched [$leaf_net getName] [$trunk_net getName]
-$clock_pin disconnect
-$clock_pin connect $trunk_net
+# the bank's insertion delay, and its register was clocked late.
+puts "skew: [clock_ahead_of_leaf {g_station[1].u_station.bank_req_valid[0]$_DFF_P_} {g_row_1.u_bank_2/req_valid}]"
 
 # The path from inj_bank[0] to inj_armed runs from the error-injection
 # registers to the south end and back. inj_bank[0] sits behind a clock gate of
-# six such registers, whose enable and the paths into them have over 150 ps of
+# six such registers, whose enable and the paths into them had over 150 ps of
 # slack, so the gate takes its clock from ahead of its leaf buffer. The closing
 # repair then pads the hold paths that these registers launch.
-set register [$block findInst {u_registers.inj_bank[0]$_DFFE_PP_}]
-set gate [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
-if {![string match ICG* [[$gate getMaster] getName]]} {
-  error "skew: [$register getName] is clocked by [$gate getName], not a clock gate"
+set inj_register [$block findInst {u_registers.inj_bank[0]$_DFFE_PP_}]
+if {$inj_register eq "NULL"} {
+  puts "skew: no register u_registers.inj_bank[0]"
+} else {
+  set inj_gate [[[[$inj_register findITerm CLK] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$inj_gate getMaster] getName]]} {
+    puts "skew: u_registers.inj_bank[0] is clocked by [$inj_gate getName], not a clock gate"
+  } else {
+    puts "skew: [clock_ahead_of_leaf [$inj_gate getName] {u_registers.inj_armed$_DFFE_PP_/D}]"
+  }
 }
-set gate_clock [$gate findITerm CLK]
-set leaf_net [$gate_clock getNet]
-set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-  error "skew: [$gate getName] is clocked by [$leaf_buffer getName], not a buffer"
-}
-set trunk_net [[$leaf_buffer findITerm A] getNet]
-lappend touched [$leaf_net getName] [$trunk_net getName]
-$gate_clock disconnect
-$gate_clock connect $trunk_net
 
 # Every clock net that changed is routed again.
 foreach name $touched {
