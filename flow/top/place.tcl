@@ -60,47 +60,36 @@ proc place_regions {} {
     hold_cells ingress_$port [list $low [$die yMin] $high [expr {[$die yMin] + $height}]] $members
   }
 
-  # Each port reset synchronizer, in a small box beside the pins whose
-  # handshakes it gates: the requester ports' one at the die's centre line, in
-  # the gap between the ingress regions, the DMA port's one at the middle of the
-  # DMA pins just below their band. Left free, the DMA port's went south toward
-  # rst_core_n, and its gating wire ran the spine's length in the cycle of the
-  # DMA outputs. The boxes are small, since a region keeps every other cell out
-  # of it during placement, and a band of the spine's width displaced the
-  # response crossbar and the host arbiter.
-  set box_size [ord::microns_to_dbu $synchronizer_box]
-  set inset [ord::microns_to_dbu $synchronizer_inset]
-  foreach {name pattern synchronizer edge} {
-    host_reset dma_* u_host_reset_sync north
-  } {
-    set low {}
-    set high {}
-    foreach bterm [$block getBTerms] {
-      if {![string match $pattern [$bterm getName]]} {
-        continue
-      }
-      set pin [$bterm getBBox]
-      if {$low eq {} || [$pin xMin] < $low} {
-        set low [$pin xMin]
-      }
-      if {$high eq {} || [$pin xMax] > $high} {
-        set high [$pin xMax]
-      }
+  # The DMA port's reset synchronizer, in a small box at the middle of the DMA
+  # pins just below their band, since it gates their handshakes. Left free, it
+  # went south toward rst_core_n, and its gating wire ran the spine's length in
+  # the cycle of the DMA outputs. The box is small, since a region keeps every
+  # other cell out of it during placement, and a band of the spine's width
+  # displaced the host arbiter.
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dma_* [$bterm getName]]} {
+      continue
     }
-    set members {}
-    foreach inst [$block getInsts] {
-      if {[string first "$synchronizer." [$inst getName]] == 0} {
-        lappend members $inst
-      }
+    set pin [$bterm getBBox]
+    if {$low eq {} || [$pin xMin] < $low} {
+      set low [$pin xMin]
     }
-    set x [expr {$edge eq "south" ? $centre : ($low + $high) / 2}]
-    if {$edge eq "south"} {
-      set y [expr {[$die yMin] + ([ord::microns_to_dbu $ingress_band] - $box_size) / 2}]
-    } else {
-      set y [expr {[$die yMax] - $inset - $box_size}]
+    if {$high eq {} || [$pin xMax] > $high} {
+      set high [$pin xMax]
     }
-    hold_cells $name [list [expr {$x - $box_size / 2}] $y [expr {$x + $box_size / 2}] [expr {$y + $box_size}]] $members
   }
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_host_reset_sync." [$inst getName]] == 0} {
+      lappend members $inst
+    }
+  }
+  set box_size [ord::microns_to_dbu $synchronizer_box]
+  set x [expr {($low + $high) / 2}]
+  set y [expr {[$die yMax] - [ord::microns_to_dbu $synchronizer_inset] - $box_size}]
+  hold_cells host_reset [list [expr {$x - $box_size / 2}] $y [expr {$x + $box_size / 2}] [expr {$y + $box_size}]] $members
 
   # Each row's station, in a band of the spine level with its banks' request
   # pins, which its pin registers drive straight into the banks' SRAM addresses.

@@ -49,8 +49,8 @@ set scan_skip {*stage1*}
 # PLACEMENT
 set place_density 0.60
 set ingress_band 40.0                ;# height of the ingress region at the south end
-set synchronizer_box 6.0            ;# side of each port reset synchronizer's region
-set synchronizer_inset 42.0         ;# the DMA port's one from the north edge, past the pins' band
+set synchronizer_box 6.0            ;# side of the DMA port's reset synchronizer's region
+set synchronizer_inset 42.0         ;# its distance from the north edge, past the pins' band
 set station_band_margin 6.0          ;# station regions reach this far past the request pins
 set first_placement_regions station_*  ;# released before the second global placement
 
