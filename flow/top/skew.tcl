@@ -129,9 +129,25 @@ set reads_pending {u_host_arbiter.reads_pending$_DFF_P_}
 puts "skew: [bypass_ready_buffers $reads_pending]"
 puts "skew: [register_beside_gate $reads_pending]"
 
-# Station 1's bank_req_valid[0] drives bank 2's request pin, whose setup holds
-# the bank's insertion delay, and its register was clocked late.
-puts "skew: [clock_ahead_of_leaf {g_station[1].u_station.bank_req_valid[0]$_DFF_P_} {g_row_1.u_bank_2/req_valid}]"
+# A station's pin registers drive their banks' request pins, whose setup holds
+# the bank's insertion delay. Each pin register whose path to its bank misses,
+# and whose own inputs have over 100 ps of slack, takes its clock from ahead of
+# its leaf buffer.
+set bank_pins [get_pins -of_objects [get_cells * -filter "ref_name == $bank_master"] -filter "direction == input"]
+set launches {}
+foreach end [find_timing_paths -to $bank_pins -path_delay max -group_path_count 40 -unique_paths_to_endpoint -slack_max 0] {
+  set launch [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+  if {$launch in $launches} {
+    continue
+  }
+  lappend launches $launch
+  set into [find_timing_paths -to [get_pins -quiet $launch/D] -path_delay max]
+  if {![llength $into] || [get_property [lindex $into 0] slack] < 100} {
+    puts "skew: $launch left alone, its inputs have no slack to spare"
+    continue
+  }
+  puts "skew: [clock_ahead_of_leaf $launch [get_full_name [get_property $end endpoint]]]"
+}
 
 # The path from inj_bank[0] to inj_armed runs from the error-injection
 # registers to the south end and back. inj_bank[0] sits behind a clock gate of
