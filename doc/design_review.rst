@@ -8,6 +8,8 @@ and the corners, the clock and power plans, and the design's own hazards. Each
 finding below is a fault shown by a failing case. DR-1 to DR-12 came from
 those cases. R2-1 to R2-5 came from a second set of cases, drawn from reading
 the plan alone after the first fixes, and all five are taken into the plan.
+R3-1 to R3-15 came from reading the design as it stood at sign-off (RTL of
+462bc0a, run 016), and R3-1, R3-2 and R3-5 reopened the RTL freeze.
 Section names refer to *cornett-cmt specification* and *cornett-cmt
 interface*. The last column names what covers each case today: a testbench
 run (``test=NAME``, each passing on the current RTL), the four-state reset
@@ -219,3 +221,138 @@ or a run record in ``runs/``.
        accepted in the first cycle each port is ready); ``test=directed``
        (exactly 16 lines answered per port without credit returns, before
        and after a core reset)
+   * - R3-1
+     - A write with ``req_wbe = 16'h00FF`` over a line whose code word 0 is
+       uncorrectable stores word 0 with the poison code, because the merge
+       judged a full write over all 16 bytes, and every later read of the line
+       answers ``rsp_poison``. The interface stores such a code word clean.
+     - high
+     - The merge judges a full write per 8-byte code word
+       (``cmt_bank_row``).
+     - ``test=errors`` (00FF and FF00 over a bad code word 0 and 1, read back
+       clean, and 00FF over a bad word 1, 007F and FE00 that stay poisoned);
+       seen failing on the previous merge
+   * - R3-2
+     - One read can raise up to 14 corrected events, and the bank drained
+       them one a cycle through a count that saturated at 63. With a
+       single-bit error in each of the 8 code words of a line, 32 reads
+       counted 135 events instead of 256.
+     - medium
+     - Each bank sends the counts of every cycle (4 bits, at most 14 and 15)
+       to the spine, which sums them by row and then over the rows, so no
+       event is held back or lost (interface, "Error counters").
+     - ``test=errors`` (exactly 256 corrected and 0 uncorrectable events for
+       that case); seen failing with the previous counters
+   * - R3-3
+     - The reference model accepted each byte of a read from any write that
+       could come first, so a read returning bytes 0 to 7 of one full write
+       and 8 to 15 of another passed and became the expected value.
+     - medium
+     - A read must equal the line after one allowed serial order of the open
+       writes, each taken whole.
+     - ``tests/cases/ref_model_torn_tb.sv`` (a planted torn read is refused,
+       and both serial orders are accepted); the whole bench
+   * - R3-4
+     - The SRAM simulation models held their read data while ``ce`` was low,
+       so a use of stale read data passed.
+     - medium
+     - The models drive random data in every cycle that does not follow a
+       read. The power runs keep the data, so that idle macros add no
+       switching.
+     - the whole bench, the bank's mutant runs and the four-state reset check
+       on the new models; the gate-level runs of the sign-off (run 020)
+   * - R3-5
+     - ``req_ready``, ``rsp_valid``, ``dma_rd_valid``, ``dma_wr_valid``,
+       ``dma_rdata_ready`` and ``cfg_ack`` came from registers that took the
+       reset two edges after the synchronizer, so a handshake could complete
+       on the first edges of a reset. The agents checked only after four
+       reset cycles.
+     - high
+     - Each handshake output is gated with a synchronizer output, which
+       falls as soon as the reset does: the core synchronizer's for the
+       requester ports, one of its own at the north end for the DMA port, and
+       the register port's for ``cfg_ack``. The interface gives when each port
+       stops and starts again (interface, "Resets").
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=directed`` (every
+       handshake checked from the first edge of each reset alone, asserted in
+       mid-traffic at a cycle where a transfer would complete, and an access
+       in the first cycle after it ends); seen failing without the gating
+   * - R3-6
+     - The bank's sign-off bench ran every test but ``test=directed``, which
+       holds the protocol models' counterexamples, with no reason written.
+     - low
+     - ``test=directed`` is in the bank's bench, and the specification says
+       which counterexamples it runs.
+     - the bank's bench and mutant checks (28 of 30 and 18 of 20 caught)
+   * - R3-7
+     - ``test=workload`` made the ports meet different banks, so no run built
+       DR-7's blocking case, and the random-bank figure had no explanation.
+     - medium
+     - A directed case holds a line for the busy send port ahead of a line for
+       the idle receive port in bank 3's buffer and bounds the second at 13
+       cycles. The workload run counts where requests wait, and the
+       specification derives the random-bank figure (section "Throughput with
+       random banks").
+     - ``test=directed``; run 018 (the case fails with the fix reverted,
+       ``make response-head-only-fails``); 1.52 lines per cycle for random
+       banks, 2.00 for the streaming pattern
+   * - R3-8
+     - The layout's constraints multicycle ``scan_en`` and the scan data and
+       false-path ``scan_mode`` on the tester's behaviour alone, which no
+       bench asserted and the integration notes did not state.
+     - medium
+     - The integration notes state the tester's spacing of ``scan_en`` and
+       the scan data around each shift and capture edge and a static
+       ``scan_mode``. A shift-and-capture simulation of the final netlists
+       drives that spacing and asserts it.
+     - ``make scan-capture`` and ``make scan-capture-fails`` (run 020)
+   * - R3-9
+     - CI stopped the top at its detailed route and held it to a pending row,
+       so the stages that made the signed-off top were never run in CI.
+     - medium
+     - CI carries both levels through every stage to the final databases and
+       runs the route check, the equivalence check and the scan shift on
+       them.
+     - ``make ci`` (run 020)
+   * - R3-10
+     - The router's timing of the final top missed setup by 0.1 ps on one
+       output, and one pin was 2.4 ps over the slew limit, both listed open.
+     - low
+     - Closed in the rebuilt database (run 020).
+     - the route check of the final top in CI (run 020)
+   * - R3-11
+     - The bank's DRC also ran on a sample of windows (45 of 225), while only
+       the top's was described as one, and no record said which windows each
+       draw checked.
+     - low
+     - ``scripts/drc_windows.py`` lists each draw's windows and their union
+       at each level from the sign-off reports. The README states the sample
+       at both levels.
+     - run 019 (bank draws with seeds 2 to 5)
+   * - R3-12
+     - The idle ratio was measured without wire parasitics, while idle power
+       is mostly the clock trunk and the ungated spine registers, whose wire
+       load that leaves out.
+     - medium
+     - ``make idle-power`` reads each level's final SPEF and judges the ratio
+       with it, and prints the ratio without wires as a cross-check. It fails
+       on a missing or incomplete SPEF.
+     - ``make idle-power`` and ``make idle-power-fails`` (run 020)
+   * - R3-13
+     - The README picture was the placed top of an earlier commit.
+     - low
+     - The README shows the final routed top, named by its run.
+     - run 020
+   * - R3-14
+     - The README gave the bank's IR drop as passed with no figure.
+     - low
+     - The README gives VDD and VSS from the bank's sign-off run.
+     - run 020
+   * - R3-15
+     - The top's useful-skew stage moved a gate pin and a register by name,
+       and would stop on a changed netlist.
+     - low
+     - Each move is made only where its path still misses and its cells stand
+       as the stage expects, and the log and the run record say which moves
+       were made.
+     - run 020

@@ -594,6 +594,15 @@ that no reset net spans the spine in one cycle and all units leave reset in the
 same cycle. The core reset reaches each bank as a synchronous ``rst_core_n``
 registered once more in the station at the bank's row.
 
+Because the units take the reset two edges after it asserts, the handshake
+outputs are gated with a synchronizer's output, which falls at once:
+``req_ready`` and ``rsp_valid`` with the core synchronizer's, ``dma_rd_valid``,
+``dma_wr_valid`` and ``dma_rdata_ready`` with a second core synchronizer at the
+north end beside the DMA pins, and ``cfg_ack`` with the register port's. Every
+register behind these ports resets to idle, so the two core synchronizers may
+release a cycle apart. The interface, section "Resets", gives when each port
+stops and starts again.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82

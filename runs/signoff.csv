@@ -2,25 +2,25 @@ name,figure,value
 cmt_bank,bench_collision_hit_latency_cycles,14
 cmt_bank,bench_hit_latency_cycles,11
 cmt_bank,bench_hit_latency_spread_cycles,0
-cmt_bank,bench_idle_end_ns,4677
-cmt_bank,bench_idle_start_ns,3606
+cmt_bank,bench_idle_end_ns,4708
+cmt_bank,bench_idle_start_ns,3637
 cmt_bank,bench_lines_per_cycle,2
 cmt_bank,bench_miss_issue_cycles,9
-cmt_bank,bench_random_bank_lines_per_cycle,1.57
-cmt_bank,bench_workload_end_ns,3606
-cmt_bank,bench_workload_start_ns,662
-cmt_bank,cell_area_um2,6088.91
-cmt_bank,core_area_um2,20787.9
-cmt_bank,die_area_um2,21415.4
+cmt_bank,bench_random_bank_lines_per_cycle,1.52
+cmt_bank,bench_workload_end_ns,3637
+cmt_bank,bench_workload_start_ns,645
+cmt_bank,cell_area_um2,6097.37
+cmt_bank,core_area_um2,20710.1
+cmt_bank,die_area_um2,21336.4
 cmt_bank,excepted_endpoints,8
 cmt_bank,exceptions,4
-cmt_bank,hold_slack_ns,0.013398
+cmt_bank,hold_slack_ns,0.011675
 cmt_bank,period_ns,0.714
-cmt_bank,power_mw,51.5087
-cmt_bank,setup_slack_ns,0.002642
-cmt_bank,synth_cells,28180
-cmt_bank,timed_endpoints,35360
-cmt_bank,wire_length_um,363334
+cmt_bank,power_mw,54.5556
+cmt_bank,setup_slack_ns,0.00532
+cmt_bank,synth_cells,27986
+cmt_bank,timed_endpoints,35348
+cmt_bank,wire_length_um,367252
 cmt_top,bench_collision_hit_latency_cycles,14
 cmt_top,bench_hit_latency_cycles,11
 cmt_top,bench_hit_latency_spread_cycles,0
