@@ -517,3 +517,39 @@ them.
      - not read
      - not run (database unchanged)
      - die 414 x 632 um
+   * - `018 <018-response-blocking.rst>`_
+     - cmt_top, RTL
+     - simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+   * - `019 <019-drc-samples.rst>`_
+     - cmt_bank
+     - DRC draws on the final GDS
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 (seeds 2 to 5)
+     - 21,336
+   * - `020 <020-rtl-reopened-and-top-closure.rst>`_
+     - cmt_bank
+     - whole sign-off, SIGNOFF PASS
+     - +5.3 (sign-off)
+     - 0
+     - +11.7 (fast, sign-off)
+     - 75 tracks after global route
+     - 0
+     - 21,336
+   * - `020 <020-rtl-reopened-and-top-closure.rst>`_
+     - cmt_top
+     - final database (5_5_ports), not closed
+     - -37.6 (router's timing); -26.7 (sign-off, layout 11)
+     - -0.83
+     - +9.1 (router's timing)
+     - 47 tracks after global route
+     - 0
+     - die 414 x 632 um
