@@ -1422,11 +1422,13 @@ commands run the stale table case, with sequences of their own.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 462bc0a. Both levels were synthesized, placed,
-routed and streamed to GDS from it, and the runs after it changed only the
-layout scripts. A later RTL change needs a reason from a sign-off or layout
-report, a review case or a failing test, and its commit names that reason.
-From the freeze on, CI also runs the coverage check on both levels.
+The RTL was first frozen at commit 462bc0a. The review cases R3-1, R3-2 and
+R3-5 (the design review) were faults of the RTL against the interface and
+reopened it, and it is frozen again at commit 58f72b4. Both levels were
+synthesized, placed, routed and streamed to GDS from it (run 020). A later RTL
+change needs a reason from a sign-off or layout report, a review case or a
+failing test, and its commit names that reason. From the freeze on, CI also
+runs the coverage check on both levels.
 
 Changes since the freeze:
 
@@ -1441,3 +1443,17 @@ Changes since the freeze:
        credit register through a chain of 18 repeaters that served station 0
        before station 3, 72.9 ps late, although station 3 sits beside the host
        arbiter
+   * - a full write is judged per 8-byte code word in the read-modify-write
+       merge (417915d)
+     - R3-1: a write with ``req_wbe = 16'h00FF`` over a bad code word 0 was
+       stored poisoned
+   * - each bank sends the 4-bit error counts of every cycle, and the
+       registers sum them by row and then over the rows (417915d, ef767d5)
+     - R3-2: the saturating drain of one event a cycle lost 121 of 256
+       corrected events in the review's case; the single eight-input sum
+       missed by 59 ps at placement
+   * - the port handshakes are gated with the synchronizer outputs, with a
+       second core synchronizer beside the DMA pins (417915d, 58f72b4)
+     - R3-5: a handshake could complete on the first edges of a reset; the
+       requester ports' own synchronizer of ef767d5 is removed again for the
+       router (run 020)
