@@ -86,6 +86,28 @@ inverted, which keeps the bank's clock running while idle, seen only in the
 idle power), 31 (the replay queue's kind held through reset), 96 and 98 (both
 argued in run 012).
 
+The top's bench and mutant checks (``--only lock,design,bench,mutants,coverage``,
+its own output folder) passed on the bench of 57fa934: 16 of 16 bench items,
+27 of 30 mutants and 16 of 20 control mutants caught (bars 26 and 14). The
+survivors stay listed, each without a test that kills it yet:
+
+- 4: bit 6 of the post-reset sweep's index held at 0 in the tag sweep of bank
+  3, so the upper half of the sets is written invalid twice and the lower
+  half never; no run reads a set of the lower half before it is filled.
+- 19: bit 29 of the register port's held write data held at 0; no run writes
+  a register field that holds bit 29 with a 1 and reads it back.
+- 23: bit 0 of the round-robin arbiter's mask at one station changed; the
+  arbitration order between ports is free at the interface, and no run
+  measures its fairness.
+- 90, 94 (control): a bank's tree state held through reset. After 57fa934 the
+  directed cases set the victim by their own touches, so no run depends on
+  the tree's reset value.
+- 102 (control): a response buffer's arrival data kept through reset; argued
+  in run 012.
+- 105 (control): the flush test in stage 4's line select of bank 1 inverted;
+  no run flushes bank 1 with a request to another line of the same set in
+  flight.
+
 The top
 -------
 
