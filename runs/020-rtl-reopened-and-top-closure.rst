@@ -92,21 +92,18 @@ its own output folder) passed on the bench of 57fa934: 16 of 16 bench items,
 survivors stay listed, each without a test that kills it yet:
 
 - 4: bit 6 of the post-reset sweep's index held at 0 in the tag sweep of bank
-  3, so the upper half of the sets is written invalid twice and the lower
-  half never; no run reads a set of the lower half before it is filled.
-- 19: bit 29 of the register port's held write data held at 0; no run writes
-  a register field that holds bit 29 with a 1 and reads it back.
+  3, so half of the sets may be left unswept.
+- 19: bit 29 of the register port's held write data held at 0.
 - 23: bit 0 of the round-robin arbiter's mask at one station changed; the
-  arbitration order between ports is free at the interface, and no run
-  measures its fairness.
-- 90, 94 (control): a bank's tree state held through reset. After 57fa934 the
-  directed cases set the victim by their own touches, so no run depends on
-  the tree's reset value.
-- 102 (control): a response buffer's arrival data kept through reset; argued
-  in run 012.
-- 105 (control): the flush test in stage 4's line select of bank 1 inverted;
-  no run flushes bank 1 with a request to another line of the same set in
-  flight.
+  arbitration order between ports is free at the interface, so this one may
+  change no outcome that the interface fixes.
+- 90, 94 (control): a bank's tree state held through reset. Since 57fa934 the
+  directed cases set the victim by their own touches.
+- 102 (control): a response buffer's arrival data kept through reset (argued
+  in run 012).
+- 105 (control): the flush test in stage 4's line select of bank 1 inverted.
+
+Survivors 4, 19 and 105 were not analysed further in this run.
 
 The top
 -------
