@@ -199,6 +199,22 @@ signoff-checks: $(LAYOUT_RESULTS)
 	$(MAKE) flat-timing
 	$(MAKE) idle-power POWER_STAGE=6_final
 
+# BANK PIN ORDER
+# The bank's pins from south to north, as the hand-off lists them. The final
+# abstract is read where it lies, so that the table cannot start a layout stage.
+.PHONY: bank-pin-order bank-pin-order-fails
+bank-pin-order: scripts/bank_pin_order.py
+	python3 scripts/bank_pin_order.py $(BANK)/views/cmt_bank.lef --out doc/bank_pins.rst
+
+# The table must be refused for an abstract with one pin moved to the north
+# edge and one pin without a shape.
+bank-pin-order-fails: scripts/bank_pin_order.py tests/cases/bank_pins_bad.lef
+	if report=$$(python3 scripts/bank_pin_order.py tests/cases/bank_pins_bad.lef 2>&1 > /dev/null); then \
+	  echo "bank-pin-order-fails: the bad abstract was accepted"; exit 1; fi; \
+	echo "$$report"; \
+	grep -q 'FAIL: pin rsp_valid is on the north edge, the others on the east edge' <<< "$$report"; \
+	grep -q 'FAIL: pin issue_credit has no shape' <<< "$$report"
+
 # CI
 # Each step writes its verdict to build/ci/STEP.status and its output to
 # STEP.log. A step runs only if the steps it needs passed, so that no two
@@ -247,8 +263,8 @@ ci-place-top: ci-views
 	$(call ci_step,place-top,views,$(MAKE) $(TOP)/3_place.def)
 ci-early-top: ci-place-top
 	$(call ci_step,early-top,place-top,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --early $(TOP)/3_place.def --out $(CI_OUT)/top.early)
-ci-check-layout: ci-place-top
-	$(call ci_step,check-layout,place-bank place-top,$(MAKE) check-layout)
+ci-check-layout: ci-route-top
+	$(call ci_step,check-layout,place-bank place-top route-top,$(MAKE) check-layout)
 ci-slvt: ci-place-top
 	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
 # The top's route and the closing stages that follow it are the longest step

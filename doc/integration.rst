@@ -57,8 +57,8 @@ Outline and layers
      - ``cmt_top``
      - ``cmt_bank``
    * - outline
-     - 414.666 x 633.690 um
-     - 146.340 x 146.340 um
+     - 414.126 x 632.340 um
+     - 146.070 x 146.070 um
    * - signal routing
      - M2 to M7
      - M2 to M6
@@ -67,12 +67,21 @@ Outline and layers
      - M5 straps, M6 straps as supply pins
    * - pins
      - 2,001 on the south edge, 641 on the north edge, on M3, M5 and M7
-     - 1,117 on the east edge, on M4 and M6
+     - 1,123 on the east edge, on M4 and M6
 
 The top covers its whole outline on every layer up to M9, so the chip routes
 no wire across it. The top is placed in its drawn orientation, since its
 requester and register ports face the engines at the south and its DMA port
 faces the DMA engine at the north. The banks are placed inside the top only.
+
+The bank's signal pins are listed from south to north, with their layers and
+their offsets from the bank's south edge, in the table *cornett-cmt bank pins*.
+The floorplan check (``make check-layout``) holds this order in the top. It
+takes the placement of each of the eight banks from the top's final DEF, and
+from the placed top, and fails unless every signal pin of the bank touches its
+edge that faces the spine and the pins keep the abstract's order from the
+south. The west banks in orientation N and the mirrored east banks in FN are
+held to the same order.
 
 Power
 =====

@@ -1120,7 +1120,7 @@ the groups follow the direction of each bus in the spine.
      - 182
    * - 3
      - clock, reset, commands, injection, status, scan
-     - 43
+     - 49
    * - 4
      - read data inputs
      - 263
@@ -1130,7 +1130,7 @@ the groups follow the direction of each bus in the spine.
      - 360
    * -
      - east edge total (north, south and west edges have none)
-     - 1,117
+     - 1,123
 
 With a pin on every second track, the 140 um edge offers 140 / 0.096 = 1,458
 positions on M4 (pitch 48 nm) and 140 / 0.128 = 1,093 on M6 (pitch 64 nm),

@@ -186,23 +186,34 @@ $(TOP)/reports/%.png: $(TOP)/%.def $(BANK)/views/cmt_bank.lef flow/picture.tcl
 pictures: $(foreach level,$(BANK) $(TOP),$(level)/reports/2_floorplan.png $(level)/reports/3_place.png)
 
 # FLOORPLAN AND SCAN CHECK
+# The placed designs, and the banks' placements in the final top, are read
+# where they lie and never named as prerequisites, so that the check cannot
+# start a layout stage.
 .PHONY: check-layout
-check-layout: $(BANK)/3_place.def $(TOP)/3_place.def
+check-layout: scripts/check_floorplan.tcl
 	status=0; \
 	LEVEL=cmt_bank DEF=$(BANK)/3_place.def $(ROUTER) -exit scripts/check_floorplan.tcl || status=1; \
-	LEVEL=cmt_top DEF=$(TOP)/3_place.def BANK_LEF=$(BANK)/views/cmt_bank.lef \
+	LEVEL=cmt_top DEF=$(TOP)/3_place.def FINAL_DEF=$(TOP)/6_final.def BANK_LEF=$(BANK)/views/cmt_bank.lef \
 	  $(ROUTER) -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 LAYOUT_RESULTS := $(BANK)/6_final.def $(BANK)/6_final.gds $(BANK_CORNER_VIEWS) $(TOP)/6_final.def $(TOP)/6_final.gds
 
-# The check must refuse a placed bank with one pin moved off the east edge.
+# The check must refuse a placed bank with one pin moved off the east edge, and
+# a final top whose bank 3 is turned from FN to S, which keeps its pins facing
+# the spine and reverses their order.
+CHECK_LAYOUT_OUT ?= $(BANK)/reports
 .PHONY: check-layout-fails
-check-layout-fails: $(BANK)/3_place.odb tests/cases/bank_pin_moved.tcl scripts/check_floorplan.tcl
-	ODB=$(BANK)/3_place.odb BAD_DEF=$(BANK)/reports/pin_moved.def $(ROUTER) -exit tests/cases/bank_pin_moved.tcl
-	! LEVEL=cmt_bank DEF=$(BANK)/reports/pin_moved.def $(ROUTER) -exit scripts/check_floorplan.tcl \
-	  > $(BANK)/reports/pin_moved.log 2>&1
-	grep -q 'FAIL: pin rsp_valid is off the east edge' $(BANK)/reports/pin_moved.log
+check-layout-fails: tests/cases/bank_pin_moved.tcl tests/cases/top_bank_flipped.def scripts/check_floorplan.tcl
+	mkdir -p $(CHECK_LAYOUT_OUT)
+	ODB=$(BANK)/3_place.odb BAD_DEF=$(CHECK_LAYOUT_OUT)/pin_moved.def $(ROUTER) -exit tests/cases/bank_pin_moved.tcl
+	! LEVEL=cmt_bank DEF=$(CHECK_LAYOUT_OUT)/pin_moved.def $(ROUTER) -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_LAYOUT_OUT)/pin_moved.log 2>&1
+	grep -q 'FAIL: pin rsp_valid is off the east edge' $(CHECK_LAYOUT_OUT)/pin_moved.log
+	! LEVEL=cmt_top DEF=$(TOP)/3_place.def FINAL_DEF=tests/cases/top_bank_flipped.def BANK_LEF=$(BANK)/views/cmt_bank.lef \
+	  $(ROUTER) -exit scripts/check_floorplan.tcl > $(CHECK_LAYOUT_OUT)/bank_flipped.log 2>&1
+	grep 'FAIL: final top: bank 3 (R180) has .* as pin 1 from the south' $(CHECK_LAYOUT_OUT)/bank_flipped.log
+	grep -q 'ok: placed top: 8 banks keep' $(CHECK_LAYOUT_OUT)/bank_flipped.log
 
 # README PICTURE
 # A small picture of the placed top, committed for the README. The viewer draws

@@ -445,6 +445,131 @@ if {$level eq "cmt_top"} {
     }
   }
   pass "pins at the south and north edge centres"
+
+  # Bank pin order
+  set bank_cell [[ord::get_db] findMaster $bank_master]
+  set lef_order {}
+  foreach mterm [$bank_cell getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box xMax] != [$bank_cell getWidth]} {
+      fail "abstract pin [$mterm getName] is off the east edge of $bank_master"
+    }
+    lappend lef_order [list [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set lef_order [lsort -integer -index 1 [lsort -index 0 $lef_order]]
+  set lef_names [lmap pin $lef_order {lindex $pin 0}]
+
+  # Each bank's signal pins from the south, which must keep the abstract's
+  # order and touch the bank's edge that faces the spine.
+  proc check_bank_pins {view banks} {
+    global lef_names
+    set checked 0
+    foreach inst $banks {
+      regexp {u_bank_([0-9]+)$} [$inst getName] -> index
+      set outline [$inst getBBox]
+      set order {}
+      set away 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {$index % 2 ? [$box xMin] != [$outline xMin] : [$box xMax] != [$outline xMax]} {
+          incr away
+        }
+        lappend order [list [[$iterm getMTerm] getName] [expr {([$box yMin] + [$box yMax]) / 2 - [$outline yMin]}]]
+      }
+      set names [lmap pin [lsort -integer -index 1 [lsort -index 0 $order]] {lindex $pin 0}]
+      set orient [$inst getOrient]
+      if {$away > 0} {
+        fail "$view: $away pins of bank $index ($orient) do not face the spine"
+      }
+      if {$names ne $lef_names} {
+        set position 0
+        while {[lindex $names $position] eq [lindex $lef_names $position]} {
+          incr position
+        }
+        fail "$view: bank $index ($orient) has [lindex $names $position] as pin [expr {$position + 1}] from the south, the abstract [lindex $lef_names $position]"
+      } elseif {$away == 0} {
+        incr checked
+      }
+    }
+    if {$checked == [llength $banks]} {
+      pass "$view: $checked banks keep the abstract's order of [llength $lef_names] pins from the south"
+    }
+  }
+
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master && [regexp {u_bank_[0-9]+$} [$inst getName]]} {
+      lappend banks $inst
+    }
+  }
+  check_bank_pins "placed top" $banks
+
+  # The final DEF holds every route of the top and is not read whole. The
+  # banks' placements are taken from its COMPONENTS section and set on the
+  # placed top's instances, which are never written back. They must be made
+  # PLACED first, because the database refuses to turn a FIXED instance.
+  if {![info exists ::env(FINAL_DEF)]} {
+    fail "no final DEF of cmt_top given (FINAL_DEF)"
+  } elseif {[catch {open $::env(FINAL_DEF)} final]} {
+    fail "cannot read $::env(FINAL_DEF)"
+  } else {
+    set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set declared -1
+    set entries 0
+    set final_banks {}
+    set entry {}
+    set units {}
+    while {[gets $final line] >= 0} {
+      if {$declared < 0} {
+        regexp {^UNITS DISTANCE MICRONS ([0-9]+) ;} $line -> units
+        regexp {^COMPONENTS ([0-9]+) ;} $line -> declared
+        continue
+      }
+      if {[regexp {^END COMPONENTS} $line]} {
+        break
+      }
+      append entry " " [string trim $line]
+      if {![string match {*;} $entry]} {
+        continue
+      }
+      incr entries
+      if {[regexp "^ - (\\S+) $bank_master " $entry -> name]} {
+        if {![regexp {\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+) } $entry -> x y orient]
+            || ![dict exists $def_orients $orient]} {
+          fail "$::env(FINAL_DEF): placement of $name not understood"
+        } else {
+          dict set final_banks $name [list $x $y [dict get $def_orients $orient]]
+        }
+      }
+      set entry {}
+    }
+    close $final
+    if {$declared < 0 || $entries != $declared} {
+      fail "$::env(FINAL_DEF): COMPONENTS declares $declared entries, $entries read"
+    }
+    if {$units ne [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      fail "$::env(FINAL_DEF): DEF units '$units' differ from the database's"
+    }
+    set placed_names [lsort [lmap inst $banks {$inst getName}]]
+    if {[lsort [dict keys $final_banks]] ne $placed_names} {
+      fail "$::env(FINAL_DEF): banks [lsort [dict keys $final_banks]], not $placed_names"
+    } else {
+      dict for {name placement} $final_banks {
+        lassign $placement x y orient
+        set inst [$block findInst $name]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+      check_bank_pins "final top" $banks
+    }
+  }
 }
 
 if {$failures > 0} {
