@@ -78,7 +78,8 @@ holds their command lines.
 | `make idle-power` | idle standard-cell power against the full-load workload |
 | `make flat-timing` | both levels timed flat with extracted parasitics, both corners and modes |
 | `make slvt-share` | SLVT share of the placed cells at each level |
-| `make check-layout` | floorplan, pin, layer and scan-chain targets on the placed designs |
+| `make check-layout` | floorplan, pin, layer and scan-chain targets on the placed designs, and the bank pin order in the final top |
+| `make bank-pin-order` | the bank's pin table, generated from its final abstract |
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make model` | the two Murphi protocol models (needs `rumur`) |
 | `make ci` | the test command: everything CI runs, ending in a line `N passed, N failed`; it carries both levels to their final databases, the top through its ECO, closing, skew and port-margin stages, with the route check, the equivalence check, and the scan shift and capture on the final netlists |
@@ -95,6 +96,7 @@ reopening and has not on the current RTL.
 - `doc/specification.rst`: the plan, with floorplan, clocking and derived budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/integration.rst`: placing, supplying, clocking, timing and testing the block in a chip, and the hand-off set.
+- `doc/bank_pins.rst`: the bank's pins from south to north (generated).
 - `doc/design_review.rst`: the review cases, their fixes and the runs that cover them.
 - `doc/protocol_models.rst`: the Murphi models of the miss, replay and write-back rules.
 - `doc/constraints.rst`: port budgets and the reasons for each exception.
