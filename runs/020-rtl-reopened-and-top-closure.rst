@@ -228,4 +228,46 @@ closing stage's report of that layout::
   skew: no missing path at u_registers.inj_armed$_DFFE_PP_/D
 
 The repeat of layout 11 in the project's build folder gave the same synthesis
-netlist and the same placed DEF, byte for byte.
+netlist and the same placed DEF, byte for byte, and the same stages up to the
+skew stage, whose query is new there. The final database is that repeat
+(flow of 9a17559):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - TNS (ns)
+     - hold (ps)
+     - router violations
+   * - 5_route
+     - -69.2
+     - -11.88
+     - -1.3
+     - 0
+   * - 5_1_eco
+     - -31.0
+     - -7.59
+     - +5.8
+     - 0
+   * - 5_2_close
+     - -30.4
+     - -7.50
+     - +9.0
+     - 0
+   * - 5_4_close (after the skew stage)
+     - -39.4
+     - -5.53
+     - +7.4
+     - 0
+   * - 5_5_ports
+     - -37.6
+     - -0.83
+     - +9.1
+     - 0
+
+The port-margin stage's third round lost what its second had won (-36.0 ps
+against -57.5 ps with the 20 ps margin) and was kept, because the stage stops
+after a round that gains nothing but does not take that round back. One pin
+(``load_slew4110/A``) stays 2.3 ps over the slew limit in the router's timing.
+Both are open, with the setup misses.
