@@ -311,15 +311,18 @@ or a run record in ``runs/``.
        so the stages that made the signed-off top were never run in CI.
      - medium
      - CI carries both levels through every stage to the final databases and
-       runs the route check, the equivalence check and the scan shift on
-       them.
-     - ``make ci`` (run 020)
+       runs the route check, the equivalence check and the scan shift and
+       capture on them. The top's route check still passes only with its open
+       row, since the top does not close (R3-10).
+     - ``make ci`` (17 steps, run 020)
    * - R3-10
      - The router's timing of the final top missed setup by 0.1 ps on one
        output, and one pin was 2.4 ps over the slew limit, both listed open.
      - low
-     - Closed in the rebuilt database (run 020).
-     - the route check of the final top in CI (run 020)
+     - Open. The top rebuilt on the reopened RTL misses setup by 37.6 ps in
+       the router's timing of its final stage, and one pin is 2.3 ps over the
+       slew limit there (run 020).
+     - listed as open; the route check of the final top in CI
    * - R3-11
      - The bank's DRC also ran on a sample of windows (45 of 225), while only
        the top's was described as one, and no record said which windows each
@@ -354,5 +357,7 @@ or a run record in ``runs/``.
      - low
      - Each move is made only where its path still misses and its cells stand
        as the stage expects, and the log and the run record say which moves
-       were made.
+       were made. The station move is found by query. The moves on the path
+       from ``dma_rd_ready`` to ``reads_pending`` remain named, and the closing
+       stage's report of run 020 called for them.
      - run 020
