@@ -28,7 +28,8 @@ Clocks and resets
      - core clock, 714 ps in ``func``, 10 ns in ``shift``
    * - ``clk_cfg``
      - in
-     - register port clock, 4.0 ns in ``func``, 10 ns in ``shift``
+     - register port clock, 4.0 ns in ``func``, 10 ns in ``shift``. It may
+       stop while no register access is in progress.
    * - ``rst_core_n``
      - in
      - core reset, active low, asserted asynchronously, released through two
@@ -142,8 +143,8 @@ registers. Byte ``j`` of a line is byte ``j`` of that address range.
 
 A read returns the whole line. A write replaces bytes ``16 * req_word + i`` of
 the line for every ``i`` with ``req_wbe[i]`` set, with byte ``i`` of
-``req_wdata``. A write with no byte enabled leaves the line as it was and is
-answered like any other write.
+``req_wdata``. A write with no byte enabled leaves the line's data as it was,
+marks the line dirty and is answered like any other write.
 
 Responses and credit
 --------------------
@@ -161,7 +162,8 @@ returns one line, so ``rsp_credit`` high in consecutive cycles returns one
 line per cycle. A request that finds the port without credit waits in the skid
 queue, so a port never has more than 16 responses owed. The requester raises
 ``rsp_credit`` once for each response it has taken and whose slot it has
-freed, and never more often than responses have arrived.
+freed, at the earliest in the cycle of the response's last beat, and never more
+often than responses have arrived.
 
 Responses to different lines return in any order, even from one port. Two
 requests from one port to one line are answered in the order they were
@@ -175,8 +177,9 @@ line's set carries the sticky tag-poison flag, when the line fetch returned
 ``dma_rdata_error``, or when the table entry of the page is not present or its
 fetch returned ``dma_rdata_error``.
 
-* A read poisoned by a failed translation or fetch returns data 0. A read
-  poisoned by an uncorrectable data word returns the raw, uncorrected data.
+* A read poisoned by a failed translation or fetch, or by the tag-poison flag,
+  returns data 0. A read poisoned by an uncorrectable data word returns the
+  raw, uncorrected data.
 * A write answered with poison did not take effect, except a write into a line
   that holds an uncorrectable word. That write is performed, and its answer
   may or may not carry ``rsp_poison``. The 16 bytes of ``req_word`` are two
@@ -292,13 +295,13 @@ write-backs, and receives read data.
 Transfers happen when valid and ready are high at a rising edge. Once the block
 raises ``dma_rd_valid`` or ``dma_wr_valid``, it holds the request or beat
 unchanged until it is taken. A line read has a 64-byte aligned address and
-``dma_rd_len = 1``. A table read has the address ``table_base + 8 * P`` of the
-page's entry (8-byte aligned) and ``dma_rd_len = 0``, and the engine returns the
-entry in bits 63:0 of its single beat (the other bits are ignored). Table entry
-bit 0 is the present bit and bits 51:12 are the host frame. The line of context
-page ``P`` and set ``s`` is read from ``{frame[39:0], s[5:0], 6'b0}``. A
-write-back is two beats, beat 0 first, and the beats of different lines never
-interleave.
+``dma_rd_len = 1``. A table read has the address ``table_base + 8 * P``
+(modulo 2^52) of the page's entry (8-byte aligned) and ``dma_rd_len = 0``, and
+the engine returns the entry in bits 63:0 of its single beat (the rest of the
+beat is ignored). Table entry bit 0 is the present bit and bits 51:12 are the
+host frame. The other entry bits are ignored. The line of context page ``P``
+and set ``s`` is read from ``{frame[39:0], s[5:0], 6'b0}``. A write-back is two
+beats, beat 0 first, and the beats of different lines never interleave.
 
 The DMA engine must guarantee the following.
 
@@ -468,11 +471,12 @@ STATUS reads 0 in bits 3:0 and ``NUM_BANKS`` in bits 11:8 right after a core
 reset, and bit 0 rises when every bank has finished its sweep.
 
 The flush writes back every line that is dirty at the command, invalidates
-every line and clears every tag-poison flag. STATUS[1] falls after the last
-beat of the last of those write-backs has been taken at ``dma_wr``. The table
-invalidate drops every cached translation. STATUS[2] falls when every
-translation used from then on comes from a table fetch issued after the
-command. Software writes a command only while its busy bit is low.
+every line and clears every tag-poison flag. A flag set while the flush runs,
+in a set that its walk has passed, stays until the next flush. STATUS[1] falls
+after the last beat of the last of those write-backs has been taken at
+``dma_wr``. The table invalidate drops every cached translation. STATUS[2]
+falls when every translation used from then on comes from a table fetch issued
+after the command. Software writes a command only while its busy bit is low.
 
 Error injection flips the chosen bits of the next write to the chosen array in
 the chosen bank (any set and way, from any source), then clears INJECT[8]. With
@@ -503,9 +507,10 @@ A counter write clears the counter whatever the data. An event in the same
 cycle as the clearing write may or may not be counted.
 
 Every bank passes the events of each cycle to the counters whole, so none is
-lost however closely they follow each other. The error counters count events,
-not words. An access that passes one bad
-word twice, such as a request sent through a tag correction pass or a flush
+lost however closely they follow each other. Each bad code word that an access
+reads is one event, so a read that corrects two words counts 2, and a write
+counts the bad words of the whole row that it reads. An access that passes one
+bad word twice, such as a request sent through a tag correction pass or a flush
 that reads a row with a bad word, may count it once or twice. A table entry
 with a single-bit error may be fetched again from the host table, which is
 clean, instead of being corrected in place, and counts in ERR_CORRECTED.
@@ -668,7 +673,9 @@ correct and the bench must accept each of them.
        request that missed and every earlier request to the line.
    * - a miss to another line of a page whose table fetch is in flight
      - It waits for that fetch and then uses its translation. If the fetch
-       fails, it is answered poisoned like the request that started it.
+       fails, it is answered poisoned like the request that started it. A
+       request that reaches the bank's lookup after the fetch has returned
+       looks up again and may fetch the entry again.
    * - a write behind a read to the same line, from another port
      - Order free. The read returns the line either before or after the
        write.
@@ -708,4 +715,6 @@ correct and the bench must accept each of them.
    * - a failed line or table fetch with several requests waiting for it
      - Every request waiting for it, and every request queued behind those
        on the same line, is answered poisoned (reads with data 0). A write
-       answered this way did not take effect.
+       answered this way did not take effect. A request waits for a fetch when
+       it reaches the bank's lookup while the fetch is in flight, or joins a
+       request of its line that waits for it.

@@ -218,7 +218,7 @@ into the DMA output register, so ``dma_rd_valid`` is seen in cycle 9.
      - planned
      - bound
      - bench figure
-   * - first beat of a hit
+   * - first beat of a hit, read or write
      - cycle 11
      - cycle 12
      - ``hit_latency_cycles``
@@ -249,8 +249,9 @@ write-back beats there. Of two hits that reach one bank together, the second
 reaches the bank's pins one cycle after the first and cannot take the next
 slot, because a bank admits at most one read every two slots. It goes through
 the bank's input queue, enters the lookup three cycles after the first and
-returns its first beat in cycle 14. These cases are outside the bound. The
-contention run prints the collision figure (``collision_hit_latency_cycles``).
+returns its first beat in cycle 14 (cycle 15 when both are to one set, by the
+same-set spacing). These cases are outside the bound. The contention run
+prints the collision figure (``collision_hit_latency_cycles``).
 
 At four banks the bank buses cap the throughput at exactly 2.0 lines per cycle.
 
@@ -354,8 +355,9 @@ Ordering and hazards
   starts, and every victim taken while it runs, counts toward the flush, and
   STATUS[1] stays high until their ``wb_done``. Every line dirty at the
   command is thus written back (last beat accepted at ``dma_wr``), every line
-  is invalidated and the tag-poison flags are cleared before STATUS[1] falls.
-  Requests during the flush are served normally.
+  is invalidated, and every tag-poison flag that was set when the command
+  arrived is cleared, before STATUS[1] falls. Requests during the flush are
+  served normally.
 
 Flow control
 ============
