@@ -241,19 +241,43 @@ doc-pictures: doc/images/cmt_top_placed.png doc/images/cmt_bank_routed.png doc/i
 
 # ROUTE CHECK
 # A routed level passes with no router DRC violation, no net without wire, and
-# slack met or listed open.
+# each slack met or within the figures that its pending row lists.
 .PHONY: check-route-bank check-route-top check-route-fails
 check-route-bank: $(BANK)/5_1_eco.odb
 	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
 check-route-top: $(TOP)/5_5_ports.odb
 	python3 scripts/check_route.py $(TOP)/reports/5_5_ports_summary.txt --level cmt_top --open-key top_final_router_slack
 
-# The check must refuse a route with DRC violations and an unlisted setup miss.
-check-route-fails:
-	! python3 scripts/check_route.py tests/cases/route_summary_dirty.txt --level cmt_bank --pending /dev/null \
-	  > $(BUILD)/route_check_dirty.log
-	grep -q 'FAIL: cmt_bank router DRC count is 7' $(BUILD)/route_check_dirty.log
-	grep -q 'FAIL: cmt_bank setup_wns_ps is -12.5 ps and cmt_bank:slack is not listed' $(BUILD)/route_check_dirty.log
+# The check must refuse a route with DRC violations or an unlisted setup miss,
+# a hold miss or a setup miss beyond what the pending row lists, and a row that
+# gives no figure or an unreadable one. A setup miss within the row's figures
+# must still pass.
+ROUTE_CASES := tests/cases/route_summary
+ROUTE_FINAL := --level cmt_top --open-key top_final_router_slack
+
+# $(call route_refused,ARGUMENTS,EXPECTED_LINE[,EXPECTED_LINE])
+define route_refused
+if report=$$(python3 scripts/check_route.py $(1) 2>&1); then \
+  echo "check-route-fails: accepted $(1)"; exit 1; fi; \
+echo "$$report"; \
+grep -qF '$(strip $(2))' <<< "$$report"$(if $(3), && grep -qF '$(strip $(3))' <<< "$$report")
+endef
+
+check-route-fails: scripts/check_route.py
+	$(call route_refused,$(ROUTE_CASES)_dirty.txt --level cmt_bank --pending /dev/null,\
+	  FAIL: cmt_bank router DRC count is 7,FAIL: cmt_bank setup_wns_ps is -12.5 ps and cmt_bank:slack is not listed)
+	$(call route_refused,$(ROUTE_CASES)_hold_miss.txt $(ROUTE_FINAL) --pending tests/cases/route_pending_setup,\
+	  FAIL: cmt_top hold_wns_ps is -150.0 ps and top_final_router_slack lists no router hold WNS)
+	$(call route_refused,$(ROUTE_CASES)_setup_worse.txt $(ROUTE_FINAL) --pending tests/cases/route_pending_setup,\
+	  FAIL: cmt_top setup_wns_ps is -400.0 ps and top_final_router_slack waives no more than -37.6 ps,\
+	  FAIL: cmt_top setup_tns_ps is -99000.0 ps and top_final_router_slack waives no more than -830.0 ps)
+	$(call route_refused,$(ROUTE_CASES)_listed_setup.txt $(ROUTE_FINAL) --pending tests/cases/route_pending_no_figure,\
+	  FAIL: cmt_top setup_wns_ps is -37.6 ps and top_final_router_slack lists no router setup WNS,\
+	  FAIL: cmt_top setup_tns_ps is -834.0 ps and top_final_router_slack lists no router setup TNS)
+	$(call route_refused,$(ROUTE_CASES)_listed_setup.txt --level cmt_top --open-key top_final_router_garbled \
+	  --pending tests/cases/route_pending_no_figure,FAIL: top_final_router_garbled gives router setup WNS without a figure in ps)
+	python3 scripts/check_route.py $(ROUTE_CASES)_listed_setup.txt $(ROUTE_FINAL) --pending tests/cases/route_pending_setup
+
 # FLAT TIMING
 # Both levels at once: the top's netlist with each bank read as the bank's own
 # netlist and parasitics. One session for each corner and mode, since a session
