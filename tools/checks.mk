@@ -211,7 +211,9 @@ response-head-only-fails:
 
 # SLVT SHARE
 # Each level is held to the limit on its own, which also holds the chip to it.
-SLVT_STAGE ?= 3_place
+# The final database is read, because the clock tree, ECO and closing stages
+# still repair with SLVT cells after placement.
+SLVT_STAGE ?= 6_final
 SLVT_LIMIT ?= 25
 
 .PHONY: slvt-share
