@@ -265,8 +265,11 @@ ci-early-top: ci-place-top
 	$(call ci_step,early-top,place-top,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --early $(TOP)/3_place.def --out $(CI_OUT)/top.early)
 ci-check-layout: ci-route-top
 	$(call ci_step,check-layout,place-bank place-top route-top,$(MAKE) check-layout)
-ci-slvt: ci-place-top
-	$(call ci_step,slvt,place-bank place-top,python3 scripts/slvt_share.py $(BANK)/3_place.def && python3 scripts/slvt_share.py $(TOP)/3_place.def)
+# The share is taken on the final databases, which the bank's scan step and the
+# top's route step write.
+ci-slvt: ci-scan-bank ci-route-top
+	$(call ci_step,slvt,scan-bank route-top,python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) $(BANK)/6_final.def && \
+	  python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) $(TOP)/6_final.def)
 # The top's route and the closing stages that follow it are the longest step
 # and run alone at its end, so they take twice the threads. The route check
 # reads the last stage, which the final database copies.

@@ -48,7 +48,7 @@ estimate.
 | hit latency spread over banks and ports | 0 | 0 | same run |
 | miss issue (translation hit) | at most 11 cycles | 9 | same run |
 | throughput | at least 2.0 lines per cycle with four ports streaming hits | 2.00 with every port reading the eight banks in turn from its own starting bank; 1.52 with every request to a bank drawn at random, which has no limit (the specification, section "Throughput with random banks") | same run, `test=workload`, and run 018 |
-| SLVT share | at most 25% of cells per level | bank 10.1% placed; top 10.8% placed | 9a17559, `make slvt-share`, run 020 |
+| SLVT share | at most 25% of cells per level | to be measured on the rebuilt final databases | `make slvt-share` on each level's final database |
 | bank outline and utilization | near square, 63%, die at most 21,500 um2 | 146.07 x 146.07 um (21,336 um2), 62.4% placed | 57fa934, sign-off goals and `make check-layout`, run 020 |
 | top outline | about 1.6:1, channels at most 10 um, die at most 264,000 um2 | 414.1 x 632.3 um (1.53:1), channels 9.95 um, spine 112.1 um | 9a17559, final database, run 020 |
 | routing layers | bank M1-M6, top to M7, M8-M9 power | bank routed on M2-M6, top on M2-M7; 0 router violations at both levels | 57fa934 and 9a17559, `make check-layout`, run 020 |
@@ -77,7 +77,7 @@ holds their command lines.
 | `make xcheck` | four-state reset simulation of `cmt_top` |
 | `make idle-power` | idle standard-cell power against the full-load workload |
 | `make flat-timing` | both levels timed flat with extracted parasitics, both corners and modes |
-| `make slvt-share` | SLVT share of the placed cells at each level |
+| `make slvt-share` | SLVT share of the cells in each level's final database |
 | `make check-layout` | floorplan, pin, layer and scan-chain targets on the placed designs, and the bank pin order in the final top |
 | `make bank-pin-order` | the bank's pin table, generated from its final abstract |
 | `make equiv` | equivalence of the last netlist with the RTL |
