@@ -81,6 +81,7 @@ module cmt_bank_replay
   write_data_t         data_q [D];
   logic [1:0]          free_slot;
 
+  logic [N-1:0] fetch_wait;    // waits for a fetch still in flight
   logic [N-1:0] free_vector;
   logic [2:0]   free_index;
   logic [N-1:0] eligible;
@@ -110,16 +111,24 @@ module cmt_bank_replay
   // A request that joins behind one waiting for a fetch also waits for that fetch,
   // so a failed fetch answers both poisoned. A request that waits only for the
   // table fetch of another line's miss takes poison from a failed table fetch
-  // alone, not from that line's read, and so do the requests behind it.
+  // alone, not from that line's read, and so do the requests behind it. An entry
+  // whose fetch has ended is followed for its poison only, since its miss entry
+  // may already serve another line.
+  always_comb begin
+    for (int j = 0; j < N; j++) begin
+      fetch_wait[j] = (kind_q[j] == WAIT_MISS && !ready_q[j]) || follow_q[j];
+    end
+  end
+
   always_comb begin
     compare_follow = 1'b0;
     compare_follow_miss = '0;
     compare_follow_page = 1'b0;
-    for (int j = 0; j < N; j++) begin
-      if (compare_match[j] && (kind_q[j] == WAIT_MISS || follow_q[j])) begin
+    for (int j = N - 1; j >= 0; j--) begin
+      if (compare_match[j] && fetch_wait[j]) begin
         compare_follow = 1'b1;
-        compare_follow_miss = compare_follow_miss | miss_q[j];
-        compare_follow_page = compare_follow_page | page_q[j];
+        compare_follow_miss = miss_q[j];
+        compare_follow_page = page_q[j];
       end
     end
   end
@@ -226,7 +235,7 @@ module cmt_bank_replay
     end else begin
       // wake-up
       for (int j = 0; j < N; j++) begin
-        if (kind_q[j] == WAIT_MISS && release_valid && miss_q[j] == release_index) begin
+        if (kind_q[j] == WAIT_MISS && !ready_q[j] && release_valid && miss_q[j] == release_index) begin
           ready_q[j] <= 1'b1;
           poison_q[j] <= poison_q[j] | release_poisons(page_q[j]);
         end
@@ -260,7 +269,8 @@ module cmt_bank_replay
           page_q[resolve_index] <= resolve_page;
           depend_q[resolve_index] <= resolve_depend & valid_q & ~leaving;
           ready_q[resolve_index] <= wake_now(resolve_kind, resolve_miss);
-          poison_q[resolve_index] <= poison_now(resolve_kind == WAIT_MISS || resolve_follow, resolve_page, resolve_miss);
+          poison_q[resolve_index] <= poison_now(resolve_kind == WAIT_MISS || resolve_follow, resolve_page, resolve_miss)
+            || inherits_poison(resolve_depend);
         end
       end
 
@@ -274,7 +284,8 @@ module cmt_bank_replay
         page_q[free_index] <= allocate_page;
         depend_q[free_index] <= allocate_depend & valid_q & ~leaving;
         ready_q[free_index] <= wake_now(allocate_kind, allocate_miss);
-        poison_q[free_index] <= poison_now(allocate_kind == WAIT_MISS || allocate_follow, allocate_page, allocate_miss);
+        poison_q[free_index] <= poison_now(allocate_kind == WAIT_MISS || allocate_follow, allocate_page, allocate_miss)
+          || inherits_poison(allocate_depend);
         if (allocate_request.write) begin
           slot_used_q[free_slot] <= 1'b1;
         end
@@ -307,6 +318,20 @@ module cmt_bank_replay
 
   function automatic logic poison_now(input logic waits_for_fetch, input logic page, input logic [2:0] miss);
     return waits_for_fetch && release_valid && release_index == miss && release_poisons(page);
+  endfunction
+
+  // A request queued behind one of its line that a failed fetch has already poisoned
+  // takes that poison, as it would have had it joined before the fetch ended. Only
+  // entries waiting for a way match another line, by set, so they pass on no poison.
+  function automatic logic inherits_poison(input logic [N-1:0] depend);
+    logic result;
+    result = 1'b0;
+    for (int j = 0; j < N; j++) begin
+      if (depend[j] && valid_q[j] && poison_q[j] && !fetch_wait[j] && kind_q[j] != WAIT_RESOURCE) begin
+        result = 1'b1;
+      end
+    end
+    return result;
   endfunction
 
   function automatic logic release_poisons(input logic page);
