@@ -215,7 +215,8 @@ module cmt_bank_writeback
       if (start) begin
         send_index_q <= start_index;
         state_q[start_index] <= SENT;
-        if (state_q[!start_index] != SENT) begin
+        // The other buffer counts as older only if it stays sent past this cycle.
+        if (state_q[!start_index] != SENT || (wb_done && done_index == !start_index)) begin
           oldest_q <= start_index;
         end
       end
