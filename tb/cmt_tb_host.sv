@@ -161,13 +161,13 @@ module cmt_tb_host
       reset_cycles = 0;
 
       // READ DATA ACCEPTANCE
-      // dma_rdata_ready starts again at the third or fourth edge after rst_core_n rises. One of
-      // those edges sets it, so it is still low when sampled at edges 1 to 3 and high from 5 on.
+      // dma_rdata_ready starts again at the sixth or seventh edge after rst_core_n rises. One of
+      // those edges sets it, so it is still low when sampled at edges 1 to 6 and high from 8 on.
       if (released_edges < 1000) released_edges++;
       if (dma_rdata_valid && !dma_rdata_ready) fail("read data held back by dma_rdata_ready");
-      if (dma_rdata_ready && released_edges <= 3)
-        fail($sformatf("dma_rdata_ready high at edge %0d after rst_core_n rose, before the third", released_edges));
-      if (!dma_rdata_ready && released_edges >= 5)
+      if (dma_rdata_ready && released_edges <= 6)
+        fail($sformatf("dma_rdata_ready high at edge %0d after rst_core_n rose, before the seventh", released_edges));
+      if (!dma_rdata_ready && released_edges >= 8)
         fail($sformatf("dma_rdata_ready low at edge %0d after rst_core_n rose", released_edges));
 
       // No read or write-back is sent before the sweep ends. After a core reset nothing is

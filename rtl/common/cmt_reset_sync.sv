@@ -1,5 +1,7 @@
 // Reset synchronizer with asynchronous assertion and two-stage synchronous release.
-module cmt_reset_sync (
+module cmt_reset_sync #(
+  parameter int HOLD_EDGES = 0  // further edges of reset after the second stage
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
@@ -23,6 +25,21 @@ module cmt_reset_sync (
     end
   end
 
-  assign rst_n_out = stage2 | scan_mode;
+  // RELEASE HOLD
+  if (HOLD_EDGES == 0) begin : g_direct
+    assign rst_n_out = stage2 | scan_mode;
+  end else begin : g_hold
+    logic [HOLD_EDGES-1:0] hold;
+
+    always_ff @(posedge clk or negedge rst_n_gated) begin
+      if (!rst_n_gated) begin
+        hold <= '0;
+      end else begin
+        hold <= (hold << 1) | HOLD_EDGES'(stage2);
+      end
+    end
+
+    assign rst_n_out = hold[HOLD_EDGES-1] | scan_mode;
+  end
 
 endmodule

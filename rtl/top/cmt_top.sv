@@ -123,11 +123,17 @@ module cmt_top
   localparam int RSP_BUFFER_LINES = 5;
   localparam int LANE_DEPTH = 6;
   localparam int WB_FIFO_BEATS = 8;
+  localparam int CORE_RESET_HOLD = 3;
 
   // CORE RESET
   logic rst_n;
 
-  cmt_reset_sync u_core_reset_sync (
+  // The release is held three edges past the second stage. A pulse between two edges then
+  // still reaches the banks, which take the reset two registers after the spine, and clears
+  // their outputs before the spine leaves reset.
+  cmt_reset_sync #(
+    .HOLD_EDGES(CORE_RESET_HOLD)
+  ) u_core_reset_sync (
     .clk(clk_core),
     .rst_n_in(rst_core_n),
     .scan_mode(scan_mode),
@@ -510,7 +516,9 @@ module cmt_top
   logic host_rdata_ready;
   logic host_wr_valid;
 
-  cmt_reset_sync u_host_reset_sync (
+  cmt_reset_sync #(
+    .HOLD_EDGES(CORE_RESET_HOLD)
+  ) u_host_reset_sync (
     .clk(clk_core),
     .rst_n_in(rst_core_n),
     .scan_mode(scan_mode),
