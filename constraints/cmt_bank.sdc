@@ -55,7 +55,7 @@ set_input_delay {*}$outside -max 150 $request_pins
 set_input_delay {*}$outside -min 0 $request_pins
 
 # REGISTERED INPUTS
-set registered_inputs [cmt_ports {rst_core_n rsp_allow rd_allow rdata* wb_allow wb_done cmd_* inj_*} input]
+set registered_inputs [cmt_ports {rst_core_n rsp_free* rd_allow rdata* wb_allow wb_done cmd_* inj_*} input]
 set_input_delay {*}$outside -max 480 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 

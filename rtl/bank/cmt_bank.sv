@@ -25,7 +25,7 @@ module cmt_bank
   output logic [BEAT_W-1:0]      rsp_data,
   output logic                   rsp_last,
   output logic                   rsp_poison,
-  input  logic                   rsp_allow,
+  input  logic [RSP_FREE_W-1:0]  rsp_free,
 
   // Host reads
   output logic                   rd_valid,
@@ -75,7 +75,7 @@ module cmt_bank
   // The reset is registered here too, so it reaches the bank's registers from a flop
   // of its own.
   logic rst_q;
-  logic rsp_allow_q;
+  logic [RSP_FREE_W-1:0] rsp_free_q;
   logic rd_allow_q;
   logic wb_allow_q;
   logic wb_done_q;
@@ -88,14 +88,14 @@ module cmt_bank
 
   always_ff @(posedge clk_core) begin
     if (!rst_q) begin
-      rsp_allow_q <= 1'b0;
+      rsp_free_q <= '0;
       rd_allow_q <= 1'b0;
       wb_allow_q <= 1'b0;
       wb_done_q <= 1'b0;
       cmd_flush_q <= 1'b0;
       cmd_table_inval_q <= 1'b0;
     end else begin
-      rsp_allow_q <= rsp_allow;
+      rsp_free_q <= rsp_free;
       rd_allow_q <= rd_allow;
       wb_allow_q <= wb_allow;
       wb_done_q <= wb_done;
@@ -164,7 +164,7 @@ module cmt_bank
     .req_wdata(req_wdata),
     .req_wbe(req_wbe),
     .issue_credit(issue_credit),
-    .rsp_allow(rsp_allow_q),
+    .rsp_free(rsp_free_q),
     .rd_allow(rd_allow_q),
     .wb_allow(wb_allow_q),
     .wb_done(wb_done_q),

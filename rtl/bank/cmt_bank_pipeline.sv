@@ -19,7 +19,7 @@ module cmt_bank_pipeline
   output logic                                    issue_credit,
 
   // Registered levels and commands
-  input  logic                                    rsp_allow,
+  input  logic [RSP_FREE_W-1:0]                   rsp_free,
   input  logic                                    rd_allow,
   input  logic                                    wb_allow,
   input  logic                                    wb_done,
@@ -287,6 +287,7 @@ module cmt_bank_pipeline
   logic                                slot_request;
   logic                                pins_present;
   logic                                lookup_allowed;
+  logic                                response_room;
   logic [2:0]                          new_in_flight;
   logic                                replay_room;
   logic                                data_op;
@@ -473,7 +474,46 @@ module cmt_bank_pipeline
   // request on the pins counts whether or not it enters.
   assign slot_request = !slot_pins_q && slot_valid_q && slot_op_q == OP_REQUEST;
   assign write_blocked = write_lock_q || (slot_request && slot_request_q.write) || pins_present;
-  assign lookup_allowed = rsp_allow && !(slot_request && !slot_request_q.write) && !pins_present;
+  assign lookup_allowed = response_room && !(slot_request && !slot_request_q.write) && !pins_present;
+
+  // RESPONSE ROOM
+  // The free count from the south end leaves out the lookups of the last eight cycles, whose
+  // lines may still be on their way, so those lookups are taken off it here. Every request and
+  // replay that enters the lookup counts, whether or not it returns a line.
+  localparam int ROOM_HISTORY = 6;
+
+  logic [ROOM_HISTORY-1:0]  entry_history;  // lookups of the cycles before the last
+  logic                     entry_now;
+  logic [RSP_FREE_W:0]      entries_recent;
+  logic [1:0]               room_q;         // 0, 1, or 2 and more
+
+  assign entry_now = slot_request || pins_present;
+
+  always_comb begin
+    entries_recent = (RSP_FREE_W + 1)'(entry_now);
+    for (int k = 0; k < ROOM_HISTORY; k++) begin
+      entries_recent = entries_recent + (RSP_FREE_W + 1)'(entry_history[k]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      entry_history <= '0;
+      room_q <= '0;
+    end else begin
+      entry_history <= {entry_history[ROOM_HISTORY-2:0], entry_now};
+      if ({1'b0, rsp_free} >= entries_recent + (RSP_FREE_W + 1)'(2)) begin
+        room_q <= 2'd2;
+      end else if ({1'b0, rsp_free} == entries_recent + (RSP_FREE_W + 1)'(1)) begin
+        room_q <= 2'd1;
+      end else begin
+        room_q <= 2'd0;
+      end
+    end
+  end
+
+  // A lookup entering now takes one line of the room.
+  assign response_room = (room_q == 2'd2) || (room_q == 2'd1 && !entry_now);
 
   // The replay queue must have room for every new request between cycle 4 and 6.
   assign new_in_flight = 3'(pins_present || (slot_valid_q && slot_new_q)) + 3'(s5_valid && s5_new)

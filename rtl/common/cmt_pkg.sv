@@ -14,6 +14,7 @@ package cmt_pkg;
   localparam int NUM_PORTS = 4;
   localparam int ID_W = 6;
   localparam int RSP_CREDITS = 16;
+  localparam int RSP_FREE_W = 3;    // free response buffer lines, as the bank sees them
   localparam int STATION_QUEUE = 2;
   localparam int BANK_QUEUE = 4;
 

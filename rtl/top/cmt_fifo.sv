@@ -51,4 +51,14 @@ module cmt_fifo #(
     end
   end
 
+  // OVERFLOW
+  // Every writer counts the free places before it pushes, so a push into a full FIFO is a fault.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !do_pop && count == ($clog2(DEPTH+1))'(DEPTH)) begin
+      $error("FIFO overflow: a push with every place held");
+    end
+  end
+`endif
+
 endmodule

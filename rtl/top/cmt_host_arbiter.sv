@@ -100,6 +100,17 @@ module cmt_host_arbiter
       end
     end
 
+    // OVERFLOW
+    // The bank sends a request only against rd_allow, whose margin covers the requests on their
+    // way, so a push into a full lane is a fault.
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (rst_n && push && kept[LANE_DEPTH-1]) begin
+        $error("read request lane %0d overflow: a request arrived with every entry held", b);
+      end
+    end
+`endif
+
     // ENTRIES
     always_comb begin
       for (int e = 0; e < LANE_DEPTH - 1; e++) begin

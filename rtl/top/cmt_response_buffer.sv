@@ -14,7 +14,7 @@ module cmt_response_buffer
   input  logic [BEAT_W-1:0]     in_data,
   input  logic                  in_last,
   input  logic                  in_poison,
-  output logic                  rsp_allow,
+  output logic [RSP_FREE_W-1:0] rsp_free,
 
   // OFFER TO THE PORTS
   input  logic [NUM_PORTS-1:0]  port_free_next,  // ports that can start a line next cycle
@@ -29,7 +29,6 @@ module cmt_response_buffer
 );
 
   localparam int COUNT_W = $clog2(LINES + 1);
-  localparam int MARGIN = 4;  // lines the bank may still send after it sees rsp_allow fall
 
   // ENTRIES
   logic [LINES-1:0]             valid;
@@ -280,13 +279,13 @@ module cmt_response_buffer
   assign pick_first_next = taken ? (offer_single ? next_case[1] : '0) : next_case[0];
 
   // ENTRY STATE
-  // The allow level counts the release of a second beat, which is known from the lock register,
+  // The free count takes the release of a second beat, which is known from the lock register,
   // but not the release of a one-beat acknowledgment, to keep the port choice out of its path.
-  // A line arriving now takes exactly one entry, so the level is formed for both cases and the
+  // A line arriving now takes exactly one entry, so the count is formed for both cases and the
   // late bus only selects it.
   logic [COUNT_W-1:0]           kept_count;
-  logic                         allow_idle;
-  logic                         allow_arrival;
+  logic [RSP_FREE_W-1:0]        free_idle;
+  logic [RSP_FREE_W-1:0]        free_arrival;
 
   always_comb begin
     kept_count = '0;
@@ -295,8 +294,8 @@ module cmt_response_buffer
     end
   end
 
-  assign allow_idle = (COUNT_W'(LINES) - kept_count) >= COUNT_W'(MARGIN);
-  assign allow_arrival = (COUNT_W'(LINES) - kept_count) >= COUNT_W'(MARGIN + 1);
+  assign free_idle = RSP_FREE_W'(LINES - kept_count);
+  assign free_arrival = (kept_count == COUNT_W'(LINES)) ? '0 : RSP_FREE_W'(LINES - 1 - kept_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +309,7 @@ module cmt_response_buffer
       offer_entry <= '0;
       offer_single <= 1'b0;
       priority_mask <= '1;
-      rsp_allow <= 1'b0;
+      rsp_free <= '0;
       pick_first <= '0;
       pick_second <= '0;
       pick_arrival <= 1'b0;
@@ -342,7 +341,7 @@ module cmt_response_buffer
       if (!lock_next && held_case[offer_case]) begin
         priority_mask <= ~((grant_case[offer_case] << 1) - NUM_PORTS'(1));
       end
-      rsp_allow <= first_beat ? allow_arrival : allow_idle;
+      rsp_free <= first_beat ? free_arrival : free_idle;
       pick_first <= pick_first_next;
       pick_second <= pick_second_next;
       pick_arrival <= pick_arrival_next;
@@ -401,5 +400,15 @@ module cmt_response_buffer
       end
     end
   end
+
+  // OVERFLOW
+  // The bank admits a line only against the free count, so an arriving line always finds an entry.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && first_beat && free_entries == '0) begin
+      $error("response buffer overflow: a line arrived with every entry held");
+    end
+  end
+`endif
 
 endmodule

@@ -15,7 +15,7 @@ module cmt_response_xbar
   input  logic [NUM_BANKS-1:0][BEAT_W-1:0]     bank_rsp_data,
   input  logic [NUM_BANKS-1:0]                 bank_rsp_last,
   input  logic [NUM_BANKS-1:0]                 bank_rsp_poison,
-  output logic [NUM_BANKS-1:0]                 bank_rsp_allow,
+  output logic [NUM_BANKS-1:0][RSP_FREE_W-1:0] bank_rsp_free,
 
   // REQUESTER RESPONSE CHANNELS
   output logic [NUM_PORTS-1:0]                 rsp_valid,
@@ -48,7 +48,7 @@ module cmt_response_xbar
       .in_data(bank_rsp_data[b]),
       .in_last(bank_rsp_last[b]),
       .in_poison(bank_rsp_poison[b]),
-      .rsp_allow(bank_rsp_allow[b]),
+      .rsp_free(bank_rsp_free[b]),
       .port_free_next(port_free_next),
       .offer_port(offer_port[b]),
       .offer_line_port(offer_line_port[b]),
@@ -59,6 +59,13 @@ module cmt_response_xbar
       .read_last(read_last[b]),
       .read_poison(read_poison[b])
     );
+  end
+
+  // CROWDED BANKS
+  logic [NUM_BANKS-1:0]                        crowded;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_crowded
+    assign crowded[b] = bank_rsp_free[b] < RSP_FREE_W'(BUFFER_LINES - 1);
   end
 
   // PORT CHOICE
@@ -89,8 +96,13 @@ module cmt_response_xbar
       assign port_line_offered[p][b] = offer_line_port[b][p];
     end
 
+    // Banks holding two or more lines go first, since a bank with a full buffer stops admitting
+    // lines for every port.
+    logic [NUM_BANKS-1:0] crowded_request;
+
     assign port_request[p] = port_locked[p] ? '0 : port_offered[p];
-    assign port_pick[p] = round_robin(port_request[p], port_mask[p]);
+    assign crowded_request = port_request[p] & crowded;
+    assign port_pick[p] = round_robin((crowded_request != '0) ? crowded_request : port_request[p], port_mask[p]);
     assign port_line_pick[p] = port_pick[p] & ~offer_single;
 
     // The buffers choose their next offers before the pick is known, so a port that is offered a

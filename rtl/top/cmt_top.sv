@@ -178,7 +178,7 @@ module cmt_top
   logic [NUM_BANKS-1:0][BEAT_W-1:0]      bank_rsp_data;
   logic [NUM_BANKS-1:0]                  bank_rsp_last;
   logic [NUM_BANKS-1:0]                  bank_rsp_poison;
-  logic [NUM_BANKS-1:0]                  bank_rsp_allow;
+  logic [NUM_BANKS-1:0][RSP_FREE_W-1:0]  bank_rsp_free;
   logic [NUM_BANKS-1:0]                  bank_rd_valid;
   logic [NUM_BANKS-1:0]                  bank_rd_table;
   logic [NUM_BANKS-1:0][LINE_ADDR_W-1:0] bank_rd_addr;
@@ -499,7 +499,7 @@ module cmt_top
     .bank_rsp_data(bank_rsp_data),
     .bank_rsp_last(bank_rsp_last),
     .bank_rsp_poison(bank_rsp_poison),
-    .bank_rsp_allow(bank_rsp_allow),
+    .bank_rsp_free(bank_rsp_free),
     .rsp_valid(rsp_valid),
     .rsp_id(rsp_id),
     .rsp_data(rsp_data),
@@ -636,7 +636,7 @@ module cmt_top
     .rsp_data(bank_rsp_data[0]),
     .rsp_last(bank_rsp_last[0]),
     .rsp_poison(bank_rsp_poison[0]),
-    .rsp_allow(bank_rsp_allow[0]),
+    .rsp_free(bank_rsp_free[0]),
     .rd_valid(bank_rd_valid[0]),
     .rd_table(bank_rd_table[0]),
     .rd_addr(bank_rd_addr[0]),
@@ -691,7 +691,7 @@ module cmt_top
     .rsp_data(bank_rsp_data[1]),
     .rsp_last(bank_rsp_last[1]),
     .rsp_poison(bank_rsp_poison[1]),
-    .rsp_allow(bank_rsp_allow[1]),
+    .rsp_free(bank_rsp_free[1]),
     .rd_valid(bank_rd_valid[1]),
     .rd_table(bank_rd_table[1]),
     .rd_addr(bank_rd_addr[1]),
@@ -746,7 +746,7 @@ module cmt_top
     .rsp_data(bank_rsp_data[2]),
     .rsp_last(bank_rsp_last[2]),
     .rsp_poison(bank_rsp_poison[2]),
-    .rsp_allow(bank_rsp_allow[2]),
+    .rsp_free(bank_rsp_free[2]),
     .rd_valid(bank_rd_valid[2]),
     .rd_table(bank_rd_table[2]),
     .rd_addr(bank_rd_addr[2]),
@@ -801,7 +801,7 @@ module cmt_top
     .rsp_data(bank_rsp_data[3]),
     .rsp_last(bank_rsp_last[3]),
     .rsp_poison(bank_rsp_poison[3]),
-    .rsp_allow(bank_rsp_allow[3]),
+    .rsp_free(bank_rsp_free[3]),
     .rd_valid(bank_rd_valid[3]),
     .rd_table(bank_rd_table[3]),
     .rd_addr(bank_rd_addr[3]),
@@ -857,7 +857,7 @@ module cmt_top
       .rsp_data(bank_rsp_data[4]),
       .rsp_last(bank_rsp_last[4]),
       .rsp_poison(bank_rsp_poison[4]),
-      .rsp_allow(bank_rsp_allow[4]),
+      .rsp_free(bank_rsp_free[4]),
       .rd_valid(bank_rd_valid[4]),
       .rd_table(bank_rd_table[4]),
       .rd_addr(bank_rd_addr[4]),
@@ -912,7 +912,7 @@ module cmt_top
       .rsp_data(bank_rsp_data[5]),
       .rsp_last(bank_rsp_last[5]),
       .rsp_poison(bank_rsp_poison[5]),
-      .rsp_allow(bank_rsp_allow[5]),
+      .rsp_free(bank_rsp_free[5]),
       .rd_valid(bank_rd_valid[5]),
       .rd_table(bank_rd_table[5]),
       .rd_addr(bank_rd_addr[5]),
@@ -969,7 +969,7 @@ module cmt_top
       .rsp_data(bank_rsp_data[6]),
       .rsp_last(bank_rsp_last[6]),
       .rsp_poison(bank_rsp_poison[6]),
-      .rsp_allow(bank_rsp_allow[6]),
+      .rsp_free(bank_rsp_free[6]),
       .rd_valid(bank_rd_valid[6]),
       .rd_table(bank_rd_table[6]),
       .rd_addr(bank_rd_addr[6]),
@@ -1024,7 +1024,7 @@ module cmt_top
       .rsp_data(bank_rsp_data[7]),
       .rsp_last(bank_rsp_last[7]),
       .rsp_poison(bank_rsp_poison[7]),
-      .rsp_allow(bank_rsp_allow[7]),
+      .rsp_free(bank_rsp_free[7]),
       .rd_valid(bank_rd_valid[7]),
       .rd_table(bank_rd_table[7]),
       .rd_addr(bank_rd_addr[7]),
