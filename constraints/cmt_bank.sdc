@@ -35,6 +35,9 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 # As above, for the late side.
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+# Their setup and hold checks take the same 10%, which the delay derate leaves out.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
 # The timing views are written without drivers, since the model would count

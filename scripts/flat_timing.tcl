@@ -82,6 +82,8 @@ if {!$trial} {
 # comes from the bank's constraints, which the top's do not include.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # ANNOTATION
 # Outputs without a load and tie cells need no wire. In the trial the clocks are
