@@ -67,7 +67,7 @@ Outline and layers
      - M5 straps, M6 straps as supply pins
    * - pins
      - 2,001 on the south edge, 641 on the north edge, on M3, M5 and M7
-     - 1,123 on the east edge, on M4 and M6
+     - 1,125 on the east edge, on M4 and M6
 
 The top covers its whole outline on every layer up to M9, so the chip routes
 no wire across it. The top is placed in its drawn orientation, since its
@@ -155,7 +155,8 @@ Resets
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low, may assert at any time, and
 are released inside the top through two-stage synchronizers in their own
-domains. After ``rst_core_n`` is released the banks sweep their tags and
+domains. The core's holds its release three edges more, so a pulse of any
+width resets the whole block. After ``rst_core_n`` is released the banks sweep their tags and
 tables for 128 cycles, and no requester port is ready until every bank is.
 The requesters and the DMA engine must be reset with the same signal, since
 they discard their outstanding requests then. The outcome of

@@ -565,7 +565,10 @@ post-reset sweep. Both resets assert asynchronously. The output of each
 reset synchronizer falls as soon as its reset input falls, and it gates the
 handshake outputs of the ports behind it, so these are low at every rising
 edge at which the reset input is low. No transfer completes at such an edge,
-however long the units' own reset registers take. In the layout the reset
+however long the units' own reset registers take. The core synchronizers
+hold their outputs low for five edges after ``rst_core_n`` rises, so a reset
+pulse of any width, even one between two edges, resets the spine and every
+bank alike. In the layout the reset
 input reaches each synchronizer within one period of its clock, the bound that
 the constraints put on it, and the gating follows through the synchronizer's
 clear and two gates. The bench drives each reset as an input of its clock and
@@ -589,9 +592,9 @@ checks every handshake from the first edge at which the reset is low.
        Responses owed before the reset are never sent.
    * - ``dma_rdata_ready``
      - at the core reset
-     - at the fourth rising edge after ``rst_core_n`` rises (the fifth when
-       the synchronizer's first stage resolves late), so it is high long
-       before the first read is issued
+     - is first high at the eighth rising edge after ``rst_core_n`` rises
+       (the ninth when the synchronizer's first stage resolves late), so it
+       is high long before the first read is issued
    * - ``dma_rd_valid``, ``dma_wr_valid``
      - at the core reset
      - with the first read or write-back after the sweep

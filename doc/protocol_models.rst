@@ -335,7 +335,7 @@ What the models leave out
   miss entries and two write-back buffers. Misses to two lines of one page, and
   so shared table fetches, do not occur.
 - Poison, ECC, the tag-poison flag and error injection.
-- The response path and its credits, rsp_allow, rd_allow and wb_allow, and the
+- The response path and its credits, rsp_free, rd_allow and wb_allow, and the
   one-read-every-two-cycles limit.
 - Reset, the post-reset sweep and clock gating.
 - The message model runs the flush with one miss entry and the flush and table

@@ -389,7 +389,7 @@ a credit counter or by a registered level.
    * - bank response buffer at the south end
      - 5 lines
      - top, ungated clock
-     - the merge, when a line leaves the buffer (the bank sees ``rsp_allow``)
+     - the merge, when a line leaves the buffer (the bank sees ``rsp_free``)
    * - read-request lane at the north end
      - 6 entries
      - top, ungated clock
@@ -421,31 +421,38 @@ chain passes a token from row to row. The bank that holds it gets
 ``wb_allow``, and the token moves on after 8 cycles of ``wb_allow`` without a
 beat, once the beats the bank sent have left the column buffer.
 
-Allow margins
--------------
+Response room and allow margins
+-------------------------------
 
-The top drives each allow level from a register, and the bank registers it
-before use, so the loop from a counter change to the bank's admission decision
-is 3 cycles. A response line is counted when its first beat reaches the
-south-end buffer, 5 cycles after its op is admitted at cycle 4 (beat 0 leaves
-the bank in cycle 8 and reaches the buffer in cycle 9). Up to 8 cycles of
-admissions are therefore uncounted, which is 4 lines at one line every 2
-cycles. The same loop bounds the other two levels.
+Each bank's response buffer registers its free line count (``rsp_free``), and
+the bank registers it again before use. A line is counted when its first beat
+reaches the buffer in cycle 9, five cycles after its op entered the lookup in
+cycle 4, so the count that the bank uses in cycle 12 leaves out the lookups of
+cycles 5 to 12. The bank keeps the last seven of them in a shift register and
+admits a request or replay into the lookup only while the count, less those
+lookups and the one entering now, leaves a free line for it. Every request and
+replay that enters counts, whether or not it returns a line, so the room is
+never overstated and no margin is needed: all 5 lines of the buffer serve. A
+write acknowledgment takes a whole line like a read. The buffer counts the
+release of a second beat as it happens but not that of a one-beat
+acknowledgment, which keeps the port choice out of the count's path and only
+delays a release by a cycle.
 
-* ``rsp_allow`` is high only while at least 4 of the bank's 5 buffer lines are
-  free. The fifth line is the one being sent to its port. With this depth the
-  workload run measures 2.00 lines per cycle.
+The other two levels stay single bits with a margin.
+
 * ``rd_allow`` is high only while at least 4 of the bank's 6 lane entries are
-  free.
+  free. The bank can send a read request every cycle, and the level it uses
+  was formed two cycles earlier, so at most three requests are on their way
+  when it falls.
 * ``wb_allow`` is high only while the bank holds its column's token and at
-  least 4 of the column buffer's 8 beats are free.
+  least 4 of the column buffer's 8 beats are free. The bank starts a line at
+  most every second cycle, so at most one more line (2 beats) starts after the
+  level falls, and one is on its way.
 
-The bank admits a response-producing op into the lookup stage only while
-``rsp_allow`` is high, sends a read request only while ``rd_allow`` is high,
-and starts a write-back line only while ``wb_allow`` is high. Because it
-registers each level, the bank may still send one host read after
-``rd_allow`` falls and start one more write-back line (2 beats) after
-``wb_allow`` falls. The margins cover both.
+The response buffer, the lanes and the column buffers report an overflow as a
+simulation error, so every bench run checks these derivations. Taking one
+cycle less of history off the free count overflows a response buffer in the
+workload run.
 
 The response crossbar gives each port the oldest line addressed to it in each
 bank's buffer, so a line for a busy port does not block a line for another
@@ -594,7 +601,11 @@ one more register of the unit's own (each ingress, each station, each bank
 clock unit, the registers, the response crossbar and the host arbiter), so
 that no reset net spans the spine in one cycle and all units leave reset in the
 same cycle. The core reset reaches each bank as a synchronous ``rst_core_n``
-registered once more in the station at the bank's row.
+registered once more in the station at the bank's row, and once more in the
+bank, so a bank takes it two edges after the spine. The core synchronizers
+therefore hold their release three edges past the second stage. A pulse that
+spans no clock edge then keeps the spine in reset until every bank has cleared
+its outputs, and the spine never loads a bank's state from before the reset.
 
 Because the units take the reset two edges after it asserts, the handshake
 outputs are gated with a synchronizer's output, which falls at once:
@@ -873,10 +884,10 @@ Ports
      - out
      - 1, 1
      - last beat, poisoned line
-   * - ``rsp_allow``
+   * - ``rsp_free``
      - in
-     - 1
-     - level, the bank may admit an op that produces a response line
+     - 3
+     - free lines in the bank's response buffer, as last counted
    * - ``rd_valid``, ``rd_table``
      - out
      - 1, 1
@@ -1115,8 +1126,8 @@ the groups follow the direction of each bus in the spine.
      - group
      - pins
    * - 1
-     - response outputs, ``issue_credit``, ``rsp_allow``
-     - 269
+     - response outputs, ``issue_credit``, ``rsp_free``
+     - 271
    * - 2
      - request inputs
      - 182
@@ -1132,7 +1143,7 @@ the groups follow the direction of each bus in the spine.
      - 360
    * -
      - east edge total (north, south and west edges have none)
-     - 1,123
+     - 1,125
 
 With a pin on every second track, the 140 um edge offers 140 / 0.096 = 1,458
 positions on M4 (pitch 48 nm) and 140 / 0.128 = 1,093 on M6 (pitch 64 nm),
@@ -1426,8 +1437,11 @@ RTL freeze
 
 The RTL was first frozen at commit 462bc0a. The review cases R3-1, R3-2 and
 R3-5 (the design review) were faults of the RTL against the interface and
-reopened it, and it is frozen again at commit 58f72b4. Both levels were
-synthesized, placed, routed and streamed to GDS from it (run 020). A later RTL
+reopened it, and it was frozen again at commit 58f72b4 (run 020). Five
+faults found by simulation at the ports (a poisoned write, a stale read after a
+write-back, a lost read, 1.85 lines per cycle from eager requesters, and a
+reset pulse between two edges) reopened it again, and it is frozen at commit
+1f0cd2e, from which both levels were rebuilt (run 021). A later RTL
 change needs a reason from a sign-off or layout report, a review case or a
 failing test, and its commit names that reason. From the freeze on, CI also
 runs the coverage check on both levels.
@@ -1459,3 +1473,21 @@ Changes since the freeze:
      - R3-5: a handshake could complete on the first edges of a reset; the
        requester ports' own synchronizer of ef767d5 is removed again for the
        router (run 020)
+   * - a replay entry takes poison only from the fetch it waits for, and a
+       request behind an entry of its line already poisoned takes that poison
+       (22ade58)
+     - a write behind a flush was answered poisoned, and lost, when its miss
+       entry was reused by a failed fetch of another page
+   * - the write-back buffer that starts as the other is released becomes the
+       oldest (c754c80)
+     - a miss read its line from the host before the line's write-back had
+       been taken, and returned stale data
+   * - the bank admits response lines against the buffer's free count
+       (``rsp_free``) less its own recent lookups, and the port choice takes
+       crowded buffers first (1f0cd2e)
+     - a response buffer overflowed and a read was never answered, and eager
+       requesters reached 1.47 to 1.85 lines per cycle
+   * - the core reset synchronizers hold their release three edges more
+       (ef73855)
+     - a ``rst_core_n`` pulse between two edges let the spine leave reset
+       before the banks entered it, so a DMA read was sent during the sweep

@@ -74,7 +74,7 @@ reason = "the first 32 scan inputs run straight to the banks' chain inputs, whic
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain, which the core's holds three edges more"
 
 [[crossing]]
 scheme = "synchroniser"
