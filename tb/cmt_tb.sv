@@ -556,6 +556,17 @@ module cmt_tb;
   endtask
 
   // WORKLOAD
+  // Port p's k-th request goes to bank (2p + k) mod 8, to page key 40 + i and set (9i + bank) mod 64,
+  // with i = (k div 8 + 3p) mod 8. The ports read the banks in turn from their own starting banks
+  // and sets of their own, 64 lines in all.
+  function automatic bit [27:0] stream_line(int port, int k);
+    int bank;
+    int i;
+    bank = (2 * port + k) % NUM_BANKS;
+    i = (k / 8 + 3 * port) % 8;
+    return line_of(22'(8 * (40 + i) + bank), (9 * i + bank) % 64);
+  endfunction
+
   task automatic test_workload();
     bit [27:0] lines[NUM_PORTS][$];
     int window;
@@ -571,29 +582,39 @@ module cmt_tb;
     int stalled_credit[NUM_PORTS];
     int stalled_station[NUM_PORTS];
     longint owed_sum[NUM_PORTS];
+    int busy[NUM_PORTS];
     set_traffic_style(0, 0, 0);
 
-    // Every port reads the eight banks in turn from its own starting bank, so the ports meet
-    // different banks and every bank runs at half its read rate.
+    // every line cached first
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int i = 0; i < 16; i++) lines[p].push_back(line_of(page_for((i + 2 * p) % NUM_BANKS, p), i / 8));
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int i = 0; i < lines[p].size(); i++) void'(send(p, read_request(lines[p][i])));
+      for (int k = 0; k < 64; k++) lines[p].push_back(stream_line(p, k));
+    for (int k = 0; k < 64; k++) void'(send(k % NUM_PORTS, read_request(lines[0][k])));
     wait_idle();
 
+    // Every requester presents its next request as soon as req_ready allows and returns each
+    // credit in the cycle after the last beat. The rate is taken over 3,000 cycles from cycle 300
+    // of the stream.
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int i = 0; i < 1100; i++) void'(send(p, read_request(lines[p][i % 16])));
+      for (int k = 0; k < 1900; k++) void'(send(p, read_request(lines[p][k % 64])));
     idle(300);
-    window = 1500;
+    window = 3000;
     window_start = cycle;
     first = read_lines_total();
-    for (int p = 0; p < NUM_PORTS; p++) port_first[p] = int'(read_lines_done[p]);
-    idle(window);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_first[p] = int'(read_lines_done[p]);
+      busy[p] = 0;
+    end
+    for (int t = 0; t < window; t++) begin
+      @(negedge clk_core);
+      for (int p = 0; p < NUM_PORTS; p++) busy[p] += int'(rsp_valid[p]);
+    end
     last = read_lines_total();
     rate = real'(last - first) / real'(window);
+    $display("workload: streaming window from cycle %0d to %0d", window_start, window_start + window);
     for (int p = 0; p < NUM_PORTS; p++)
-      $display("workload: port %0d %0.3f lines per cycle", p, real'(int'(read_lines_done[p]) - port_first[p]) / real'(window));
+      $display("workload: port %0d %0.3f lines per cycle, output busy %0.2f", p,
+               real'(int'(read_lines_done[p]) - port_first[p]) / real'(window), real'(busy[p]) / real'(window));
     begin
       longint total;
       int count;
@@ -611,7 +632,7 @@ module cmt_tb;
 
     // every port reading lines of any bank
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int i = 0; i < 700; i++) void'(send(p, read_request(lines[$urandom_range(NUM_PORTS - 1)][$urandom_range(15)])));
+      for (int i = 0; i < 700; i++) void'(send(p, read_request(lines[0][$urandom_range(63)])));
 
     // Port counters of the random-bank window. Lines owed are handshakes less credit pulses since
     // the idle start. At 18 owed the skid queue is full and every credit is spent, so its head
@@ -997,6 +1018,313 @@ module cmt_tb;
     wait_idle();
     flush();
     check_host_copy();
+  endtask
+
+  // CORE RESET PULSE
+  // A pulse on rst_core_n in mid-traffic, falling fall_ps after a rising edge of clk_core and rising
+  // rise_ps after it. A rise before the next edge gives a pulse that no edge sees. The requesters
+  // and the host are reset by the same pulse, and the block must then behave as after any core
+  // reset: no port ready and no DMA request before the sweep has ended, and the requests queued
+  // during the reset taken in the first cycle that their port is ready.
+  task automatic reset_pulse_in_traffic(bit [27:0] lines[$], int fall_ps, int rise_ps, int kind);
+    longint released;
+    int tickets[NUM_PORTS];
+    int waited;
+    string what;
+    what = $sformatf("core reset pulse from %0d to %0d ps after an edge, at a %s", fall_ps, rise_ps, transfer_name(kind));
+    random_burst(lines, 60, 50);
+    idle(150);
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #(fall_ps / 1000.0);
+      if (traffic_in_flight() && transfer_due(kind)) break;
+      if (++waited > 4000) begin
+        fail($sformatf("%s: no such cycle in mid-traffic", what));
+        break;
+      end
+    end
+    $display("reset_pulse: %s in cycle %0d", what, cycle);
+    clear_queues();
+    assert_core_reset();
+    #((rise_ps - fall_ps) / 1000.0);
+    rst_core_n = 1;
+    core_reset = 0;
+    released = cycle;
+    for (int p = 0; p < NUM_PORTS; p++) tickets[p] = send(p, read_request(line_of(page_for(p, 5), 20 + p)));
+
+    // What the ports show at the first edge after the pulse was launched before it.
+    @(posedge clk_core);
+    #(core_half_ns * 0.2);
+    for (int p = 0; p < NUM_PORTS; p++) ready_rise[p] = 0;
+    wait_ports_ready(released);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      wait_ticket(tickets[p]);
+      if (results[tickets[p]].accept_cycle != ready_rise[p])
+        fail($sformatf("%s: port %0d accepted in cycle %0d, ready since %0d", what, p, results[tickets[p]].accept_cycle,
+                       ready_rise[p]));
+    end
+    program_registers();
+  endtask
+
+  task automatic test_reset_pulse();
+    bit [27:0] lines[$];
+    host_latency_min = 30;
+    host_latency_max = 120;
+    host_rd_ready_percent = 70;
+    host_wr_ready_percent = 30;
+    set_traffic_style(10, 0, 8);
+    // six pages to a set of four ways, so dirty lines are evicted and written back
+    working_set(lines, '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5}, '{0, 3});
+
+    // pulses between two edges, then one across an edge
+    for (int k = 0; k < 5; k++) reset_pulse_in_traffic(lines, 20 + 45 * k, 120 + 130 * k, k);
+    reset_pulse_in_traffic(lines, 150, 850, 2);
+
+    wait_idle();
+    host_rd_ready_percent = 100;
+    host_wr_ready_percent = 100;
+    random_burst(lines, 40, 50);
+    wait_idle();
+    flush();
+    check_host_copy();
+  endtask
+
+  // REUSED MISS ENTRY
+  // A request whose line has returned waits in the replay queue while a flush walk holds its set,
+  // and its miss entry is taken meanwhile by a miss of another page whose table fetch fails. The
+  // request must take poison only from the fetch that it waited for. Three dirty lines of set 0
+  // keep the walk at set 0 while dma_wr_ready is low, and the waiting request's line read takes
+  // 200 cycles, so it returns after the walk has reached the set.
+  task automatic reused_miss(int bank, bit write, int failure);
+    bit [27:0] x;
+    bit [21:0] page;
+    bit [51:0] address;
+    int waiting;
+    int failed;
+    string what;
+    what = $sformatf("bank %0d: %s behind a flush, miss entry reused by a %s", bank, write ? "write" : "read",
+                     failure == 0 ? "table entry not present" : failure == 1 ? "failed table read" : "failed line read");
+    $display("reused_miss: %s", what);
+    for (int n = 0; n < 3; n++) write_now(n, line_of(page_for(bank, n), 0), n, random_data(), 16'hFFFF);
+    x = line_of(page_for(bank, 3), 0);
+    read_now(3, line_of(page_for(bank, 3), 1));
+    wait_idle();
+
+    host_wr_stall = 1;
+    host_latency_min = 200;
+    host_latency_max = 200;
+    if (write) waiting = send(0, write_request(x, 2, random_data(), 16'hFFFF));
+    else waiting = send(0, read_request(x));
+    idle(20);
+    host_latency_min = 30;
+    host_latency_max = 30;
+    reg_write(REG_COMMAND, 32'h1);
+    idle(400);
+
+    // a miss of another page of the bank that fails
+    page = page_for(bank, 9);
+    case (failure)
+      0: model.set_entry(page, model.default_frame(page), 0);
+      1: host_error_beats[entry_address(page)] = 2'b01;
+      default: begin
+        read_now(1, line_of(page, 6));
+        host_error_beats[host_address(line_of(page, 5))] = 2'b01;
+      end
+    endcase
+    failed = send(1, read_request(line_of(page, 5), CHECK_POISON_ZERO));
+    wait_ticket(failed);
+    if (results[waiting].done) fail($sformatf("%s: answered before the write-backs were let go", what));
+    host_wr_stall = 0;
+    wait_status_clear(1);
+    wait_ticket(waiting);
+    read_now(2, x);
+    if (failure == 0) model.set_entry(page, model.default_frame(page), 1);
+    wait_idle();
+  endtask
+
+  task automatic test_reused_miss();
+    host_latency_min = 30;
+    host_latency_max = 30;
+    set_traffic_style(0, 0, 2);
+    reused_miss(2, 1, 0);
+    reused_miss(5, 1, 1);
+    reused_miss(6, 0, 2);
+    flush();
+    check_host_copy();
+  endtask
+
+  // WRITE-BACK ORDER
+  // The write-back buffers of a bank must keep their lines' addresses until each line's own last
+  // beat has been taken at dma_wr, whatever the order in which they start and finish. Four dirty
+  // lines fill a set. With dma_wr_ready low, a miss evicts the first (L0). The host then takes
+  // exactly one line, and a second miss evicts L1. The host is let go at a sweep of delays after
+  // that miss (negative delay) or before it, so that L1's write-back starts around the cycle in
+  // which L0's write-back is answered. A third miss evicts L2 while L1 waits,
+  // the host takes one more line, and every line of the set is read again. The read of L2 must wait
+  // for L2's write-back and return its written data.
+  task automatic writeback_round(int bank, int set, int delay);
+    bit [27:0] lines[7];
+    int tickets[$];
+    int taken;
+    int waited;
+    for (int k = 0; k < 7; k++) lines[k] = line_of(page_for(bank, k), set);
+    for (int k = 0; k < 4; k++) write_now(k, lines[k], k, random_data(), 16'hFFFF);
+    wait_idle();
+
+    host_wr_stall = 1;
+    tickets.push_back(send(0, read_request(lines[4])));
+    waited = 0;
+    while (!dma_wr_valid) begin
+      idle(1);
+      if (++waited > 1000) begin
+        fail($sformatf("bank %0d set %0d: first write-back not seen", bank, set));
+        break;
+      end
+    end
+    wait_ticket(tickets[0]);
+    idle(20);
+
+    taken = host_wr_count;
+    if (delay < 0) begin
+      tickets.push_back(send(1, read_request(lines[5])));
+      idle(-delay);
+    end
+    host_wr_lines_left = 1;
+    host_wr_stall = 0;
+    if (delay >= 0) begin
+      idle(delay);
+      tickets.push_back(send(1, read_request(lines[5])));
+    end
+    wait_ticket(tickets[1]);
+    waited = 0;
+    while (host_wr_count == taken) begin
+      idle(1);
+      if (++waited > 1000) begin
+        fail($sformatf("bank %0d set %0d: first write-back not taken", bank, set));
+        break;
+      end
+    end
+    idle(30);
+
+    tickets.push_back(send(2, read_request(lines[6])));
+    wait_ticket(tickets[2]);
+    idle(30);
+    taken = host_wr_count;
+    host_wr_lines_left = 1;
+    waited = 0;
+    while (host_wr_count == taken) begin
+      idle(1);
+      if (++waited > 1000) begin
+        fail($sformatf("bank %0d set %0d: second write-back not taken", bank, set));
+        break;
+      end
+    end
+    idle(20);
+
+    for (int k = 0; k < 4; k++) void'(send(k, read_request(lines[k])));
+    idle(100);
+    host_wr_lines_left = -1;
+    wait_idle();
+  endtask
+
+  task automatic test_writeback_order();
+    host_latency_min = 10;
+    host_latency_max = 10;
+    set_traffic_style(0, 0, 2);
+    // L1 waits about 40 cycles for its column's token, so these delays place its start on both
+    // sides of the cycle in which L0's write-back is answered.
+    for (int bank = 0; bank < NUM_BANKS; bank += 3)
+      for (int delay = -48; delay <= -34; delay++) writeback_round(bank, delay + 48, delay);
+    flush();
+    check_host_copy();
+  endtask
+
+  // RESPONSE BUFFER ROOM
+  // Every line that a bank admits must find room in its response buffer. Eight requests of bank 1,
+  // reads and writes of all four ports, miss on lines held at the host. Every port is loaded with
+  // reads of the other banks, a table invalidate is started, and the held lines are let go, so
+  // their fills return while the table sweep holds the replays back. When the sweep ends, the eight
+  // replays enter the lookup together while every port takes lines of the other banks, so bank 1's
+  // lines wait in its buffer. A burst of reads and writes to bank 1 follows. Every request must be
+  // answered within a bound.
+  task automatic wait_answered(int ticket, int bound, string what);
+    int waited;
+    waited = 0;
+    while (!results[ticket].done) begin
+      idle(1);
+      if (++waited > bound) begin
+        fail($sformatf("%s: request %0d of port %0d %s after %0d cycles", what, ticket, results[ticket].port,
+                       results[ticket].accepted ? "not answered" : "not accepted", bound));
+        return;
+      end
+    end
+  endtask
+
+  // banks other than bank 1 in turn
+  function automatic int other_bank(int n);
+    int bank;
+    bank = n % (NUM_BANKS - 1);
+    return bank + int'(bank >= 1);
+  endfunction
+
+  task automatic response_round(int round, int lead, int release_delay);
+    bit [27:0] missed[8];
+    bit [27:0] hits[NUM_BANKS][4];
+    int ports[8];
+    bit writes[8];
+    int tickets[$];
+    int waited;
+    string what;
+    what = $sformatf("round %0d (other banks' reads %0d cycles before the table invalidate, lines let go %0d cycles after it)",
+                     round, lead, release_delay);
+    ports = '{0, 1, 2, 3, 0, 1, 2, 3};
+    writes = '{1, 0, 1, 0, 1, 0, 0, 0};
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int k = 0; k < 4; k++) hits[b][k] = line_of(page_for(b, 40 + k), round);
+    for (int k = 0; k < 8; k++) missed[k] = line_of(page_for(1, 44 + k), (8 * k + round + 1) % 64);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int k = 0; k < 4; k++) void'(send((b + k) % NUM_PORTS, read_request(hits[b][k])));
+    for (int k = 0; k < 8; k++) void'(send(ports[k], read_request(line_of(page_for(1, 44 + k), 62 - round))));
+    wait_idle();
+
+    // misses of bank 1, held at the host
+    for (int k = 0; k < 8; k++) begin
+      host_hold[host_address(missed[k])] = 1;
+      tickets.push_back(send(ports[k], writes[k] ? write_request(missed[k], k % 4, random_data(), 16'hFFFF)
+                                                 : read_request(missed[k])));
+    end
+    waited = 0;
+    foreach (missed[k])
+      while (line_reads_of(host_line_of(missed[k])) == 0) begin
+        idle(1);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: line read of %h not seen", what, missed[k]));
+          break;
+        end
+      end
+
+    // every port reading the other banks, then the table invalidate and the fills
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < NUM_PORTS; p++) tickets.push_back(send(p, read_request(hits[other_bank(i + 2 * p)][(i / 7 + p) % 4])));
+    idle(lead);
+    side_access(1, REG_COMMAND, 32'h2);
+    wait_side();
+    idle(release_delay);
+    foreach (missed[k]) host_hold.delete(host_address(missed[k]));
+    for (int k = 0; k < 6; k++)
+      tickets.push_back(send(k % 3, k % 3 == 0 ? write_request(missed[k], 0, random_data(), 16'hFFFF) : read_request(missed[7 - k])));
+    foreach (tickets[k]) wait_answered(tickets[k], 3000, what);
+    wait_status_clear(2);
+    wait_idle();
+  endtask
+
+  task automatic test_response_overflow();
+    int leads[3] = '{0, 20, 60};
+    host_latency_min = 8;
+    host_latency_max = 8;
+    set_traffic_style(0, 0, 0);
+    for (int round = 0; round < 30; round++) response_round(round, leads[round / 10], 12 * (round % 10));
   endtask
 
   // CLK_CFG RESET
@@ -3206,6 +3534,10 @@ module cmt_tb;
       "latency": test_latency();
       "random": test_random();
       "reset_core": test_reset_core();
+      "reset_pulse": test_reset_pulse();
+      "reused_miss": test_reused_miss();
+      "writeback_order": test_writeback_order();
+      "response_overflow": test_response_overflow();
       "reset_cfg": test_reset_cfg();
       "errors": test_errors();
       "commands": test_commands();
@@ -3217,8 +3549,8 @@ module cmt_tb;
     endcase
     wait_idle();
 
-    // Only the errors and directed runs inject errors or fail host reads.
-    if (name != "errors" && name != "directed") begin
+    // Only the errors, directed and reused_miss runs inject errors or fail host reads.
+    if (name != "errors" && name != "directed" && name != "reused_miss") begin
       reg_expect(REG_ERR_CORRECTED, 0, "at the end of a run without errors");
       reg_expect(REG_ERR_UNCORRECTABLE, 0, "at the end of a run without errors");
       reg_expect(REG_ERR_DMA, 0, "at the end of a run without errors");

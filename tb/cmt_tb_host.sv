@@ -52,6 +52,7 @@ module cmt_tb_host
   realtime reset_rise_time = 0;
   realtime reset_fall_time = -1;
   bit reset_driven = 0;
+  bit pulse_pending = 0;   // a reset pulse fell between two edges
 
   function automatic bit reset_asserted();
     return core_reset && reset_rise_time > reset_fall_time && reset_rise_time < $realtime && (reset_driven || reset_cycles > 1);
@@ -92,6 +93,10 @@ module cmt_tb_host
       else if (32'(page) % NUM_BANKS != 32'(dma_rd_tag[6:4]))
         fail($sformatf("line read of page %h carries the tag %h of another bank", page, dma_rd_tag));
       host_line_reads[dma_rd_addr[51:6]]++;
+      // A line read waits until the last beat of that line's write-back has been taken.
+      if ((wr_half && wr_address[51:6] == dma_rd_addr[51:6]) ||
+          (dma_wr_valid && !dma_wr_ready && dma_wr_addr[51:6] == dma_rd_addr[51:6]))
+        fail($sformatf("line read of %h taken while the write-back of that line waits at dma_wr", dma_rd_addr));
     end else begin
       offset = dma_rd_addr - model.table_base();
       if (dma_rd_addr[2:0] != 0 || dma_rd_addr < model.table_base() || offset >= TABLE_SPAN)
@@ -134,9 +139,10 @@ module cmt_tb_host
 
     // From the first edge at which rst_core_n is low, dma_rd_valid, dma_wr_valid and
     // dma_rdata_ready are low, so no transfer completes at the DMA port.
-    if (core_reset) begin
+    if (core_reset || pulse_pending) begin
       reset_cycles++;
-      released_edges = 0;
+      released_edges = pulse_pending ? 1 : 0;
+      pulse_pending = 0;
       accepted_since_reset = 0;
       if (reset_asserted()) begin
         if (dma_rd_valid && dma_rd_ready) fail($sformatf("DMA read request taken at edge %0d of the core reset", reset_cycles));
@@ -171,8 +177,9 @@ module cmt_tb_host
         fail($sformatf("dma_rdata_ready low at edge %0d after rst_core_n rose", released_edges));
 
       // No read or write-back is sent before the sweep ends. After a core reset nothing is
-      // cached and no line is dirty, so each needs a request taken after the sweep.
-      for (int p = 0; p < NUM_PORTS; p++) if (outstanding[p] > 0) accepted_since_reset = 1;
+      // cached and no line is dirty, so each needs a request taken after the sweep. The sweep
+      // takes 128 cycles, so a request taken sooner is the requester's failure and does not count.
+      for (int p = 0; p < NUM_PORTS; p++) if (outstanding[p] > 0 && released_edges > 128) accepted_since_reset = 1;
       if ((dma_rd_valid || dma_wr_valid) && !accepted_since_reset)
         fail($sformatf("%s at edge %0d after rst_core_n rose, before any request was taken",
                        dma_rd_valid ? "DMA read request" : "write-back", released_edges));
@@ -266,6 +273,18 @@ module cmt_tb_host
     reset_driven = 1;
   end
 
-  always @(negedge core_reset) reset_fall_time = $realtime;
+  // A reset pulse between two edges resets the DMA engine too. It drops its ready and valid
+  // signals at once and forgets the reads it holds, as after any core reset.
+  always @(negedge core_reset) begin
+    reset_fall_time = $realtime;
+    if (reset_driven && reset_cycles == 0) begin
+      pulse_pending = 1;
+      dma_rd_ready = 0;
+      dma_wr_ready = 0;
+      dma_rdata_valid = 0;
+      dma_rdata_last = 0;
+      dma_rdata_error = 0;
+    end
+  end
 
 endmodule

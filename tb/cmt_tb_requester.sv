@@ -56,6 +56,7 @@ module cmt_tb_requester
   realtime reset_rise_time = 0;
   realtime reset_fall_time = -1;
   bit reset_driven = 0;
+  bit pulse_pending = 0;   // a reset pulse fell between two edges
 
   function automatic bit reset_asserted();
     return core_reset && reset_rise_time > reset_fall_time && reset_rise_time < $realtime && (reset_driven || reset_cycles > 1);
@@ -146,10 +147,12 @@ module cmt_tb_requester
 
     // RESET
     // From the first edge at which rst_core_n is low, req_ready and rsp_valid are low, so no
-    // request is taken and no response beat passes.
-    if (core_reset) begin
+    // request is taken and no response beat passes. After a pulse that no edge saw, the next edge
+    // is the first after the release, and what the port shows at it was launched before the pulse.
+    if (core_reset || pulse_pending) begin
       reset_cycles++;
-      released_edges = 0;
+      released_edges = pulse_pending ? 1 : 0;
+      pulse_pending = 0;
       if (reset_asserted()) begin
         if (req_valid && req_ready)
           fail($sformatf("port %0d: request taken at edge %0d of the core reset", PORT, reset_cycles));
@@ -260,6 +263,17 @@ module cmt_tb_requester
     reset_driven = 1;
   end
 
-  always @(negedge core_reset) reset_fall_time = $realtime;
+  // A reset pulse between two edges resets the requester too. It drops its valid and credit at
+  // once, so nothing launched before the pulse is taken at the next edge.
+  always @(negedge core_reset) begin
+    reset_fall_time = $realtime;
+    if (reset_driven && reset_cycles == 0) begin
+      pulse_pending = 1;
+      have = 0;
+      req_valid = 0;
+      rsp_credit = 0;
+      outstanding[PORT] = 0;
+    end
+  end
 
 endmodule
