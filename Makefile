@@ -97,8 +97,8 @@ bench:
 # netlist of each level (POWER_STAGE picks one stage for both), with the SPEF of
 # the same stage read for the top and for every bank instance. The figures
 # without wires are printed beside them as a cross-check and are not judged.
-# The workload run streams hits on all four ports from about cycle 900 and
-# measures its rate from about cycle 1,200 for 1,500 cycles, so the full-load
+# The workload run streams hits on all four ports from about cycle 990 and
+# measures its rate from about cycle 1,290 for 3,000 cycles, so the full-load
 # window of 1,400 cycles from cycle 1,200 is steady. The conversion refuses one
 # under 1.99 lines per cycle.
 POWER_OUT ?= $(BUILD)/power

@@ -76,7 +76,11 @@
       "+test=registers",
       "+test=contention",
       "+test=ordering",
-      "+test=directed"
+      "+test=directed",
+      "+test=reused_miss",
+      "+test=writeback_order",
+      "+test=response_overflow",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/specification.rst",
