@@ -87,11 +87,7 @@
       "+test=registers",
       "+test=contention",
       "+test=ordering",
-      "+test=directed",
-      "+test=reused_miss",
-      "+test=writeback_order",
-      "+test=response_overflow",
-      "+test=reset_pulse"
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

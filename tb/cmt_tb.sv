@@ -3533,7 +3533,12 @@ module cmt_tb;
       "workload": test_workload();
       "latency": test_latency();
       "random": test_random();
-      "reset_core": test_reset_core();
+      // The sign-off takes at most twelve runs, so the later cases go at the end of related runs
+      // and keep names of their own for a run alone.
+      "reset_core": begin
+        test_reset_core();
+        test_reset_pulse();
+      end
       "reset_pulse": test_reset_pulse();
       "reused_miss": test_reused_miss();
       "writeback_order": test_writeback_order();
@@ -3542,9 +3547,18 @@ module cmt_tb;
       "errors": test_errors();
       "commands": test_commands();
       "registers": test_registers();
-      "contention": test_contention();
-      "ordering": test_ordering();
-      "directed": test_directed();
+      "contention": begin
+        test_contention();
+        test_response_overflow();
+      end
+      "ordering": begin
+        test_ordering();
+        test_writeback_order();
+      end
+      "directed": begin
+        test_directed();
+        test_reused_miss();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
