@@ -20,7 +20,77 @@ set route_report $reports_dir/${close_stage}_drc.rpt
 # a few picoseconds in hand for the sign-off's own extraction.
 set close_setup_margin 5
 extract_for_timing $build_dir/${close_stage}_start.spef
+
+# PORT REFERENCE
+# Port budgets count from the register nearest the mean clock arrival. The
+# stage read its constraints before the wires were extracted, so they are read
+# again to pick that register from the extracted tree, as the sign-off does, and
+# the wires are taken again after them, since a load set later is timed wrongly
+# until then.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_for_timing $build_dir/${close_stage}_start.spef
 puts "$close_stage: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# HOLD BUFFERS BEHIND THE INPUT PORTS
+# The earlier stages repaired hold on the input ports against a reference
+# register picked before the wires were known, and padded the requester inputs
+# far beyond need (73 ps of hold slack left at the fast corner on ingress inputs
+# that missed setup by 37 ps, run 021). The chains of hold buffers that start at
+# an input port are taken out, and the hold repair below puts back what the
+# extracted layout needs.
+proc hold_chain {net} {
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set instance [[lindex $loads 0] getInst]
+    if {![string match hold* [$instance getName]]} {
+      break
+    }
+    lappend chain [$instance getName]
+    set next {}
+    foreach iterm [$instance getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq {} || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return $chain
+}
+set port_hold_buffers {}
+foreach port [get_ports -filter "direction == input" {rq_* dma_*}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  lappend port_hold_buffers {*}[hold_chain [$bterm getNet]]
+}
+
+puts "$close_stage: [llength $port_hold_buffers] hold buffers behind the input ports"
+if {[llength $port_hold_buffers] > 0} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  remove_buffers [get_cells $port_hold_buffers]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $detail_route_iterations
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  extract_for_timing $build_dir/${close_stage}_start.spef
+  puts "$close_stage: hold buffers taken out, setup [format %.1f [sta::worst_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
 if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
   global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $close_setup_margin

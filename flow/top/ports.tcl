@@ -20,6 +20,11 @@ set route_report $reports_dir/${stage}_drc.rpt
 # constraints are read again, as they are, before the reports.
 set port_margin 20
 set close_setup_margin 5
+# The port reference is picked again from the extracted tree (see the closing
+# stage) before the budgets are tightened from it.
+extract_for_timing $build_dir/${stage}_start.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set outside [at_mean_arrival clk_core]
 set budgets {rq_* 290 dma_* 360}
 foreach {pattern budget} $budgets {

@@ -7,6 +7,10 @@ set blocks [list $bank_views/cmt_bank]
 open_stage 5_2_close $blocks {slow fast} 1
 set block [ord::get_db_block]
 extract_for_timing $build_dir/5_3_skew_start.spef
+# The port reference is picked again from the extracted tree (see the closing stage).
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_for_timing $build_dir/5_3_skew_start.spef
 puts "skew: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # USEFUL SKEW
