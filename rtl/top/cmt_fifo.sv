@@ -54,8 +54,15 @@ module cmt_fifo #(
   // OVERFLOW
   // Every writer counts the free places before it pushes, so a push into a full FIFO is a fault.
 `ifndef SYNTHESIS
+  // The check starts after the first reset, since two-state simulation starts every register
+  // at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && push && !do_pop && count == ($clog2(DEPTH+1))'(DEPTH)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && push && !do_pop && count == ($clog2(DEPTH+1))'(DEPTH)) begin
       $error("FIFO overflow: a push with every place held");
     end
   end

@@ -104,8 +104,15 @@ module cmt_host_arbiter
     // The bank sends a request only against rd_allow, whose margin covers the requests on their
     // way, so a push into a full lane is a fault.
 `ifndef SYNTHESIS
+    // The check starts after the first reset, since two-state simulation starts every register
+    // at random.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n && push && kept[LANE_DEPTH-1]) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+      if (reset_seen && rst_n && push && kept[LANE_DEPTH-1]) begin
         $error("read request lane %0d overflow: a request arrived with every entry held", b);
       end
     end

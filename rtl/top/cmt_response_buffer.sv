@@ -404,8 +404,15 @@ module cmt_response_buffer
   // OVERFLOW
   // The bank admits a line only against the free count, so an arriving line always finds an entry.
 `ifndef SYNTHESIS
+  // The check starts after the first reset, since two-state simulation starts every register
+  // at random.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && first_beat && free_entries == '0) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && first_beat && free_entries == '0) begin
       $error("response buffer overflow: a line arrived with every entry held");
     end
   end
