@@ -324,11 +324,29 @@ module cmt_host_arbiter
   assign read_issued = dma_rd_valid && dma_rd_ready;
   assign read_finished = dma_rdata_valid && dma_rdata_ready && dma_rdata_last;
 
+  // Both neighbours of the count and their zero flags are formed from the register alone, so the
+  // port inputs only select among them at the last gates.
+  logic [DMA_TAG_W:0] reads_plus;
+  logic [DMA_TAG_W:0] reads_minus;
+  logic               reads_pending_next;
+
+  assign reads_plus = reads_outstanding + (DMA_TAG_W+1)'(1);
+  assign reads_minus = reads_outstanding - (DMA_TAG_W+1)'(1);
+
   always_comb begin
     case ({read_issued, read_finished})
-      2'b10: reads_outstanding_next = reads_outstanding + (DMA_TAG_W+1)'(1);
-      2'b01: reads_outstanding_next = reads_outstanding - (DMA_TAG_W+1)'(1);
-      default: reads_outstanding_next = reads_outstanding;
+      2'b10: begin
+        reads_outstanding_next = reads_plus;
+        reads_pending_next = (reads_plus != '0);
+      end
+      2'b01: begin
+        reads_outstanding_next = reads_minus;
+        reads_pending_next = (reads_minus != '0);
+      end
+      default: begin
+        reads_outstanding_next = reads_outstanding;
+        reads_pending_next = (reads_outstanding != '0);
+      end
     endcase
   end
 
@@ -338,7 +356,7 @@ module cmt_host_arbiter
       reads_pending <= 1'b0;
     end else begin
       reads_outstanding <= reads_outstanding_next;
-      reads_pending <= (reads_outstanding_next != '0);
+      reads_pending <= reads_pending_next;
     end
   end
 
