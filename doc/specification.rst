@@ -1441,7 +1441,7 @@ reopened it, and it was frozen again at commit 58f72b4 (run 020). Five
 faults found by simulation at the ports (a poisoned write, a stale read after a
 write-back, a lost read, 1.85 lines per cycle from eager requesters, and a
 reset pulse between two edges) reopened it again, and it is frozen at commit
-1f0cd2e, from which both levels were rebuilt (run 021). A later RTL
+b39bae1, from which both levels were rebuilt (run 021). A later RTL
 change needs a reason from a sign-off or layout report, a review case or a
 failing test, and its commit names that reason. From the freeze on, CI also
 runs the coverage check on both levels.
@@ -1491,3 +1491,7 @@ Changes since the freeze:
        (ef73855)
      - a ``rst_core_n`` pulse between two edges let the spine leave reset
        before the banks entered it, so a DMA read was sent during the sweep
+   * - the count of outstanding DMA reads selects among neighbours formed from
+       its register (b39bae1), with the same logic
+     - the top's router timing (run 021): the count from ``dma_rdata_valid``
+       was the worst path, 21 ps short
