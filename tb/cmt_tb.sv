@@ -1394,6 +1394,8 @@ module cmt_tb;
       // write-back are in flight
       tries = 0;
       forever begin
+        // A try that missed its phase may have let the burst drain, so more traffic is sent.
+        if (tries > 0 && !traffic_in_flight()) random_burst(lines, 20, 40);
         waited = 0;
         while (!traffic_in_flight() && waited < 3000) begin
           waited++;
