@@ -1441,7 +1441,7 @@ reopened it, and it was frozen again at commit 58f72b4 (run 020). Five
 faults found by simulation at the ports (a poisoned write, a stale read after a
 write-back, a lost read, 1.85 lines per cycle from eager requesters, and a
 reset pulse between two edges) reopened it again, and it is frozen at commit
-a2c2465, from which both levels were rebuilt (run 021). A later RTL
+b39bae1, from which both levels were rebuilt (run 021). A later RTL
 change needs a reason from a sign-off or layout report, a review case or a
 failing test, and its commit names that reason. From the freeze on, CI also
 runs the coverage check on both levels.
@@ -1495,7 +1495,3 @@ Changes since the freeze:
        its register (b39bae1), with the same logic
      - the top's router timing (run 021): the count from ``dma_rdata_valid``
        was the worst path, 21 ps short
-   * - each response buffer registers its crowded flag, and each port forms
-       both round-robin picks at once (a2c2465), with the same logic
-     - the top's router timing (run 021): the port picks from the free counts
-       were the worst paths, 22 ps short
