@@ -15,7 +15,6 @@ module cmt_response_buffer
   input  logic                  in_last,
   input  logic                  in_poison,
   output logic [RSP_FREE_W-1:0] rsp_free,
-  output logic                  crowded,         // two or more lines held
 
   // OFFER TO THE PORTS
   input  logic [NUM_PORTS-1:0]  port_free_next,  // ports that can start a line next cycle
@@ -311,7 +310,6 @@ module cmt_response_buffer
       offer_single <= 1'b0;
       priority_mask <= '1;
       rsp_free <= '0;
-      crowded <= 1'b0;
       pick_first <= '0;
       pick_second <= '0;
       pick_arrival <= 1'b0;
@@ -344,7 +342,6 @@ module cmt_response_buffer
         priority_mask <= ~((grant_case[offer_case] << 1) - NUM_PORTS'(1));
       end
       rsp_free <= first_beat ? free_arrival : free_idle;
-      crowded <= first_beat ? (free_arrival < RSP_FREE_W'(LINES - 1)) : (free_idle < RSP_FREE_W'(LINES - 1));
       pick_first <= pick_first_next;
       pick_second <= pick_second_next;
       pick_arrival <= pick_arrival_next;

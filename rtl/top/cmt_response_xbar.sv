@@ -35,7 +35,6 @@ module cmt_response_xbar
   logic [NUM_BANKS-1:0]                        read_last;
   logic [NUM_BANKS-1:0]                        read_poison;
   logic [NUM_PORTS-1:0]                        port_free_next;
-  logic [NUM_BANKS-1:0]                        crowded;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
     cmt_response_buffer #(
@@ -50,7 +49,6 @@ module cmt_response_xbar
       .in_last(bank_rsp_last[b]),
       .in_poison(bank_rsp_poison[b]),
       .rsp_free(bank_rsp_free[b]),
-      .crowded(crowded[b]),
       .port_free_next(port_free_next),
       .offer_port(offer_port[b]),
       .offer_line_port(offer_line_port[b]),
@@ -61,6 +59,13 @@ module cmt_response_xbar
       .read_last(read_last[b]),
       .read_poison(read_poison[b])
     );
+  end
+
+  // CROWDED BANKS
+  logic [NUM_BANKS-1:0]                        crowded;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_crowded
+    assign crowded[b] = bank_rsp_free[b] < RSP_FREE_W'(BUFFER_LINES - 1);
   end
 
   // PORT CHOICE
@@ -97,8 +102,7 @@ module cmt_response_xbar
 
     assign port_request[p] = port_locked[p] ? '0 : port_offered[p];
     assign crowded_request = port_request[p] & crowded;
-    assign port_pick[p] = (crowded_request != '0) ? round_robin(crowded_request, port_mask[p])
-                                                  : round_robin(port_request[p], port_mask[p]);
+    assign port_pick[p] = round_robin((crowded_request != '0) ? crowded_request : port_request[p], port_mask[p]);
     assign port_line_pick[p] = port_pick[p] & ~offer_single;
 
     // The buffers choose their next offers before the pick is known, so a port that is offered a
