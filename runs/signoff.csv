@@ -2,25 +2,25 @@ name,figure,value
 cmt_bank,bench_collision_hit_latency_cycles,14
 cmt_bank,bench_hit_latency_cycles,11
 cmt_bank,bench_hit_latency_spread_cycles,0
-cmt_bank,bench_idle_end_ns,4708
-cmt_bank,bench_idle_start_ns,3637
+cmt_bank,bench_idle_end_ns,5730
+cmt_bank,bench_idle_start_ns,4659
 cmt_bank,bench_lines_per_cycle,2
 cmt_bank,bench_miss_issue_cycles,9
-cmt_bank,bench_random_bank_lines_per_cycle,1.52
-cmt_bank,bench_workload_end_ns,3637
-cmt_bank,bench_workload_start_ns,645
-cmt_bank,cell_area_um2,6097.37
-cmt_bank,core_area_um2,20710.1
-cmt_bank,die_area_um2,21336.4
+cmt_bank,bench_random_bank_lines_per_cycle,1.81
+cmt_bank,bench_workload_end_ns,4659
+cmt_bank,bench_workload_start_ns,700
+cmt_bank,cell_area_um2,6161.42
+cmt_bank,core_area_um2,20787.9
+cmt_bank,die_area_um2,21415.4
 cmt_bank,excepted_endpoints,8
 cmt_bank,exceptions,4
-cmt_bank,hold_slack_ns,0.011675
+cmt_bank,hold_slack_ns,0.012658
 cmt_bank,period_ns,0.714
-cmt_bank,power_mw,54.5556
-cmt_bank,setup_slack_ns,0.00532
-cmt_bank,synth_cells,27986
-cmt_bank,timed_endpoints,35348
-cmt_bank,wire_length_um,367252
+cmt_bank,power_mw,57.7768
+cmt_bank,setup_slack_ns,0.009651
+cmt_bank,synth_cells,28213
+cmt_bank,timed_endpoints,35388
+cmt_bank,wire_length_um,370138
 cmt_top,bench_collision_hit_latency_cycles,14
 cmt_top,bench_hit_latency_cycles,11
 cmt_top,bench_hit_latency_spread_cycles,0
