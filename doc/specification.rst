@@ -230,7 +230,8 @@ into the DMA output register, so ``dma_rd_valid`` is seen in cycle 9.
      - cycle 9
      - cycle 11
      - ``miss_issue_cycles``
-   * - hit throughput, four ports streaming, eight banks
+   * - hit throughput, four ports streaming, eight banks (the traffic of
+       section "Throughput")
      - 2.0 lines per cycle
      - at least 2.0
      - ``lines_per_cycle``
@@ -468,24 +469,28 @@ beat is being sent as the line arrives costs one. With a single line for a busy
 port ahead of it and no other line in the buffer, the bound is 2 cycles, so the
 first beat comes by cycle 13 at the planned hit latency.
 
-Throughput with random banks
-----------------------------
+Throughput
+----------
 
 With the four ports streaming hits, each port's output is the limit at one beat
-per cycle, which is 2.0 lines per cycle in all. When every request goes to a
-bank drawn at random, the workload run measures 1.52 lines per cycle (run 018).
-The limit is then the single line of slack in each response buffer. A buffer
-holds 5 lines and ``rsp_allow`` needs 4 of them free, so a bank stops admitting
-reads once 2 lines wait in its buffer. With random banks a port is often sent
-lines by several banks at once and takes one every 2 cycles, so lines wait in
-the buffers and each bank's allow is low in about 30% of the cycles. Requests
-held in that bank's input queue stop the head of the row's station queue for
-their port, and the port's skid queue behind it, so the port's requests for
-other banks wait too. The port outputs are busy in 70% to 84% of the cycles,
-and 4 x 0.76 / 2 gives the 1.52 lines per cycle. Response credit is not the
-limit, since 12 to 14 of a port's 16 lines are owed on average. Deeper buffers
-with the same margin raise the figure to 1.71 lines per cycle at 6 lines, 1.87
-at 8 and 1.94 at 12.
+per cycle, which is 2.0 lines per cycle in all. The workload run measures 2.00
+when every port reads the eight banks in turn from its own starting bank (port
+``p``'s ``k``-th request to bank ``(2p + k) mod 8``), each port on sets of its
+own, with requesters that present whenever ``req_ready`` allows and return each
+credit in the cycle after the last beat. It held at 2.00 for every credit delay
+tried, up to 5 cycles. This needs two things from the response path. The bank
+admits lines against the exact free count, so all 5 lines of its buffer serve.
+The port picks take a buffer that holds two or more lines ahead of the others,
+since a full buffer stops its bank for every port. Requests held in a stopped
+bank's input queue stop the head of the row's station queue for their port,
+and the port's skid queue behind it, so the port's requests for other banks
+wait too.
+
+When every request goes to a bank drawn at random, the run measures 1.81 to
+1.87 lines per cycle (run 021). A port is then often sent lines by several
+banks at once while taking one every 2 cycles, so lines wait in the buffers
+and stop their banks, and the stall spreads to other banks through the station
+and skid queues as above. No figure is specified for this traffic.
 
 
 Errors
