@@ -553,3 +553,21 @@ them.
      - 47 tracks after global route
      - 0
      - die 414 x 632 um
+   * - `021 <021-rtl-faults-and-rebuild.rst>`_
+     - cmt_bank
+     - whole sign-off, SIGNOFF PASS
+     - +9.7 (sign-off)
+     - 0
+     - +12.7 (fast, sign-off)
+     - not read
+     - 0
+     - 21,415
+   * - `021 <021-rtl-faults-and-rebuild.rst>`_
+     - cmt_top
+     - final database (5_5_ports), not closed
+     - -22.2 (router's timing); -18.9 (sign-off)
+     - -1.81 (router's timing); -0.61 (sign-off)
+     - -0.8 (fast, sign-off); +5.1 (router's timing)
+     - not read
+     - 0
+     - die 414.7 x 633.7 um
