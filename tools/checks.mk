@@ -38,7 +38,7 @@ KIT_MODEL_FILES := $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 SCAN_MACRO_MODELS := $(foreach m,fakeram7_64x28 fakeram_256x128 fakeram_256x64 fakeram7_128x64,tb/models/$(m).sv)
 
 SCAN_CHAINS_cmt_bank := 4
-SCAN_CHAINS_cmt_top := 58
+SCAN_CHAINS_cmt_top := 64
 SCAN_DEFINES_cmt_top := +define+CMT_SCAN_TOP
 SCAN_BANK_NETLIST ?= build/cmt_bank/$(SCAN_STAGE).v
 SCAN_TOP_NETLIST ?= build/cmt_top/$(SCAN_STAGE).v

@@ -93,6 +93,8 @@ comma := ,
 # $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS): passes when the run's last line is BENCH PASS
 simulate = { $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 $(4) > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'; } \
   || { tail -20 $(3); echo "bench run failed: $(3)"; false; }
+# $(call sim_define,NAME=VALUE): a macro for the bench, given among the plusargs of simulate
+sim_define = +define+$(1)
 
 # ACTIVITY BENCHES
 # $(call activity_bench,FILE_LIST,TOP,OUT_DIR): builds OUT_DIR/TOP, a two-state
