@@ -80,9 +80,10 @@ equiv-top: $(call netlist_at,cmt_top,$(TOP_LAST_STAGE)) $(TOP)/synth/cmt_top.v
 	$(call equivalence,cmt_top,$<,$(TOP)/equiv,$(RTL_TOP),clk_core clk_cfg,$(TOP)/synth/hints)
 
 # BENCH
-# Every run of the design description, in the simulator, as sign-off runs them.
-.PHONY: bench
-bench:
+# Every run of the design description, in the simulator, as sign-off runs them,
+# and the workload at four banks.
+.PHONY: bench bench-four-banks
+bench: bench-four-banks
 	@mkdir -p $(BUILD)/bench
 	printf '%s\n' $(RTL_TOP) $(MODELS) $(BENCH_TOP) > $(BUILD)/bench/files.f
 	python3 -c 'import json; [print(p) for p in json.load(open("designs/cmt_top.json"))["bench"]["plusargs"]]' \
@@ -91,6 +92,16 @@ bench:
 	    echo "$$plusargs"; \
 	    $(call simulate,$(BUILD)/bench/files.f,$(BENCH_NAME),$$log,$$plusargs +period_ns=0.714) || failed=1; \
 	  done; exit $$failed; }
+
+# The sign-off list is full, so the workload at NUM_BANKS = 4 runs here. FOUR_BANK_RTL
+# can point at a copy of the RTL folder.
+FOUR_BANK_RTL ?= rtl
+FOUR_BANK_OUT = $(BUILD)/bench_four_banks
+bench-four-banks:
+	@mkdir -p $(FOUR_BANK_OUT)
+	printf '%s\n' $(patsubst rtl/%,$(FOUR_BANK_RTL)/%,$(RTL_TOP)) $(MODELS) $(BENCH_TOP) > $(FOUR_BANK_OUT)/files.f
+	$(call simulate,$(FOUR_BANK_OUT)/files.f,$(BENCH_NAME),$(FOUR_BANK_OUT)/workload.log,$(call sim_define,CMT_TB_NUM_BANKS=4) +test=workload +period_ns=0.714)
+	grep -E '^FIGURE (port[0-9]_)?lines_per_cycle' $(FOUR_BANK_OUT)/workload.log
 
 # IDLE POWER
 # Standard-cell power of the whole block at full load and at idle, on the latest
@@ -242,7 +253,7 @@ ci-bench-top:
 	$(call ci_step,bench-top,,signoff run -j $(SIGNOFF_JOBS) signoff/cmt_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/top)
 ci-unit:
 	$(call ci_step,unit,,bash tests/unit/run_hsiao.sh && bash tests/run_slvt_share.sh && $(MAKE) check-route-fails && \
-	  $(MAKE) ref-model-torn-fails && $(MAKE) response-head-only-fails)
+	  $(MAKE) ref-model-torn-fails && $(MAKE) response-head-only-fails && $(MAKE) bench-four-banks)
 ci-xcheck:
 	$(call ci_step,xcheck,,$(MAKE) xcheck)
 ci-place-bank:

@@ -103,8 +103,9 @@ or a run record in ``runs/``.
        of the streaming send port in bank 3's buffer, first beat within 2
        cycles of its latency alone, and failing with the fix reverted, run
        018); ``test=workload`` (``lines_per_cycle`` at least 2.0, measured
-       2.00 with 5 buffer lines per bank). The workload run also prints
-       ``random_bank_lines_per_cycle``, which has no limit (1.52 in run 018).
+       2.00 with 7 buffer lines per bank at eight banks and at four, run 022).
+       The workload run also prints ``random_bank_lines_per_cycle``, which has
+       no limit (1.93 in run 022).
    * - DR-8
      - With a write-back bus per bank, about 3,370 wires cross the spine below
        row 3, against about 4,300 usable vertical tracks in a 90 um spine

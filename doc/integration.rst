@@ -66,7 +66,7 @@ Outline and layers
      - M7 straps, M8 and M9 grid, bumps on M9
      - M5 straps, M6 straps as supply pins
    * - pins
-     - 2,001 on the south edge, 641 on the north edge, on M3, M5 and M7
+     - 2,013 on the south edge, 641 on the north edge, on M3, M5 and M7
      - 1,125 on the east edge, on M4 and M6
 
 The top covers its whole outline on every layer up to M9, so the chip routes

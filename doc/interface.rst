@@ -544,16 +544,16 @@ Test ports
        transparent
    * - ``scan_in``
      - in
-     - 4 * NUM_BANKS + 26
+     - 4 * NUM_BANKS + 32
      - chain inputs
    * - ``scan_out``
      - out
-     - 4 * NUM_BANKS + 26
+     - 4 * NUM_BANKS + 32
      - chain outputs
 
 Chain ``4 * b + i`` (``i`` from 0 to 3) is chain ``i`` of bank ``b``. The next
-25 are the top's ``clk_core`` chains, and the last is its ``clk_cfg`` chain. At
-eight banks there are 58 chains. In ``func`` mode ``scan_en`` and
+31 are the top's ``clk_core`` chains, and the last is its ``clk_cfg`` chain. At
+eight banks there are 64 chains. In ``func`` mode ``scan_en`` and
 ``scan_mode`` are held low.
 
 

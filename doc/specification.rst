@@ -388,7 +388,7 @@ a credit counter or by a registered level.
      - station
      - ``issue_credit`` pulse from the bank
    * - bank response buffer at the south end
-     - 5 lines
+     - 7 lines
      - top, ungated clock
      - the merge, when a line leaves the buffer (the bank sees ``rsp_free``)
    * - read-request lane at the north end
@@ -425,19 +425,29 @@ beat, once the beats the bank sent have left the column buffer.
 Response room and allow margins
 -------------------------------
 
-Each bank's response buffer registers its free line count (``rsp_free``), and
-the bank registers it again before use. A line is counted when its first beat
+Each bank's response buffer holds 7 lines. It registers its free line count
+(``rsp_free``), and the bank registers it again before use. A line is counted when its first beat
 reaches the buffer in cycle 9, five cycles after its op entered the lookup in
 cycle 4, so the count that the bank uses in cycle 12 leaves out the lookups of
 cycles 5 to 12. The bank keeps the last seven of them in a shift register and
 admits a request or replay into the lookup only while the count, less those
 lookups and the one entering now, leaves a free line for it. Every request and
 replay that enters counts, whether or not it returns a line, so the room is
-never overstated and no margin is needed: all 5 lines of the buffer serve. A
+never overstated and no margin is needed: all 7 lines of the buffer serve. A
 write acknowledgment takes a whole line like a read. The buffer counts the
 release of a second beat as it happens but not that of a one-beat
 acknowledgment, which keeps the port choice out of the count's path and only
 delays a release by a cycle.
+
+The buffer's size follows from how long a line holds its room. A line takes
+one line of room in the cycle in which its op enters the lookup, and gives it
+back once the release of its entry has passed the buffer's count register, the
+bank's input register and the admission register. When the port takes the line
+at once that is 11 cycles. At four banks each bank must send a line every two
+cycles, so it needs room for 5.5 lines, and 7 lines leave one and a half for
+lines that wait for a busy port. With 5 lines a bank can admit only 5 lines in
+every 11 cycles, and the four-bank workload run measures 1.82 lines per cycle
+(run 022).
 
 The other two levels stay single bits with a margin.
 
@@ -473,24 +483,39 @@ Throughput
 ----------
 
 With the four ports streaming hits, each port's output is the limit at one beat
-per cycle, which is 2.0 lines per cycle in all. The workload run measures 2.00
-when every port reads the eight banks in turn from its own starting bank (port
-``p``'s ``k``-th request to bank ``(2p + k) mod 8``), each port on sets of its
-own, with requesters that present whenever ``req_ready`` allows and return each
-credit in the cycle after the last beat. It held at 2.00 for every credit delay
-tried, up to 5 cycles. This needs two things from the response path. The bank
-admits lines against the exact free count, so all 5 lines of its buffer serve.
-The port picks take a buffer that holds two or more lines ahead of the others,
-since a full buffer stops its bank for every port. Requests held in a stopped
-bank's input queue stop the head of the row's station queue for their port,
-and the port's skid queue behind it, so the port's requests for other banks
-wait too.
+per cycle, which is 2.0 lines per cycle in all. The workload run measures it
+with requesters that present whenever ``req_ready`` allows and return each
+credit in the cycle after the last beat, each port on lines of its own:
 
-When every request goes to a bank drawn at random, the run measures 1.81 to
-1.87 lines per cycle (run 021). A port is then often sent lines by several
-banks at once while taking one every 2 cycles, so lines wait in the buffers
-and stop their banks, and the stall spreads to other banks through the station
-and skid queues as above. No figure is specified for this traffic.
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - traffic
+     - lines per cycle (run 022)
+   * - 8
+     - port ``p``'s ``k``-th request to bank ``(2p + k) mod 8``
+     - 2.00
+   * - 4
+     - port ``p``'s ``k``-th request to bank ``(p + k) mod 4``
+     - 2.00
+   * - 8
+     - every request to a bank drawn at random
+     - 1.93
+
+At four banks each bank must send a line every two cycles, which the response
+room above allows. This needs two things from the response path.
+The bank admits lines against the exact free count, so all 7 lines of its
+buffer serve. The port picks take a buffer that holds two or more lines ahead
+of the others, since a full buffer stops its bank for every port. Requests
+held in a stopped bank's input queue stop the head of the row's station queue
+for their port, and the port's skid queue behind it, so the port's requests
+for other banks wait too.
+
+With random banks a port is often sent lines by several banks at once while
+taking one every 2 cycles, so lines wait in the buffers and stop their banks,
+and the stall spreads to other banks through the station and skid queues as
+above. No figure is specified for this traffic.
 
 
 Errors
@@ -1237,8 +1262,8 @@ Top pins
      - pins
    * - south
      - four requester ports (185 request, 266 response each), register port
-       75, clocks and resets 4, scan 118 (58 chains)
-     - 2,001
+       75, clocks and resets 4, scan 130 (64 chains)
+     - 2,013
    * - north
      - DMA read request 62, read data 267, write 312
      - 641
@@ -1337,9 +1362,9 @@ Scan
 
 Scan uses SDFH flops with ``scan_en``. Chains are separate per clock domain.
 Each bank has four chains on its own scan ports, about 2,100 flops each (8,400
-bank flops). The top has ``4 * NUM_BANKS + 26`` scan ports, 58 at eight banks.
-Chain ``4 * b + i`` is chain ``i`` of bank ``b``. The next 25 are the top's
-``clk_core`` chains, about 1,900 flops each, sized for the 46,981 core flops
+bank flops). The top has ``4 * NUM_BANKS + 32`` scan ports, 64 at eight banks.
+Chain ``4 * b + i`` is chain ``i`` of bank ``b``. The next 31 are the top's
+``clk_core`` chains, about 2,000 flops each, sized for the 61,833 core flops
 of the top at eight banks, and the last is the top's ``clk_cfg`` chain. The
 top's own chains are stitched by the layout flow, so their outputs are tied to
 0 in the RTL. Shift runs both clocks at 10 ns.
@@ -1445,8 +1470,10 @@ R3-5 (the design review) were faults of the RTL against the interface and
 reopened it, and it was frozen again at commit 58f72b4 (run 020). Five
 faults found by simulation at the ports (a poisoned write, a stale read after a
 write-back, a lost read, 1.85 lines per cycle from eager requesters, and a
-reset pulse between two edges) reopened it again, and it is frozen at commit
-b39bae1, from which both levels were rebuilt (run 021). A later RTL
+reset pulse between two edges) reopened it again, and it was frozen at commit
+b39bae1 (run 021). Four banks streaming 1.82 lines per cycle reopened it for
+the size of the response buffers, and both levels were rebuilt from that change
+(run 022). A later RTL
 change needs a reason from a sign-off or layout report, a review case or a
 failing test, and its commit names that reason. From the freeze on, CI also
 runs the coverage check on both levels.
@@ -1500,3 +1527,7 @@ Changes since the freeze:
        its register (b39bae1), with the same logic
      - the top's router timing (run 021): the count from ``dma_rdata_valid``
        was the worst path, 21 ps short
+   * - each bank's response buffer holds 7 lines in place of 5, and the top
+       has 31 ``clk_core`` scan chains in place of 25 for the added flops
+     - four banks streamed 1.82 lines per cycle, since a line holds its room
+       for 11 cycles and 5 lines let a bank admit only 5 lines in that time

@@ -1,7 +1,11 @@
+`ifndef CMT_TB_NUM_BANKS
+`define CMT_TB_NUM_BANKS 8
+`endif
+
 package cmt_tb_pkg;
 
   // BENCH CONSTANTS
-  localparam int NUM_BANKS = 8;
+  localparam int NUM_BANKS = `CMT_TB_NUM_BANKS;   // also sets the DUT's bank count
   localparam int NUM_PORTS = 4;
   localparam int RSP_CREDITS = 16;
   localparam logic [51:0] TABLE_HOST = 52'h7_4020_0000;   // table base the bench programs

@@ -3,7 +3,7 @@
 module cmt_tb;
   import cmt_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 26;
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 32;
   localparam int PAGE0 = 'h1000;          // first context page of the working sets
   localparam longint CYCLE_LIMIT = 100000;
   localparam longint HANG_CYCLES = 20000;
@@ -71,7 +71,9 @@ module cmt_tb;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   // DUT
-  cmt_top dut (
+  cmt_top #(
+    .NUM_BANKS (NUM_BANKS)
+  ) dut (
     .clk_core            (clk_core),
     .clk_cfg             (clk_cfg),
     .rst_core_n          (rst_core_n),
@@ -741,6 +743,70 @@ module cmt_tb;
     if (high > 12) fail($sformatf("hit latency %0d cycles, above the bound of 12", high));
     if (high != low) fail($sformatf("hit latency varies from %0d to %0d cycles", low, high));
     if (miss_worst > 11) fail($sformatf("miss issue %0d cycles, above the bound of 11", miss_worst));
+  endtask
+
+  // WORKLOAD AT FOUR BANKS
+  // Port p's k-th request goes to bank (p + k) mod 4, to page key 40 + i and set (9i + bank) mod 64,
+  // with i = 2p + (k div 4) mod 2. Every port reads eight lines of its own, 32 lines in all.
+  function automatic bit [27:0] four_bank_line(int port, int k);
+    int bank;
+    int i;
+    bank = (port + k) % 4;
+    i = 2 * port + (k / 4) % 2;
+    return line_of(22'(4 * (40 + i) + bank), (9 * i + bank) % 64);
+  endfunction
+
+  task automatic test_workload_four_banks();
+    bit [27:0] lines[NUM_PORTS][8];
+    int warmup;
+    int window;
+    int requests;
+    int first;
+    int port_first[NUM_PORTS];
+    int port_lines[NUM_PORTS];
+    int busy[NUM_PORTS];
+    longint window_start;
+    real rate;
+    set_traffic_style(0, 0, 0);
+
+    // every line cached first
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 8; k++) begin
+        lines[p][k] = four_bank_line(p, k);
+        void'(send(p, read_request(lines[p][k])));
+      end
+    wait_idle();
+
+    // streaming hits
+    warmup = 1500;
+    window = 3000;
+    // A port takes at most one line every two cycles, so these requests outlast the window.
+    requests = (warmup + window) / 2 + 100;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < requests; k++) void'(send(p, read_request(lines[p][k % 8])));
+    idle(warmup);
+    window_start = cycle;
+    first = read_lines_total();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_first[p] = int'(read_lines_done[p]);
+      busy[p] = 0;
+    end
+    for (int t = 0; t < window; t++) begin
+      @(negedge clk_core);
+      for (int p = 0; p < NUM_PORTS; p++) busy[p] += int'(rsp_valid[p]);
+    end
+    rate = real'(read_lines_total() - first) / real'(window);
+    for (int p = 0; p < NUM_PORTS; p++) port_lines[p] = int'(read_lines_done[p]) - port_first[p];
+    wait_idle();
+
+    // figures
+    $display("workload: four banks, streaming window from cycle %0d to %0d", window_start, window_start + window);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("workload: port %0d output busy %0.2f", p, real'(busy[p]) / real'(window));
+      $display("FIGURE port%0d_lines_per_cycle %0.3f", p, real'(port_lines[p]) / real'(window));
+    end
+    $display("FIGURE lines_per_cycle %0.2f", rate);
+    if (rate < 1.995) fail($sformatf("%0.3f lines per cycle at four banks with all ports streaming hits, below 2.0", rate));
   endtask
 
   // RANDOM
@@ -3532,7 +3598,12 @@ module cmt_tb;
 
     start_bench();
     case (name)
-      "workload": test_workload();
+      "workload":
+        case (NUM_BANKS)
+          4: test_workload_four_banks();
+          8: test_workload();
+          default: fail($sformatf("no workload traffic for %0d banks", NUM_BANKS));
+        endcase
       "latency": test_latency();
       "random": test_random();
       // The sign-off takes at most twelve runs, so the later cases go at the end of related runs

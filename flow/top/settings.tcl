@@ -42,7 +42,7 @@ set bump_pad 16.0
 
 # SCAN
 set scan_chain_limit 2200                ;# about 2,000 flops a chain
-set scan_domains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56} clk_cfg {57}}
+set scan_domains {clk_core {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} clk_cfg {63}}
 set scan_column_width 10.0
 set scan_skip {*stage1*}
 

@@ -3,7 +3,7 @@ module cmt_top
   import cmt_pkg::*;
 #(
   parameter int NUM_BANKS = 8,
-  localparam int TOP_CORE_CHAINS = 25,  // 1,900 flops each, sized for 46,981 core flops at NUM_BANKS = 8
+  localparam int TOP_CORE_CHAINS = 31,  // about 2,000 flops each, sized for 61,833 core flops at NUM_BANKS = 8
   localparam int SCAN_CHAINS = 4 * NUM_BANKS + TOP_CORE_CHAINS + 1
 ) (
   input  logic                    clk_core,
@@ -120,7 +120,7 @@ module cmt_top
   localparam int NUM_ROWS = NUM_BANKS / 2;
   localparam int REQ_W = KEY_W + SET_W + ID_W + 1 + 2 + WDATA_W + 16;
   localparam int WB_W = 3 + LINE_ADDR_W + BEAT_W + 2;
-  localparam int RSP_BUFFER_LINES = 5;
+  localparam int RSP_BUFFER_LINES = 7;
   localparam int LANE_DEPTH = 6;
   localparam int WB_FIFO_BEATS = 8;
   localparam int CORE_RESET_HOLD = 3;

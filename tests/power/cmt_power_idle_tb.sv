@@ -3,7 +3,7 @@
 module cmt_power_idle_tb;
 
   localparam int NUM_BANKS = 8;
-  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 26;
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 32;
   localparam int READY_LIMIT = 2000;    // cycles from reset release to ports ready
   localparam int GATED_LIMIT = 200;     // cycles from ports ready to every bank clock gated
 

@@ -4,7 +4,7 @@ module cmt_reset_xcheck_tb;
   import cmt_pkg::*;
 
   localparam int NUM_BANKS = 8;
-  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 26;
+  localparam int SCAN_CHAINS = 4 * NUM_BANKS + 32;
   localparam real CORE_HALF_NS = 0.357;
   localparam real CFG_HALF_NS = 2.0;
   localparam int RESET_CYCLES = 140;      // core cycles with both resets asserted at power-up
