@@ -19,6 +19,9 @@ set route_report $reports_dir/${close_stage}_drc.rpt
 # back. This round repairs setup and hold alone, on the extracted routes, with
 # a few picoseconds in hand for the sign-off's own extraction.
 set close_setup_margin 5
+# The sign-off's fast corner read the inputs' hold 5.9 ps below this stage's
+# figure (run 021), so hold is closed with that much more in hand.
+set close_hold_margin [expr {$hold_margin + 6}]
 extract_for_timing $build_dir/${close_stage}_start.spef
 
 # PORT REFERENCE
@@ -94,7 +97,7 @@ if {[llength $port_hold_buffers] > 0} {
 if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
   global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $close_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $close_hold_margin
   detailed_placement
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \

@@ -20,6 +20,9 @@ set route_report $reports_dir/${stage}_drc.rpt
 # constraints are read again, as they are, before the reports.
 set port_margin 20
 set close_setup_margin 5
+# The sign-off's fast corner read the inputs' hold 5.9 ps below this stage's
+# figure (run 021), so hold is closed with that much more in hand.
+set close_hold_margin [expr {$hold_margin + 6}]
 # The port reference is picked again from the extracted tree (see the closing
 # stage) before the budgets are tightened from it.
 extract_for_timing $build_dir/${stage}_start.spef
@@ -53,7 +56,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![run_hook routed_timing_repair "setup and hold repaired on the routes as estimated, then routed"]} {
     global_route -start_incremental -allow_congestion
     repair_timing -setup -setup_margin $close_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $close_hold_margin
     detailed_placement
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $route_report -bottom_routing_layer [lindex $signal_layers 0] \
