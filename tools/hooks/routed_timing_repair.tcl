@@ -11,5 +11,5 @@ if {[info exists detail_route_iterations]} {
 # its cell area free; area counts for less here.
 set_opt_config -area_per_period 20
 repair_routed_timing -rounds 3 -more_rounds -all_gains -skip_design -setup_margin $close_setup_margin \
-  -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -hold_margin $close_hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args $repair_route_args
