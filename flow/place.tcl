@@ -5,8 +5,21 @@ if {[info procs place_regions] ne ""} {
   place_regions
 }
 
+# PINS
+# The placer drops its timing aim where it may float the ports (-skip_io), so a
+# level whose pins were placed with its floorplan holds them instead.
+set pin_option -skip_io
+if {[info exists hold_pins] && $hold_pins} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  set pin_option {}
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -skip_io -density $place_density
+global_placement -timing_driven {*}$pin_option -density $place_density
 
 # SCAN CHAINS
 source $flow_dir/scan.tcl
@@ -14,7 +27,7 @@ stitch_scan_chains
 if {[info procs release_regions] ne ""} {
   release_regions $first_placement_regions
 }
-global_placement -incremental -timing_driven -skip_io -density $place_density
+global_placement -incremental -timing_driven {*}$pin_option -density $place_density
 if {[info procs release_regions] ne ""} {
   release_regions
 }
