@@ -22,7 +22,7 @@ set targets {
     north_pins {dma_*}
     pin_window 200.0
     east_orientation MY
-    scan_chains 26
+    scan_chains 32
     scan_chain_limit 2200
   }
 }
