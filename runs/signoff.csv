@@ -2,12 +2,12 @@ name,figure,value
 cmt_bank,bench_collision_hit_latency_cycles,14
 cmt_bank,bench_hit_latency_cycles,11
 cmt_bank,bench_hit_latency_spread_cycles,0
-cmt_bank,bench_idle_end_ns,5730
-cmt_bank,bench_idle_start_ns,4659
+cmt_bank,bench_idle_end_ns,5619
+cmt_bank,bench_idle_start_ns,4548
 cmt_bank,bench_lines_per_cycle,2
 cmt_bank,bench_miss_issue_cycles,9
-cmt_bank,bench_random_bank_lines_per_cycle,1.81
-cmt_bank,bench_workload_end_ns,4659
+cmt_bank,bench_random_bank_lines_per_cycle,1.93
+cmt_bank,bench_workload_end_ns,4548
 cmt_bank,bench_workload_start_ns,700
 cmt_bank,cell_area_um2,6161.42
 cmt_bank,core_area_um2,20787.9
@@ -16,7 +16,7 @@ cmt_bank,excepted_endpoints,8
 cmt_bank,exceptions,4
 cmt_bank,hold_slack_ns,0.012658
 cmt_bank,period_ns,0.714
-cmt_bank,power_mw,57.7768
+cmt_bank,power_mw,57.5898
 cmt_bank,setup_slack_ns,0.009651
 cmt_bank,synth_cells,28213
 cmt_bank,timed_endpoints,35388
