@@ -93,13 +93,17 @@ bench: bench-four-banks
 	    $(call simulate,$(BUILD)/bench/files.f,$(BENCH_NAME),$$log,$$plusargs +period_ns=0.714) || failed=1; \
 	  done; exit $$failed; }
 
-# The sign-off list is full, so the workload at NUM_BANKS = 4 runs here. FOUR_BANK_RTL
-# can point at a copy of the RTL folder.
+# The sign-off list is full, so the workload at NUM_BANKS = 4 runs here. The bench
+# leaves the design's parameters alone, so this run builds a copy of the top whose
+# default is 4 banks. FOUR_BANK_RTL can point at a copy of the RTL folder.
 FOUR_BANK_RTL ?= rtl
 FOUR_BANK_OUT = $(BUILD)/bench_four_banks
 bench-four-banks:
 	@mkdir -p $(FOUR_BANK_OUT)
-	printf '%s\n' $(patsubst rtl/%,$(FOUR_BANK_RTL)/%,$(RTL_TOP)) $(MODELS) $(BENCH_TOP) > $(FOUR_BANK_OUT)/files.f
+	sed 's/^  parameter int NUM_BANKS = 8,$$/  parameter int NUM_BANKS = 4,/' $(FOUR_BANK_RTL)/top/cmt_top.sv > $(FOUR_BANK_OUT)/cmt_top.sv
+	grep -qx '  parameter int NUM_BANKS = 4,' $(FOUR_BANK_OUT)/cmt_top.sv
+	printf '%s\n' $(patsubst $(FOUR_BANK_RTL)/top/cmt_top.sv,$(FOUR_BANK_OUT)/cmt_top.sv,$(patsubst rtl/%,$(FOUR_BANK_RTL)/%,$(RTL_TOP))) \
+	  $(MODELS) $(BENCH_TOP) > $(FOUR_BANK_OUT)/files.f
 	$(call simulate,$(FOUR_BANK_OUT)/files.f,$(BENCH_NAME),$(FOUR_BANK_OUT)/workload.log,$(call sim_define,CMT_TB_NUM_BANKS=4) +test=workload +period_ns=0.714)
 	grep -E '^FIGURE (port[0-9]_)?lines_per_cycle' $(FOUR_BANK_OUT)/workload.log
 

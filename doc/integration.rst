@@ -182,21 +182,21 @@ length inverts its data.
    * - 0 to 31
      - chain ``N mod 4`` of bank ``N / 4``
      - ``clk_core``
-     - 1,961, 1,961, 1,961 and 1,958
-   * - 32 to 55
+     - 1,962, 1,962, 1,962 and 1,959
+   * - 32 to 61
      - the top's core registers
      - ``clk_core``
-     - 2,102 each
-   * - 56
+     - 1,995 each
+   * - 62
      - the top's core registers
      - ``clk_core``
-     - 2,091
-   * - 57
+     - 1,983
+   * - 63
      - the register port
      - ``clk_cfg``
      - 76
 
-The lengths are those that the layout stitched in run 016. ``make scan-shift``
+The lengths are those that the layout stitched in run 022. ``make scan-shift``
 flushes a pattern through every chain of the final netlists and checks each
 chain's length and polarity.
 

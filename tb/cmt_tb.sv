@@ -71,9 +71,7 @@ module cmt_tb;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   // DUT
-  cmt_top #(
-    .NUM_BANKS (NUM_BANKS)
-  ) dut (
+  cmt_top dut (
     .clk_core            (clk_core),
     .clk_cfg             (clk_cfg),
     .rst_core_n          (rst_core_n),
