@@ -571,3 +571,30 @@ them.
      - not read
      - 0
      - die 414.7 x 633.7 um
+   * - `022 <022-response-room-and-placement.rst>`_
+     - cmt_bank
+     - whole sign-off, SIGNOFF PASS (database of run 021)
+     - +9.7 (sign-off)
+     - 0
+     - +12.7 (fast, sign-off)
+     - not read
+     - 0
+     - 21,415
+   * - `022 <022-response-room-and-placement.rst>`_
+     - cmt_top
+     - first layout of the 7-line RTL, flow of run 021, routed
+     - -168.9 (router's timing)
+     - -200.7
+     - +7.0
+     - 944 tracks after global route
+     - 9
+     - die 414.7 x 633.7 um
+   * - `022 <022-response-room-and-placement.rst>`_
+     - cmt_top
+     - final database (5_5_ports), pins held in placement, not closed
+     - -42.4 (router's timing); -39.4 (sign-off)
+     - -0.17 (router's timing); -0.087 (sign-off)
+     - +12.7 (fast, sign-off); +13.4 (router's timing)
+     - 1,796 tracks after global route
+     - 0
+     - die 414.7 x 633.7 um

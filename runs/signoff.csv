@@ -24,23 +24,23 @@ cmt_bank,wire_length_um,370138
 cmt_top,bench_collision_hit_latency_cycles,14
 cmt_top,bench_hit_latency_cycles,11
 cmt_top,bench_hit_latency_spread_cycles,0
-cmt_top,bench_idle_end_ns,4677
-cmt_top,bench_idle_start_ns,3606
+cmt_top,bench_idle_end_ns,5619
+cmt_top,bench_idle_start_ns,4548
 cmt_top,bench_lines_per_cycle,2
 cmt_top,bench_miss_issue_cycles,9
-cmt_top,bench_random_bank_lines_per_cycle,1.57
-cmt_top,bench_workload_end_ns,3606
-cmt_top,bench_workload_start_ns,662
-cmt_top,cell_area_um2,33144.2
+cmt_top,bench_random_bank_lines_per_cycle,1.93
+cmt_top,bench_workload_end_ns,4548
+cmt_top,bench_workload_start_ns,700
+cmt_top,cell_area_um2,41116.3
 cmt_top,core_area_um2,260510
 cmt_top,die_area_um2,262770
-cmt_top,excepted_endpoints,428
+cmt_top,excepted_endpoints,456
 cmt_top,exceptions,13
-cmt_top,hold_slack_ns,0.011001
+cmt_top,hold_slack_ns,0.012736
 cmt_top,max_delays_ns,14.714
 cmt_top,period_ns,0.714
-cmt_top,power_mw,489.758
-cmt_top,setup_slack_ns,0.004599
-cmt_top,synth_cells,112965
-cmt_top,timed_endpoints,228237
-cmt_top,wire_length_um,2.95002e+06
+cmt_top,power_mw,567.476
+cmt_top,setup_slack_ns,-0.039396
+cmt_top,synth_cells,128309
+cmt_top,timed_endpoints,266685
+cmt_top,wire_length_um,3.3513e+06
