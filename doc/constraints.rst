@@ -46,9 +46,10 @@ takes clocks to reach ports and registers at the same time.
 
 The reference pin is the register nearest the mean in that session, and the
 credit for the clock path that it shares with a port register changes with
-it. The top's last layout stage, ``5_5_ports``, repairs the ``rq_*`` and
-``dma_*`` inputs and outputs against budgets 20 ps tighter, in the stage
-alone; the constraints keep the budgets below (run 014).
+it. The top's port stage, ``5_5_ports``, repairs the ``rq_*`` and ``dma_*``
+inputs and outputs against budgets 20 ps tighter, and the threshold stage
+after it, ``5_6_swap``, works against the same budgets, in each stage alone.
+The constraints keep the budgets below (run 014).
 
 Top ports
 ---------

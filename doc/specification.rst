@@ -608,16 +608,22 @@ trees of the bank and the top*), and the bank's timing views carry them. Each
 bank ICG stands at the spine edge beside the bank's clock pin, and the top
 balances its own registers against the arrival at that pin plus this delay.
 
-Two clocks of the routed top are moved on purpose, by the closing stages of
-its layout (run 013). Station 1's ``bank_req_valid[0]`` and the clock gate of
-the error-injection registers (``inj_bank``, ``inj_array``, ``inj_double``)
-take their clock from ahead of their leaf buffers, so they launch early into
-bank 2's request pin and into ``inj_armed``. Hold on what they launch is
-repaired after the move. A register on a port is never moved this way, since
-its clock must stay within 5% of the period of the mean arrival at the port
-registers. ``u_host_arbiter.reads_pending``, which captures ``dma_rd_ready``
-and ``dma_rdata_valid``, is instead met in its data path, by a shorter input
-wire and a register placed beside the gate that computes its input (run 015).
+A few clocks of the routed top are moved on purpose, by the closing stages of
+its layout. The skew stage gives a station pin register whose path into its
+bank still misses, and whose own inputs have over 100 ps in hand, its clock
+from ahead of its leaf buffer, so that it launches early into the bank's
+request pin (station 0's ``bank_req_payload[157]`` in run 023). It does the
+same for the clock gate of the error-injection registers where ``inj_armed``
+misses. The threshold stage then swaps the clock gate and buffers of one gated
+branch to SLVT where a register on it still misses once its whole path is SLVT:
+station 1's ``bank_req_payload`` registers behind that gate take their clock
+13 ps earlier at the slow corner (run 023). Hold on what these registers
+launch is repaired, or held above its floor, after each move. A register on a
+port is never moved this way, since its clock must stay within 5% of the
+period of the mean arrival at the port registers.
+``u_host_arbiter.reads_pending``, which captures ``dma_rd_ready`` and
+``dma_rdata_valid``, is instead met in its data path, by a shorter input wire
+and a register placed beside the gate that computes its input (run 015).
 
 
 Resets
@@ -1074,10 +1080,11 @@ and a port path gets credit for the clock path that its register shares with
 that reference. Which register a timing session picks, and so the credit,
 changes between sessions: flat timing across both levels read the response
 outputs 10 to 20 ps worse than the layout's own sessions, and the sign-off's
-slow corner read one DMA input 5 ps worse (run 014). The routed top's last
+slow corner read one DMA input 5 ps worse (run 014). The routed top's port
 stage (``5_5_ports``) therefore repairs the requester and DMA inputs and
-outputs against budgets 20 ps tighter than these. The constraints themselves
-keep the budgets above.
+outputs against budgets 20 ps tighter than these, and the threshold stage
+after it (``5_6_swap``) works against the same tighter budgets. The
+constraints themselves keep the budgets above.
 
 
 Floorplan

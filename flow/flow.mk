@@ -97,6 +97,11 @@ $(eval $(call stamp,$(TOP)/5_5_ports.sha256,$(TOP)/5_4_close.odb $(BANK_VIEWS) $
 $(TOP)/5_5_ports.odb $(TOP)/5_5_ports.def $(TOP)/5_5_ports.v &: $(TOP)/5_5_ports.sha256
 	$(call layout_run,flow/top/ports.tcl,$(TOP)/5_5_ports)
 
+# Threshold swaps on the routed top for the misses that the repair leaves.
+$(eval $(call stamp,$(TOP)/5_6_swap.sha256,$(TOP)/5_5_ports.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) $(FLOW_TOP) flow/top/swap.tcl $(call hooks,timing_extraction) flow/summary.tcl constraints/cmt_top.sdc))
+$(TOP)/5_6_swap.odb $(TOP)/5_6_swap.def $(TOP)/5_6_swap.v &: $(TOP)/5_6_swap.sha256
+	$(call layout_run,flow/top/swap.tcl,$(TOP)/5_6_swap)
+
 # FINAL AND GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -110,7 +115,7 @@ $(eval $(call stamp,$(BANK)/6_final.sha256,$(BANK)/5_1_eco.odb flow/final.tcl fl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef &: $(BANK)/6_final.sha256
 	$(call layout_run,flow/bank/final.tcl,$(BANK)/6_final)
 
-$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_5_ports.odb flow/final.tcl flow/top/final.tcl))
+$(eval $(call stamp,$(TOP)/6_final.sha256,$(TOP)/5_6_swap.odb flow/final.tcl flow/top/final.tcl))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.sha256
 	$(call layout_run,flow/top/final.tcl,$(TOP)/6_final)
 
@@ -245,8 +250,8 @@ doc-pictures: doc/images/cmt_top_placed.png doc/images/cmt_bank_routed.png doc/i
 .PHONY: check-route-bank check-route-top check-route-fails
 check-route-bank: $(BANK)/5_1_eco.odb
 	python3 scripts/check_route.py $(BANK)/reports/eco_summary.txt --level cmt_bank
-check-route-top: $(TOP)/5_5_ports.odb
-	python3 scripts/check_route.py $(TOP)/reports/5_5_ports_summary.txt --level cmt_top --open-key top_final_router_slack
+check-route-top: $(TOP)/5_6_swap.odb
+	python3 scripts/check_route.py $(TOP)/reports/5_6_swap_summary.txt --level cmt_top --open-key top_final_router_slack
 
 # The check must refuse a route with DRC violations or an unlisted setup miss,
 # a hold miss or a setup miss beyond what the pending row lists, and a row that
