@@ -12,8 +12,7 @@ TOP := $(BUILD)/cmt_top
 
 # Stage of each level whose netlist the equivalence check proves (synth,
 # 3_place, 4_cts, 5_route, 5_1_eco, and the top's 5_6_swap): by default the
-# last before the final stage. CI proves the top's 5_route, the last that it
-# builds.
+# last before the final stage, in CI as well.
 BANK_LAST_STAGE ?= 5_1_eco
 TOP_LAST_STAGE ?= 5_6_swap
 
