@@ -125,16 +125,16 @@ the registers, so the chip's tree balances against the pin.
      - insertion, fast corner
    * - ``clk_core``
      - 714 ps, 10 ns
-     - 489 to 571 ps
-     - 327 to 381 ps
+     - 475 to 563 ps
+     - 310 to 378 ps
    * - ``clk_cfg``
      - 4.0 ns, 10 ns
-     - 106 to 114 ps
-     - 67 to 72 ps
+     - 209 to 219 ps
+     - 128 to 135 ps
 
-The insertion figures are the views' clock tree arcs at the smallest input
-slew (run 017). The two clocks are asynchronous, and the register port's handshake is
-the only crossing between them.
+The insertion figures are the views' clock tree arcs for a rising edge at the
+smallest input slew (run 023). The two clocks are asynchronous, and the
+register port's handshake is the only crossing between them.
 
 Each port budget counts from the mean clock arrival at the registers, as set
 out in the specification, section "Timing budgets at the slow corner":
