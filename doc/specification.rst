@@ -671,8 +671,9 @@ stops and starts again.
      - Any register access ends with ``cfg_ack`` and the pending flag low. A
        write in progress may or may not take effect. The core is untouched.
 
-No port accepts a transfer while the logic behind it is in reset or in its
-post-reset sweep. The outcome of each reset at each port is given in
+The sweep writes tag set i and table set i in its step i, so the tag array
+is written only in the first 64 of its 128 steps. No port accepts a transfer
+while the logic behind it is in reset or in its post-reset sweep. The outcome of each reset at each port is given in
 *cornett-cmt interface*, section "Resets".
 
 

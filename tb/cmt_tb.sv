@@ -2364,6 +2364,28 @@ module cmt_tb;
       wait_ports_ready(released);
     end
     reg_expect(REG_STATUS, 32'h0000_0801, "after the sweep");
+
+    // tag flip armed late in the sweep
+    // The sweep clears the 64 tag sets in its first 64 cycles and only table sets after, so a tag flip
+    // armed to reach the bank near cycle 100 must still be pending when the sweep ends.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      longint released;
+      assert_core_reset();
+      idle(10);
+      release_core_reset(released);
+      idle(92);
+      reg_write(REG_INJECT, inject_word(b, 0, 0));
+      wait_ports_ready(released);
+      reg_expect(REG_STATUS, 32'h0000_0809, $sformatf("with bank %0d's tag flip armed in the sweep", b));
+    end
+    assert_core_reset();
+    begin
+      longint released;
+      idle(10);
+      release_core_reset(released);
+      wait_ports_ready(released);
+    end
+    reg_expect(REG_STATUS, 32'h0000_0801, "after the sweep");
     reg_expect(REG_COMMAND, 0, "reset value");
     reg_expect(REG_ERR_CORRECTED, 0, "reset value");
     reg_expect(REG_ERR_UNCORRECTABLE, 0, "reset value");
@@ -2394,6 +2416,22 @@ module cmt_tb;
     foreach (clamp_in[k]) begin
       reg_write(REG_STRIDE0 + k % 4, 32'(clamp_in[k]));
       reg_expect(REG_STRIDE0 + k % 4, model.expected_register(REG_STRIDE0 + k % 4), "clamped");
+    end
+
+    // core clock slower than clk_cfg
+    // At 10 ns the core takes its copy of the held write data several clk_cfg edges after the access
+    // started.
+    begin
+      real half_ns;
+      half_ns = core_half_ns;
+      @(posedge clk_core);
+      core_half_ns = 5.0;
+      reg_write(REG_TABLE_LO, 32'hE5A5_A000);
+      reg_expect(REG_TABLE_LO, 32'hE5A5_A000, "written with a 10 ns core clock");
+      reg_write(REG_TABLE_LO, 32'h3A5A_5000);
+      reg_expect(REG_TABLE_LO, 32'h3A5A_5000, "written with a 10 ns core clock");
+      @(posedge clk_core);
+      core_half_ns = half_ns;
     end
 
     // new bases and strides apply to the requests after the write
@@ -3553,6 +3591,32 @@ module cmt_tb;
     set_traffic_style(0, 0, 2);
   endtask
 
+  // Writes to a dirty line of every bank while the flush takes its first step, on those lines. A
+  // write that looks up its line between the step's row read and its tag clear would leave a stale
+  // write-back. Each line is written from one port only, and dma_wr is slowed, so that the model has
+  // folded the answered writes when the write-back is taken.
+  task automatic case_flush_under_writes();
+    bit [27:0] lines[$];
+    case_start("writes to the lines of the first flush step");
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      lines.push_back(line_of(page_for(b, 0), 0));
+      write_now(b % NUM_PORTS, lines[b], 0, random_data(), 16'hFFFF);
+    end
+    wait_idle();
+    host_wr_ready_percent = 10;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 24; i++)
+        foreach (lines[b]) void'(send(b % NUM_PORTS, write_request(lines[b], $urandom_range(3), random_data(), 16'hFFFF)));
+      idle(4 + round);
+      reg_write(REG_COMMAND, 32'h1);
+      wait_idle();
+      wait_status_clear(1);
+    end
+    host_wr_ready_percent = 100;
+    flush();
+    check_host_copy();
+  endtask
+
   task automatic test_directed();
     case_stale_hit();
     case_pipeline_replay_order();
@@ -3573,6 +3637,7 @@ module cmt_tb;
     case_response_pileup();
     case_response_depth();
     case_response_blocking();
+    case_flush_under_writes();
     case_name = "";
   endtask
 
