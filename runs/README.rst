@@ -598,3 +598,12 @@ them.
      - 1,796 tracks after global route
      - 0
      - die 414.7 x 633.7 um
+   * - `023 <023-threshold-swaps.rst>`_
+     - cmt_top
+     - whole sign-off, SIGNOFF PASS (threshold stage ``5_6_swap`` on the database of run 022)
+     - +1.6 (router's timing); +5.8 (sign-off)
+     - 0
+     - +7.3 (fast, sign-off); +8.0 (router's timing)
+     - not read
+     - 0
+     - die 414.7 x 633.7 um

@@ -36,11 +36,11 @@ cmt_top,core_area_um2,260510
 cmt_top,die_area_um2,262770
 cmt_top,excepted_endpoints,456
 cmt_top,exceptions,13
-cmt_top,hold_slack_ns,0.012736
+cmt_top,hold_slack_ns,0.007313
 cmt_top,max_delays_ns,14.714
 cmt_top,period_ns,0.714
-cmt_top,power_mw,567.476
-cmt_top,setup_slack_ns,-0.039396
+cmt_top,power_mw,567.577
+cmt_top,setup_slack_ns,0.00583
 cmt_top,synth_cells,128309
 cmt_top,timed_endpoints,266685
 cmt_top,wire_length_um,3.3513e+06
