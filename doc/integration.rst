@@ -97,13 +97,13 @@ rail on each of these positions, or the IR drop below no longer holds.
    :widths: 40 60
 
    * - figure
-     - value (run 016)
+     - value (runs 022 and 023)
    * - static IR drop at the top, with the banks' power at their supply pins
-     - VDD 1.14%, VSS 1.45% (share 2%)
+     - VDD 1.28%, VSS 1.62% (share 2%, run 023)
    * - static IR drop inside a bank, from its supply pins
-     - VDD 0.74%, VSS 0.72% (share 1%)
+     - VDD 0.79%, VSS 0.78% (share 1%, run 022)
    * - power with the full-load workload's activity
-     - 489.8 mW, of which 412.1 mW in the banks' SRAMs *(est.)*
+     - 567.6 mW, the banks at 57.6 mW each *(est.)* (run 023)
 
 The SRAM powers are the specification's estimates at full activity, so the
 total and the drop are estimates.
